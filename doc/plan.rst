@@ -1,0 +1,515 @@
+Serrana-BNR specification
+=========================
+
+Serrana-BNR is a multiscale Bayer noise reducer for the IHP SG13G2 process. It
+sits between the stripe read DMA and demosaic of a machine-vision camera
+processor. A 2048x2048, 12-bit frame arrives as vertical stripes of W Bayer
+quads. The block splits each quad into four colour planes, builds a three-level
+pyramid for each plane, denoises the two detail levels and rebuilds the image.
+It takes and gives one 2x2 quad (48 bits) every cycle, with no backpressure on
+either side.
+
+The base revision runs at 132 MHz (7.575 ns). The routed base is later raised to
+137 MHz (7.30 ns) by timing ECO rounds alone, so the RTL is pipelined for
+7.30 ns from the start.
+
+This document is the specification. The ports and the ring register map are
+listed in the interface description, and doc/design_review.rst keeps the plan
+review. Where a number below is derived, the derivation is given once, here.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Function
+--------
+
+The function is defined per stripe. A stripe is W quads wide and H quad rows
+high. W is a multiple of 4 from 128 to 256 and H a multiple of 4 from 16 to 4096.
+All stripes of one run have the same W. Each quad carries four 12-bit samples,
+one per plane.
+
+.. list-table:: Quad bit order
+   :header-rows: 1
+
+   * - bits
+     - plane
+     - position in the 2x2 quad
+   * - 11:0
+     - 0
+     - even row, even column
+   * - 23:12
+     - 1
+     - even row, odd column
+   * - 35:24
+     - 2
+     - odd row, even column
+   * - 47:36
+     - 3
+     - odd row, odd column
+
+Every plane is processed alone with its own settings, so the rest of this
+section describes one plane. Sample (y, x) is row y, column x of the plane.
+All arithmetic is on integers. "Round half up" means adding half of the divisor
+before an arithmetic right shift, that is floor(v / 2^s + 1/2).
+
+Borders
+~~~~~~~
+
+At every level, an index outside the stripe is mirrored without repeating the
+edge sample: index -1 reads 1, -2 reads 2, N reads N-2 and N+1 reads N-3,
+where N is that level's size in that direction. Each stripe is processed alone,
+so its neighbours in the frame are never read.
+
+CFA split
+~~~~~~~~~
+
+G0(y, x) = max(in(y, x) - black, 0), with black the plane's 12-bit black level.
+G0 is H x W.
+
+Reduce
+~~~~~~
+
+The reduce filter is the separable binomial (1 4 6 4 1)/16 in both directions
+with 2:1 decimation, computed exactly and rounded once::
+
+    G1(i, j) = ( sum over a, b in -2..2 of w(a) w(b) G0(2i+a, 2j+b) + 128 ) >> 8
+    w(-2..2) = 1 4 6 4 1
+
+G1 is H/2 x W/2. G2 is made from G1 by the same formula and is H/4 x W/4. The
+vertical sum of five rows fits 16 bits and the full sum 20 bits, so no
+intermediate rounding is needed and the result never exceeds 4095.
+
+Expand of level 2
+~~~~~~~~~~~~~~~~~
+
+E2 is G2 brought to the size of G1, by row repeat vertically and linear
+interpolation horizontally, with g = G2(n >> 1)::
+
+    E2(n, j) = g(j/2)                           j even
+    E2(n, j) = ( g((j-1)/2) + g((j+1)/2) + 1 ) >> 1   j odd
+
+At the right edge, g(W/4) is mirrored to g(W/4 - 2). Rows are repeated rather
+than interpolated because an interpolated E2 row needs the next G2 row, which
+is produced four input rows later and would push the output past the twelfth
+stored level-0 row.
+
+Level-1 bilateral
+~~~~~~~~~~~~~~~~~
+
+The level-1 detail D1(n, j) = G1(n, j) - E2(n, j) is signed (13 bits). It is
+never stored. The bilateral filter B1 works on a 3x3 window of D1 around the
+centre c = D1(n, j), with the plane's 16-entry range table R (8 bits an entry)
+and range shift s (4 bits)::
+
+    for each of the nine neighbours d = D1(n+a, j+b), a, b in -1..1:
+        index  = min( |d - c| >> s, 15 )
+        weight = spatial(a, b) * R(index)        spatial = (1 2 1) x (1 2 1)
+    sum_w = sum of the nine weights              at most 4080, 12 bits
+    num   = sum of weight * d                    signed, within 25 bits
+
+    B1 = 0                                       if sum_w = 0
+    otherwise, with the reciprocal table below:
+    lz    = leading zeros of sum_w in 12 bits    0 to 11
+    norm  = sum_w << lz                          2048 to 4095
+    r     = RECIP((norm >> 3) & 255)
+    B1    = clamp( (num * r * 2^lz + 2^19) >> 20, -4095, 4095 )
+
+    RECIP(i) = floor( (2^22 + D) / (2 D) ),  D = 4096 + 16 i + 7
+
+RECIP holds 256 values from 256 to 511. It is the reciprocal of the middle of
+each interval of norm, so B1 is within about 0.2% of num / sum_w. The product
+num * r * 2^lz stays below 2^33 in magnitude, because num is at most
+sum_w * 4095. The range index uses a shift rather than a division by a local
+sigma, so the level-1 path reads no noise profile.
+
+The level-1 result is R1(n, j) = clamp(E2(n, j) + B1(n, j), 0, 4095), 12 bits,
+stored.
+
+Expand of level 1 and recombination
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E1 is R1 brought to full size by bilinear interpolation at half-sample phase::
+
+    V(y, j)  = 2 R1(y/2, j)                       y even
+    V(y, j)  = R1((y-1)/2, j) + R1((y+1)/2, j)    y odd
+    HV(y, x) = 2 V(y, x/2)                        x even
+    HV(y, x) = V(y, (x-1)/2) + V(y, (x+1)/2)      x odd
+    E1(y, x) = ( HV(y, x) + 2 ) >> 2
+
+with R1 row H/2 mirrored to H/2 - 2 and column W/2 to W/2 - 2.
+
+Noise profile and coring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each plane has NOISE_SEGMENTS segments, each with a breakpoint b (12 bits), a
+base value v (12 bits) and a signed slope m (8 bits, two's complement). The
+noise level at local mean e = E1(y, x) is::
+
+    i     = the highest segment index with b(i) <= e, or 0 if there is none
+    delta = max(e - b(i), 0)
+    sigma = clamp( v(i) + ((m(i) * delta + 32) >>> 6), 0, 4095 )
+
+Breakpoints need not be ascending. Segment 0 also serves every e below b(0).
+The coring threshold is t = (k0 * sigma + 8) >> 4, with k0 an 8-bit gain in
+units of 1/16, and the output sample is::
+
+    d   = G0(y, x) - E1(y, x)
+    out = E1(y, x) + sign(d) * max(|d| - t, 0)
+
+The output lies between E1 and G0, so it needs no clamp. With k0 = 0 the output
+equals G0 exactly, whatever the other settings are. The level-0 detail is
+taken against the denoised base E1 rather than against up(G1), because
+up(G1) would need 0.5 to 1 more coarse-bank read per cycle than the four coarse
+macros can give. The level-1 result therefore acts only through E1, and the
+residual G2 passes through unchanged.
+
+Output stripe
+~~~~~~~~~~~~~
+
+The output stripe has the same W and H as the input stripe. Its quads leave in
+raster order with the same markers as the input.
+
+
+Schedule
+--------
+
+The block is a fixed schedule keyed to input rows. Input row p of a stripe
+arrives in period p, which is the W cycles [pW, pW + W) counted from the
+stripe's first quad. Cycle x of period p is the cycle in which the input
+register holds quad (p, x). The periods of consecutive stripes continue without
+a gap when the next stripe follows at once, so stripe s + 1 fills while the
+last rows of stripe s drain. Every unit's activity in a period belongs to one
+stripe, because each activity of stripe s + 1 starts after the same activity of
+stripe s has ended.
+
+.. list-table:: Activities by period (rows of one stripe)
+   :header-rows: 1
+
+   * - activity
+     - periods
+     - rows
+   * - level-0 write
+     - p = 0 .. H-1
+     - G0 row p into level-0 macro p mod 12
+   * - level-0 reduce
+     - even p = 2 .. H
+     - G1 row p/2 - 1, from G0 rows p-4 .. p
+   * - coarse window
+     - 2m + 8 and 2m + 9
+     - bilateral row B1(m), m = 0 .. H/2 - 1, and the level-2 reduce of G2(k) in
+       window 0 (k = 0) and in window 2k - 1 for k = 1 .. H/4 - 1
+   * - output
+     - y + 10
+     - output row y, y = 0 .. H-1, starting OUTPUT_DELAY cycles into the period
+
+After the stripe's last input row, the block keeps the period count running on
+its own until the last output quad has left. The stripe ends (drains) ten
+periods plus OUTPUT_DELAY cycles after its last input row.
+
+G2(0) is made in window 0, together with B1(0), which reads only G2(0). A
+separate window for G2(0) in periods 6 and 7 would overlap the previous
+stripe's last window (periods H + 6 and H + 7) when stripes follow back to back.
+Each activity of a stripe then spans exactly H periods, so activities of
+consecutive stripes never meet.
+
+Stripe start
+~~~~~~~~~~~~
+
+A stripe starts with a quad that has in_valid and in_sos at 1. The block
+accepts it when it is idle, or at a period boundary of the running schedule
+while no stripe is being received. The next stripe may therefore follow in the
+cycle after the previous stripe's last quad, or any whole number of periods
+later, or at any time once the block is idle. Any other in_sos is ignored,
+together with the beats that follow it until an accepted in_sos. A stripe
+started when the block is idle takes its W from row 0: in_eol marks its last
+quad. A stripe that starts while the previous one drains must have the same W.
+
+Once a stripe is accepted, every cycle until its end is a beat, so in_valid
+must stay 1 from in_sos to in_eos. The stripe's last row is the row whose quad
+at column W - 1 has in_eos at 1. The other markers are not checked. The block
+gives the output markers from its own counts: out_sos with quad (0, 0),
+out_eos with quad (H - 1, W - 1), out_sol at column 0 and out_eol at column
+W - 1.
+
+The coarse windows are back to back, each 2W cycles long, so the bilateral is
+loaded 100% (W/2 columns of four plane samples in 2W cycles). In window 2k - 1
+the level-2 reduce reads G1 rows 2k - 2 .. 2k + 2. G1(2k + 2) is produced in
+period 4k + 6, the first period of that same window, at two cycles a column,
+so it stays ahead of the window's four cycles a column.
+
+Latency
+~~~~~~~
+
+Output row y needs R1 rows up to (y + 1) / 2. The worst row is y = 4k + 1,
+which needs R1(2k + 1) from the window of periods 4k + 10 and 4k + 11. It leaves
+in period 4k + 11, so it trails the production of R1(2k + 1) by W +
+OUTPUT_DELAY cycles less the window's pipeline. Columns advance twice as fast at
+the output as in the window, so the bound at the last column is
+OUTPUT_DELAY > (bilateral pipeline) + (coarse read lead), derived with the
+schedule constants below.
+
+A quad sampled at the input in cycle x of period p leaves in cycle
+x + OUTPUT_DELAY + OUTPUT_PIPE of period p + 10. Its latency is therefore
+10W + OUTPUT_DELAY + OUTPUT_PIPE + 1 cycles, the same for every quad. The
+requirement is 12W + 24, so the slack is 2W + 23 - OUTPUT_DELAY - OUTPUT_PIPE,
+which is smallest at W = 128.
+
+The level-0 bank limits OUTPUT_DELAY. At period p the bank holds rows p
+(written), p-1 .. p-4 (reduce taps on even p), p-5 .. p-9 (waiting), p-10
+(output) and, for the first OUTPUT_DELAY cycles, the tail of p-11. Twelve
+macros hold exactly that when OUTPUT_DELAY < W, so OUTPUT_DELAY must stay
+below 128 less the read lead.
+
+.. list-table:: Schedule constants (rtl/bnr_pkg.sv)
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - G1_DELAY
+     - set by the RTL, even
+     - G1(n, j) reaches the coarse bank's write port in cycle 2j + G1_DELAY of
+       period 2n + 2
+   * - OUTPUT_DELAY
+     - set by the RTL, multiple of 4, below 112
+     - E1(y, x) and G0(y, x) meet at the coring stage in cycle x + OUTPUT_DELAY
+       of period y + 10
+   * - OUTPUT_PIPE
+     - set by the RTL
+     - cycles from the coring stage to the output register
+   * - WINDOW_LEAD
+     - set by the RTL
+     - window m requests column f of its G1 rows in frame WINDOW_LEAD + f of
+       period 2m + 8, so that G1(2k + 2) is written before it is read
+
+The model reads these constants from the package, so the cycle-level check and
+the latency bound follow the RTL.
+
+
+Level-0 bank
+------------
+
+Twelve macros hold one G0 row each, row p in macro p mod 12, quad x at address
+x. In one cycle a macro serves at most one access. In period p the accesses are
+one write (row p), four reduce reads on even p (rows p-4 .. p-1, each at the
+column being written), and one output read (row p-10, or p-11 during the first
+OUTPUT_DELAY cycles). These rows lie in different macros, so the bank never
+conflicts. Every macro's read data is captured by 48 flops next to its pins,
+and all selection happens in the next cycle, because the read access takes
+5.34 ns at the slow corner and leaves about 1.1 ns at 7.30 ns.
+
+The reduce reads mirrored rows at the top and bottom edges as the border rule
+gives: G1(0) takes rows 2, 1, 0, 1, 2 in period 2, and G1(H/2 - 1) takes rows
+H-4, H-3, H-2, H-1, H-2 in period H, which is either the next stripe's first
+period or a drain period.
+
+
+Coarse bank
+-----------
+
+Four macros hold the G1, R1 and G2 rows. A word is one quad (four 12-bit
+planes). The bank has room for seven rows of W/2 words and two G2 rows of W/4
+words: 7 x 128 + 2 x 64 = 1024 words at W = 256, exactly four macros.
+
+Memory map
+~~~~~~~~~~
+
+Every row is interleaved over the four macros by column. Column c of a row
+lies at word (slot base + c >> 2) of macro (c + offset) mod 4, where the offset
+depends on the row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row kind
+     - offset
+     - slot base
+   * - G1 row n
+     - n mod 4
+     - 32 x slot (slot 0 .. 6)
+   * - R1 row m
+     - 2m mod 4
+     - 32 x slot (slot 0 .. 6)
+   * - G2 row k
+     - k mod 4
+     - 224 + 16 x (k mod 2)
+
+n, m and k count from each stripe's top. Whole-row placement in one macro fails
+(R1 in the review): at W = 256 one macro would need about 310 accesses in 256
+cycles. With the interleave, any column of five consecutive G1 rows hits the
+four macros as {2, 1, 1, 1}, and columns c, c + 1 (c even) of two consecutive R1
+rows, or of rows m and m - 2, hit each macro exactly once.
+
+Slot pool
+~~~~~~~~~
+
+G1 and R1 rows share seven slots, each with a tag (kind, stripe parity, row mod
+16), handed out lowest first from a free list when a row's first word is
+written. A G1 row is released at the end of the second period of the last
+window that reads it. An R1 row is released at the end of the period in which
+its last reading output row starts, so the next row can be written behind that
+last read, column by column. The writer then trails the reader by at least
+W - OUTPUT_DELAY cycles, more than the four columns that share a word group.
+
+Releasing an R1 row at the start of its last reading row would be enough for
+back-to-back stripes, but not when the next stripe starts an odd number of
+periods later. Its G1 rows are then allocated in those odd periods, take the
+slot just released, and the G1 writer, at two cycles a column, overtakes the
+output's R1 reads (W = 128, H = 36, a gap of one period: output row 29 reads
+R1(14) after G1(0) of the next stripe has overwritten it). The cycle-level
+check covers gaps of 0 to 11 periods.
+
+Steady state uses five G1 and two R1 slots: G1(n) lives from period 2n + 2 to
+the end of period 2n + 11, and R1(m) from period 2m + 8 to the start of
+output row 2m + 1. At the bottom of a stripe the mirror keeps R1(H/2 - 2) alive
+until output row H - 1 while the next stripe's R1(0) is written from period
+H + 8. Three R1 rows are then live. The last G1 row of the stripe is released
+at the end of period H + 7, because no window H/2 exists, and its slot takes the
+next stripe's R1(0). Fixed roles would need 4.5W words and fail above W = 224
+(R2 in the review).
+
+Frame schedule and access pick
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coarse accesses are grouped in frames of four cycles, aligned to the period
+(frame f holds cycles 4f .. 4f + 3, phase t = cycle mod 4). In each frame the
+readers present their requests, and the bank serves them in the next frame in
+fixed phases:
+
+.. list-table:: Reads in a frame (alpha = macro of the first G1 lane's word)
+   :header-rows: 1
+
+   * - reader
+     - requests a frame
+     - macro in phase t
+   * - window G1 lanes
+     - rows b .. b+4 (three in even windows) of column f
+     - lane t in phase t on macro alpha + t; lane 4 in phase 2 on macro alpha
+   * - output R1 lane
+     - columns c, c + 1 of one or two R1 rows
+     - the word on macro alpha + t + 1
+   * - window G2 lane
+     - at most one word
+     - first phase in which its macro is free
+
+The three readers never meet on one macro in one phase. In every phase, a
+macro without a read commits the oldest entry of its write buffer. The access
+pick of each macro is therefore two compares and a four-way address mux, and
+completes in one cycle.
+
+Writes go through a four-entry associative buffer per macro. The G1 writer
+pushes in phases 0 and 2, the R1 writer in phase 1 and the G2 writer in phase
+3, so one push reaches the buffers per cycle. A read whose address matches a
+buffered entry takes the buffer's data. The model checks, cycle by cycle, that
+no buffer overflows and that every read follows the write of its word, for
+W = 128, 192, 244 and 256 across back-to-back stripes.
+
+Read data is captured at each macro's pins and reaches the reader two frames
+after the request.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - core_clk
+     - 7.575 ns base, 7.30 ns after the ECO
+     - the data path, the 16 macros, the active settings
+   * - ring_clk
+     - 40 ns
+     - the shadow chain and the update handshake
+
+The two clocks are asynchronous. Clock gates are instances of the kit's
+sg13g2_slgcp_1 behind a wrapper, with scan_en as test enable. Both resets are
+active low, asserted asynchronously and released through a two-flop
+synchroniser of their own clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+core_rst_n clears the data path, the schedule and the active settings to their
+defaults (all zero, which makes the output equal to G0). out_valid is 0 during
+the reset and until the first output quad of the next stripe. In the first
+cycle after the synchronised release, and until the first in_sos, input beats
+are ignored. A stripe whose in_sos comes in the first cycle after the release
+is accepted whole. The shadow settings and a pending update request live in the
+ring domain and are kept. A pending request is served by the first stripe that
+starts after the release.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+ring_rst_n drops a pending update request at once. ring_busy is 1 from the
+assertion until the release has passed the ring synchroniser, so the host knows
+when shifts count again; the first shift after ring_busy falls is taken. The
+shadow chain is cleared synchronously two ring cycles after the assertion, so a
+core copy that has already begun finishes with the old shadow. The core sees
+the request drop two core cycles later and cancels the copies it has not made.
+The active settings keep their values. A stripe whose units had partly switched
+keeps that mix: units that copied use the new settings from their boundary on,
+the others keep the old ones until a later update.
+
+
+Settings ring
+-------------
+
+The settings load over a shift chain of shadow flops on ring_clk (ring_in
+to ring_out) and are copied into active flops in the core. The register map is
+in the interface description. Every unit keeps its own active copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - fields
+     - copies at
+   * - CFA split
+     - black levels
+     - the first input quad of the stripe
+   * - bilateral
+     - range shifts and range tables
+     - the start of the stripe's first window (B1(0))
+   * - coring
+     - gains k0 and noise profiles
+     - the stripe's first output quad
+
+An update is taken when ring_update is 1 at a ring clock edge with ring_busy
+at 0. The request crosses to the core through a two-flop synchroniser. Each
+unit copies at its own boundary of the first stripe that starts after the core
+sees the request, so every stripe uses one set of settings in each unit, and
+stripes stay back to back. If no stripe is in flight when the core sees the
+request, every unit copies at once. The core acknowledges after the last copy,
+and ring_busy falls once the acknowledge has crossed back and been withdrawn,
+a four-phase handshake. Shifts are ignored while ring_busy is 1, so the shadow
+is stable while the core reads it.
+
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains, each within one clock domain. In
+mode shift, scan_en and scan_mode are 1 and both clocks run at 40 ns from the
+tester. In mode func both are 0. scan_out is gated with scan_mode, so it is
+constant in func. While scan_mode is 1 the internal resets follow their ports
+directly, bypassing the synchronisers. The chains are inserted and stitched
+after the floorplan by the flow, and the scan ports stand in the RTL with their
+outputs tied low.
+
+
+Floorplan and clocking
+----------------------
+
+See the floorplan section once the first synthesis has set the size.
+
+
+Size and timing budgets
+-----------------------
+
+See the budget section once the first synthesis has set the size.
