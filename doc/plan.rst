@@ -202,11 +202,11 @@ stripe s has ended.
        window 0 (k = 0) and in window 2k - 1 for k = 1 .. H/4 - 1
    * - output
      - y + 10
-     - output row y, y = 0 .. H-1, starting OUTPUT_DELAY cycles into the period
+     - output row y, y = 0 .. H-1, starting E1_DELAY cycles into the period
 
 After the stripe's last input row, the block keeps the period count running on
 its own until the last output quad has left. The stripe ends (drains) ten
-periods plus OUTPUT_DELAY cycles after its last input row.
+periods plus E1_DELAY cycles after its last input row.
 
 G2(0) is made in window 0, together with B1(0), which reads only G2(0). A
 separate window for G2(0) in periods 6 and 7 would overlap the previous
@@ -245,48 +245,56 @@ Latency
 Output row y needs R1 rows up to (y + 1) / 2. The worst row is y = 4k + 1,
 which needs R1(2k + 1) from the window of periods 4k + 10 and 4k + 11. It leaves
 in period 4k + 11, so it trails the production of R1(2k + 1) by W +
-OUTPUT_DELAY cycles less the window's pipeline. Columns advance twice as fast at
-the output as in the window, so the bound at the last column is
-OUTPUT_DELAY > (bilateral pipeline) + (coarse read lead), derived with the
-schedule constants below.
+E1_DELAY cycles less the window's pipeline. Columns advance twice as fast at
+the output as in the window, so the last column binds, and E1_DELAY below is
+the least value that keeps that read behind the write.
 
-A quad sampled at the input in cycle x of period p leaves in cycle
-x + OUTPUT_DELAY + OUTPUT_PIPE of period p + 10. Its latency is therefore
-10W + OUTPUT_DELAY + OUTPUT_PIPE + 1 cycles, the same for every quad. The
-requirement is 12W + 24, so the slack is 2W + 23 - OUTPUT_DELAY - OUTPUT_PIPE,
-which is smallest at W = 128.
+A quad sampled at the input in cycle x of period p reaches the coring stage
+in cycle x + E1_DELAY of period p + 10 and the output register eight cycles
+later. Its latency is the same for every quad, and it is derived with the
+constants below.
 
-The level-0 bank limits OUTPUT_DELAY. At period p the bank holds rows p
+The level-0 bank limits E1_DELAY. At period p the bank holds rows p
 (written), p-1 .. p-4 (reduce taps on even p), p-5 .. p-9 (waiting), p-10
-(output) and, for the first OUTPUT_DELAY cycles, the tail of p-11. Twelve
-macros hold exactly that when OUTPUT_DELAY < W, so OUTPUT_DELAY must stay
+(output) and, for the first E1_DELAY cycles, the tail of p-11. Twelve
+macros hold exactly that when E1_DELAY < W, so E1_DELAY must stay
 below 128 less the read lead.
 
-.. list-table:: Schedule constants (rtl/bnr_pkg.sv)
+.. list-table:: Schedule constants (package bnr_pkg)
    :header-rows: 1
 
    * - name
      - value
      - meaning
    * - G1_DELAY
-     - set by the RTL, even
+     - 10
      - G1(n, j) reaches the coarse bank's write port in cycle 2j + G1_DELAY of
        period 2n + 2
-   * - OUTPUT_DELAY
-     - set by the RTL, multiple of 4, below 112
-     - E1(y, x) and G0(y, x) meet at the coring stage in cycle x + OUTPUT_DELAY
-       of period y + 10
-   * - OUTPUT_PIPE
-     - set by the RTL
-     - cycles from the coring stage to the output register
    * - WINDOW_LEAD
-     - set by the RTL
+     - 2
      - window m requests column f of its G1 rows in frame WINDOW_LEAD + f of
        period 2m + 8, so that G1(2k + 2) is written before it is read
+   * - BILATERAL_PIPE
+     - 8
+     - cycles from a bilateral sample to its R1 value
+   * - E1_DELAY
+     - 68
+     - E1(y, x) and G0(y, x) meet at the coring stage in cycle x + E1_DELAY of
+       period y + 10
+   * - coring pipeline
+     - 8
+     - cycles from the coring stage to the output register
 
-The model reads these constants from the package, so the cycle-level check and
-the latency bound follow the RTL.
+E1_DELAY is the earliest value that keeps the output's R1 reads behind the R1
+writes: R1(m, j) is pushed in cycle E1_DELAY - 15 + 4j of period 2m + 8, and
+output row 2m - 1 reads the last columns of R1(m) one period later, at twice
+the column rate. It follows from the other constants as
+4 WINDOW_LEAD + 52 + BILATERAL_PIPE rounded up to a whole frame. The level-0
+bank caps it at W + 6, so it has 66 cycles of margin at W = 128.
 
+The latency of every quad is therefore 10W + 77 cycles, from the edge that
+samples it at the input to the edge that samples it at the output, and its
+slack against 12W + 24 is 2W - 53 cycles: 203 at W = 128 and 459 at W = 256.
 
 Level-0 bank
 ------------
@@ -295,7 +303,7 @@ Twelve macros hold one G0 row each, row p in macro p mod 12, quad x at address
 x. In one cycle a macro serves at most one access. In period p the accesses are
 one write (row p), four reduce reads on even p (rows p-4 .. p-1, each at the
 column being written), and one output read (row p-10, or p-11 during the first
-OUTPUT_DELAY cycles). These rows lie in different macros, so the bank never
+E1_DELAY cycles). These rows lie in different macros, so the bank never
 conflicts. Every macro's read data is captured by 48 flops next to its pins,
 and all selection happens in the next cycle, because the read access takes
 5.34 ns at the slow corner and leaves about 1.1 ns at 7.30 ns.
@@ -351,7 +359,7 @@ written. A G1 row is released at the end of the second period of the last
 window that reads it. An R1 row is released at the end of the period in which
 its last reading output row starts, so the next row can be written behind that
 last read, column by column. The writer then trails the reader by at least
-W - OUTPUT_DELAY cycles, more than the four columns that share a word group.
+W - E1_DELAY cycles, more than the four columns that share a word group.
 
 Releasing an R1 row at the start of its last reading row would be enough for
 back-to-back stripes, but not when the next stripe starts an odd number of
