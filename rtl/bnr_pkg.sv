@@ -5,6 +5,14 @@ package bnr_pkg;
   localparam int SAMPLE_BITS = 12;
   localparam int QUAD_BITS = PLANES * SAMPLE_BITS;
 
+  // Level-0 bank
+  localparam int LEVEL0_MACROS = 12;
+
+  // Coarse bank
+  localparam int COARSE_MACROS = 4;
+  localparam int COARSE_SLOTS = 7;
+  localparam int WRITE_BUFFER_DEPTH = 4;
+
   // Settings ring, in ring order from bit 0
   localparam int BLACK_BITS = 12;
   localparam int RANGE_SHIFT_BITS = 4;
