@@ -391,7 +391,7 @@ module bnr_coarse #(
   end
 
   // Checks
-  always @(posedge clk) begin
+  always @(posedge clk) if (rst_n) begin
     assert (G1_DELAY % 2 == 0 && G1_DELAY >= 4)
       else $error("G1_DELAY must be even and at least 4");
     assert (4 * WINDOW_LEAD <= G1_DELAY && G1_DELAY <= 4 * WINDOW_LEAD + 2)

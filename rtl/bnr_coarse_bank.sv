@@ -243,7 +243,7 @@ module bnr_coarse_bank (
     assign read_data[m] = capture_hit ? hit_data_late : capture_data;
 
     // Checks
-    always @(posedge clk) begin
+    always @(posedge clk) if (rst_n) begin
       assert (route_candidates[m] <= 3'd1)
         else $error("coarse lanes meet on macro %0d", m);
     end

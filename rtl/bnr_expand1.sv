@@ -346,7 +346,7 @@ module bnr_expand1 #(
   end
 
   // Checks
-  always @(posedge clk) begin
+  always @(posedge clk) if (rst_n) begin
     if (lookup_step) begin
       assert (lookup_found[0] && (!odd || lookup_found[1]))
         else $error("output row finds no R1 row");

@@ -275,7 +275,7 @@ module bnr_line_sched (
   end
 
   // A stripe shorter than 12 rows would end while its predecessor still drains
-  always @(posedge clk) begin
+  always @(posedge clk) if (rst_n) begin
     assert (!(stripe_end && drain_valid)) else $error("stripe ended while the previous stripe was still draining");
   end
 

@@ -107,7 +107,7 @@ module bnr_r1_writer (
   end
 
   // Checks
-  always @(posedge clk) begin
+  always @(posedge clk) if (rst_n) begin
     assert (!(ready && !issue && result_valid && result_plane == 2'd3))
       else $error("R1 word overtaken before its push");
   end

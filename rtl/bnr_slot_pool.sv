@@ -76,7 +76,7 @@ module bnr_slot_pool #(
   end
 
   // Checks
-  always @(posedge clk) begin
+  always @(posedge clk) if (rst_n) begin
     assert (!allocate || free_found)
       else $error("coarse slot pool: no free slot among seven");
     assert ((release_mask & ~busy) == '0)

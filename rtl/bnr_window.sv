@@ -463,7 +463,7 @@ module bnr_window #(
   );
 
   // Checks
-  always @(posedge clk) begin
+  always @(posedge clk) if (rst_n) begin
     if (lookup_step) begin
       for (int t = 0; t < 4; t++) begin
         assert (!lane_read[t] || lookup_found[t])

@@ -82,7 +82,7 @@ module bnr_write_buffer (
   end
 
   // Checks
-  always @(posedge clk) begin
+  always @(posedge clk) if (rst_n) begin
     assert (!(push_valid && count == 3'(ENTRIES) && !pop))
       else $error("coarse write buffer overflow");
     assert ($countones(match) <= 1)
