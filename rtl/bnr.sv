@@ -1,7 +1,7 @@
 // Serrana-BNR top: stream in on the west edge, stream out on the east edge,
 // settings ring and scan on the south edge.
 module bnr #(
-  parameter int NOISE_SEGMENTS = 16
+  parameter int NOISE_SEGMENTS = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
