@@ -1,0 +1,1071 @@
+// Self-checking top-level testbench of the noise reducer
+`timescale 1ns / 1ps
+
+module bnr_tb;
+
+  // Case stores
+  localparam logic [31:0] CASE_MAGIC = 32'hB7A5_0001;
+  localparam logic [47:0] SENTINEL_QUAD = 48'hE0F0_E0F0_E0F0;
+  localparam logic [31:0] SENTINEL_WORD = 32'hE0F0_E0F0;
+  localparam logic [3:0]  SENTINEL_BIT = 4'hE;
+  localparam int INPUT_WORDS = 65536;
+  localparam int EXPECTED_WORDS = 65536;
+  localparam int COMBO_WORDS = 64;
+  localparam int RING_WORDS = 16384;
+  localparam int STRIPES = 256;
+  localparam int SCOREBOARD_DEPTH = 4096;
+  localparam int ERROR_LIMIT = 20;
+
+  // Ring timing
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam int REQUEST_SEEN_CYCLES = 8;
+
+  // The specification gives no number for the return handshake, so ring_busy may take two
+  // synchronisers and both request and acknowledge edges, with margin, after the last copy.
+  localparam int BUSY_FALL_RING_CYCLES = 16;
+
+  // A ring reset release passes two synchroniser flops, and we allow two ring cycles more
+  localparam int RING_RELEASE_RING_CYCLES = 4;
+
+  // Outcome patterns of a commit, bit 0 set when the black levels switched, bit 1 the bilateral
+  // and bit 2 the coring
+  localparam logic [7:0] ALL_OLD = 8'h01;
+  localparam logic [7:0] ALL_NEW = 8'h80;
+  localparam logic [7:0] IN_ORDER = 8'h8B;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_ZERO = 1;
+  localparam int CHECK_STATE = 2;
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        in_valid = 1'b0;
+  logic [47:0] in_quad = '0;
+  logic        in_sol = 1'b0;
+  logic        in_eol = 1'b0;
+  logic        in_sos = 1'b0;
+  logic        in_eos = 1'b0;
+  logic        out_valid;
+  logic [47:0] out_quad;
+  logic        out_sol;
+  logic        out_eol;
+  logic        out_sos;
+  logic        out_eos;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b1;
+  logic        ring_in = 1'b0;
+  logic        ring_shift = 1'b0;
+  logic        ring_update = 1'b0;
+  logic        ring_out;
+  logic        ring_busy;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  bnr dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .in_valid    (in_valid),
+    .in_quad     (in_quad),
+    .in_sol      (in_sol),
+    .in_eol      (in_eol),
+    .in_sos      (in_sos),
+    .in_eos      (in_eos),
+    .out_valid   (out_valid),
+    .out_quad    (out_quad),
+    .out_sol     (out_sol),
+    .out_eol     (out_eol),
+    .out_sos     (out_sos),
+    .out_eos     (out_eos),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_out    (ring_out),
+    .ring_busy   (ring_busy),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Clocks
+  real core_period_ns = 7.575;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The ring clock starts off the core's phase, so the two drift through every alignment
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  int core_cycle = 0;
+  int ring_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Errors
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("BENCH FAIL at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    if (errors == ERROR_LIMIT)
+      $fatal(1, "BENCH FAIL: stopped after %0d errors", errors);
+  endfunction
+
+  function automatic void fatal(input string message);
+    fail(message);
+    $fatal(1, "BENCH FAIL: %0d errors", errors);
+  endfunction
+
+  // Garbage for idle and ignored beats
+  logic [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] noise();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state;
+  endfunction
+
+  function automatic logic [47:0] noise_quad();
+    logic [63:0] value;
+    value = noise();
+    return value[47:0];
+  endfunction
+
+  function automatic logic noise_bit();
+    logic [63:0] value;
+    value = noise();
+    return value[0];
+  endfunction
+
+  // Case files
+  string test_name;
+  string case_folder;
+  int    seed = 1;
+  logic [31:0] params [0:15];
+  logic [47:0] input_store [0:INPUT_WORDS-1];
+  logic [47:0] expected_store [0:EXPECTED_WORDS-1];
+  logic [31:0] combo_store [0:COMBO_WORDS-1];
+  logic [3:0]  ring_store [0:RING_WORDS-1];
+
+  int segments;
+  int ring_length;
+  int width;
+  int height;
+  int image_count;
+  int set_count;
+  int combo_count;
+  int black_bits;
+  int bilateral_bits;
+  int coring_bits;
+  int quads;
+  int latency_bound;
+  int watchdog_cycles = 0;
+
+  task automatic load_case();
+    if (!$value$plusargs("test=%s", test_name))
+      fatal("no +test= given");
+    case_folder = {"tests/cases/", test_name};
+    if (test_name == "random_config") begin
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      case_folder = $sformatf("%s_%0d", case_folder, seed);
+    end
+    // A missing or stale file leaves the header or a sentinel unmatched
+    params[0] = '0;
+    $readmemh({case_folder, "/params.hex"}, params);
+    if (params[0] !== CASE_MAGIC)
+      fatal($sformatf("%s/params.hex is missing or stale; run model/make_cases.py", case_folder));
+
+    segments = params[1];
+    ring_length = params[2];
+    width = params[3];
+    height = params[4];
+    image_count = params[5];
+    set_count = params[6];
+    combo_count = params[7];
+    black_bits = params[8];
+    bilateral_bits = params[9];
+    coring_bits = params[10];
+    quads = params[11];
+    latency_bound = 12 * width + 24;
+
+    if (quads != width * height || ring_length != black_bits + bilateral_bits + coring_bits)
+      fatal("case sizes disagree");
+    if (image_count * quads >= INPUT_WORDS || combo_count * quads >= EXPECTED_WORDS ||
+        combo_count >= COMBO_WORDS || set_count * ring_length >= RING_WORDS)
+      fatal("case too large for the bench's stores");
+    if (width % 4 != 0 || width < 128 || width > 256 || height % 4 != 0 || height < 16)
+      fatal($sformatf("stripe %0d x %0d is outside the specified sizes", width, height));
+
+    input_store[image_count * quads] = '0;
+    expected_store[combo_count * quads] = '0;
+    combo_store[combo_count] = '0;
+    ring_store[set_count * ring_length] = '0;
+    $readmemh({case_folder, "/input.hex"}, input_store);
+    $readmemh({case_folder, "/expected.hex"}, expected_store);
+    $readmemh({case_folder, "/combos.hex"}, combo_store);
+    $readmemh({case_folder, "/ring.hex"}, ring_store);
+    if (input_store[image_count * quads] !== SENTINEL_QUAD ||
+        expected_store[combo_count * quads] !== SENTINEL_QUAD ||
+        combo_store[combo_count] !== SENTINEL_WORD ||
+        ring_store[set_count * ring_length] !== SENTINEL_BIT)
+      fatal($sformatf("case files in %s do not match params.hex", case_folder));
+
+    $display("test %s, cases %s: W %0d, H %0d, NOISE_SEGMENTS %0d, ring %0d bits, latency bound %0d cycles",
+             test_name, case_folder, width, height, segments, ring_length, latency_bound);
+  endtask
+
+  function automatic int expected_offset(input int image, input logic [11:0] state);
+    for (int index = 0; index < combo_count; index++)
+      if (combo_store[index] == {image[19:0], state})
+        return index * quads;
+    return -1;
+  endfunction
+
+  // Settings states hold one set index per unit (black levels, bilateral, coring)
+  function automatic logic [11:0] uniform_state(input int set_index);
+    return {set_index[3:0], set_index[3:0], set_index[3:0]};
+  endfunction
+
+  function automatic logic [11:0] pattern_state(input int pattern, input logic [11:0] base,
+                                                input logic [11:0] switched);
+    logic [11:0] state;
+    state[11:8] = pattern[0] ? switched[11:8] : base[11:8];
+    state[7:4] = pattern[1] ? switched[7:4] : base[7:4];
+    state[3:0] = pattern[2] ? switched[3:0] : base[3:0];
+    return state;
+  endfunction
+
+  function automatic logic ring_bit(input logic [11:0] state, input int position);
+    int set_index;
+    if (position < black_bits)
+      set_index = state[11:8];
+    else if (position < black_bits + bilateral_bits)
+      set_index = state[7:4];
+    else
+      set_index = state[3:0];
+    return ring_store[set_index * ring_length + position][0];
+  endfunction
+
+  // Stripe records
+  int          stripes_opened = 0;
+  int          stripe_image [STRIPES];
+  int          stripe_start [STRIPES];
+  bit          stripe_inherit [STRIPES];
+  logic [11:0] stripe_base [STRIPES];
+  logic [11:0] stripe_switched [STRIPES];
+  logic [7:0]  stripe_alive [STRIPES];
+  bit          stripe_cut [STRIPES];
+  bit          stripe_resolved [STRIPES];
+  logic [11:0] stripe_state [STRIPES];
+  int          stripe_outputs [STRIPES];
+  int          stripe_first_out [STRIPES];
+  int          stripe_first_out_ring [STRIPES];
+  int          candidate_offset [STRIPES][8];
+
+  // Settings expected for the next stripe
+  bit          next_explicit = 1'b1;
+  logic [11:0] next_base = '0;
+  bit          update_pending = 1'b0;
+  logic [7:0]  pending_mask = ALL_NEW;
+  logic [11:0] pending_switched = '0;
+  int          update_cycle = -1000000;
+  int          commit_target = -1;
+  bit          request_outstanding = 1'b0;
+
+  function automatic int open_stripe();
+    int stripe;
+    stripe = stripes_opened;
+    if (stripe >= STRIPES)
+      fatal("too many stripes");
+    stripes_opened++;
+    stripe_image[stripe] = stripe % image_count;
+    stripe_start[stripe] = core_cycle;
+    stripe_inherit[stripe] = !next_explicit;
+    stripe_base[stripe] = next_base;
+    next_explicit = 1'b0;
+    stripe_cut[stripe] = 1'b0;
+    stripe_resolved[stripe] = 1'b0;
+    stripe_outputs[stripe] = 0;
+    stripe_first_out[stripe] = -1;
+    stripe_first_out_ring[stripe] = -1;
+    if (update_pending) begin
+      if (core_cycle + 1 - update_cycle <= REQUEST_SEEN_CYCLES)
+        fail($sformatf("bench: stripe %0d starts too close to the update", stripe));
+      stripe_alive[stripe] = pending_mask;
+      stripe_switched[stripe] = pending_switched;
+      update_pending = 1'b0;
+      commit_target = stripe;
+    end else begin
+      stripe_alive[stripe] = ALL_OLD;
+      stripe_switched[stripe] = '0;
+    end
+    return stripe;
+  endfunction
+
+  function automatic void prepare_candidates(input int stripe);
+    logic [11:0] base;
+    logic [11:0] state;
+    if (stripe_inherit[stripe]) begin
+      if (stripe == 0 || !stripe_resolved[stripe - 1]) begin
+        fail($sformatf("stripe %0d: settings of stripe %0d unknown", stripe, stripe - 1));
+        base = '0;
+      end else begin
+        base = stripe_state[stripe - 1];
+      end
+    end else begin
+      base = stripe_base[stripe];
+    end
+    stripe_base[stripe] = base;
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      candidate_offset[stripe][pattern] = -1;
+      if (stripe_alive[stripe][pattern]) begin
+        state = pattern_state(pattern, base, stripe_switched[stripe]);
+        candidate_offset[stripe][pattern] = expected_offset(stripe_image[stripe], state);
+        if (candidate_offset[stripe][pattern] < 0)
+          fatal($sformatf("no expected stripe for image %0d, settings %03h", stripe_image[stripe], state));
+      end
+    end
+  endfunction
+
+  // True when every outcome still allowed gives the same settings
+  function automatic bit stripe_settled(input int stripe, output logic [11:0] state);
+    bit found;
+    logic [11:0] candidate;
+    found = 1'b0;
+    state = '0;
+    if (stripe >= stripes_opened || stripe_outputs[stripe] == 0)
+      return 1'b0;
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      if (stripe_alive[stripe][pattern]) begin
+        candidate = pattern_state(pattern, stripe_base[stripe], stripe_switched[stripe]);
+        if (found && candidate != state)
+          return 1'b0;
+        found = 1'b1;
+        state = candidate;
+      end
+    end
+    return found;
+  endfunction
+
+  // Scoreboard of accepted quads, in input order
+  int sb_stripe [SCOREBOARD_DEPTH];
+  int sb_index [SCOREBOARD_DEPTH];
+  int sb_time [SCOREBOARD_DEPTH];
+  int sb_head = 0;
+  int sb_tail = 0;
+  int sb_late_reported = -1;
+
+  function automatic void scoreboard_push(input int stripe, input int index);
+    if (sb_tail - sb_head >= SCOREBOARD_DEPTH)
+      fatal("scoreboard overflow");
+    sb_stripe[sb_tail % SCOREBOARD_DEPTH] = stripe;
+    sb_index[sb_tail % SCOREBOARD_DEPTH] = index;
+    sb_time[sb_tail % SCOREBOARD_DEPTH] = core_cycle;
+    sb_tail++;
+  endfunction
+
+  // Output checker
+  bit  checking = 1'b0;
+  int  outputs_seen = 0;
+  int  first_out_cycle = -1;
+  int  last_out_cycle = -1;
+  int  latency_first = -1;
+  int  slack_least = 1 << 30;
+  real last_out_ns = 0.0;
+
+  function automatic void check_output();
+    int stripe;
+    int index;
+    int latency;
+    int row;
+    int column;
+    logic [7:0] alive_before;
+    logic [47:0] expected;
+    logic [11:0] state;
+
+    if (sb_head == sb_tail) begin
+      fail($sformatf("output quad %012h while none is expected", out_quad));
+      return;
+    end
+    stripe = sb_stripe[sb_head % SCOREBOARD_DEPTH];
+    index = sb_index[sb_head % SCOREBOARD_DEPTH];
+    latency = core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH];
+    sb_head++;
+    row = index / width;
+    column = index % width;
+
+    // Latency bound and fixed latency
+    assert (latency <= latency_bound)
+      else fail($sformatf("stripe %0d row %0d column %0d: latency %0d cycles exceeds 12W + 24 = %0d",
+                          stripe, row, column, latency, latency_bound));
+    if (latency_first < 0)
+      latency_first = latency;
+    assert (latency == latency_first)
+      else fail($sformatf("stripe %0d row %0d column %0d: latency %0d cycles, earlier quads took %0d",
+                          stripe, row, column, latency, latency_first));
+    if (latency_bound - latency < slack_least)
+      slack_least = latency_bound - latency;
+
+    // Markers
+    assert (out_sol === (column == 0) && out_eol === (column == width - 1) &&
+            out_sos === (index == 0) && out_eos === (index == quads - 1))
+      else fail($sformatf("stripe %0d row %0d column %0d: markers sol %b eol %b sos %b eos %b",
+                          stripe, row, column, out_sol, out_eol, out_sos, out_eos));
+
+    // Data against every outcome still allowed
+    if (stripe_outputs[stripe] == 0) begin
+      prepare_candidates(stripe);
+      stripe_first_out[stripe] = core_cycle;
+      stripe_first_out_ring[stripe] = ring_cycle;
+    end
+    if (stripe_outputs[stripe] != index)
+      fail($sformatf("stripe %0d: quad %0d checked out of order", stripe, index));
+    stripe_outputs[stripe]++;
+    alive_before = stripe_alive[stripe];
+    for (int pattern = 0; pattern < 8; pattern++)
+      if (stripe_alive[stripe][pattern] && expected_store[candidate_offset[stripe][pattern] + index] !== out_quad)
+        stripe_alive[stripe][pattern] = 1'b0;
+    if (stripe_alive[stripe] == '0) begin
+      for (int pattern = 7; pattern >= 0; pattern--)
+        if (alive_before[pattern]) begin
+          expected = expected_store[candidate_offset[stripe][pattern] + index];
+          state = pattern_state(pattern, stripe_base[stripe], stripe_switched[stripe]);
+        end
+      fail($sformatf("stripe %0d row %0d column %0d: expected %012h (settings %03h), got %012h",
+                     stripe, row, column, expected, state, out_quad));
+      stripe_alive[stripe] = alive_before;
+    end
+    if (index == quads - 1) begin
+      if (!stripe_settled(stripe, state))
+        fail($sformatf("stripe %0d: output fits more than one settings outcome", stripe));
+      stripe_state[stripe] = state;
+      stripe_resolved[stripe] = 1'b1;
+    end
+
+    // Throughput
+    if (first_out_cycle < 0) begin
+      first_out_cycle = core_cycle;
+    end
+    last_out_cycle = core_cycle;
+    last_out_ns = $realtime;
+    outputs_seen++;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (checking) begin
+      assert (scan_out === 8'h00)
+        else fail($sformatf("scan_out %02h in functional mode", scan_out));
+      assert (!$isunknown(out_valid) && !$isunknown(ring_busy))
+        else fail("out_valid or ring_busy unknown after reset");
+      if (out_valid === 1'b1) begin
+        assert (!$isunknown({out_quad, out_sol, out_eol, out_sos, out_eos}))
+          else fail("output quad or markers unknown while out_valid");
+        check_output();
+      end
+      if (sb_head != sb_tail && sb_late_reported != sb_head &&
+          core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH] > latency_bound) begin
+        sb_late_reported = sb_head;
+        fail($sformatf("stripe %0d quad %0d not out within 12W + 24 = %0d cycles",
+                       sb_stripe[sb_head % SCOREBOARD_DEPTH], sb_index[sb_head % SCOREBOARD_DEPTH],
+                       latency_bound));
+      end
+    end
+    if (watchdog_cycles > 0 && core_cycle > watchdog_cycles)
+      fatal($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
+  end
+
+  // Input stream, driven at the falling edge
+  int stream_stripe = -1;
+  int stream_index = 0;
+  bit stream_stop = 1'b0;
+  int traffic_start_cycle = -1;
+  real traffic_start_ns = 0.0;
+
+  task automatic drive_beat(input int image, input int index, input int stripe);
+    int column;
+    column = index % width;
+    in_valid = 1'b1;
+    in_quad = input_store[image * quads + index];
+    in_sol = (column == 0);
+    in_eol = (column == width - 1);
+    in_sos = (index == 0);
+    in_eos = (index == quads - 1);
+    if (stripe >= 0)
+      scoreboard_push(stripe, index);
+    if (traffic_start_cycle < 0) begin
+      traffic_start_cycle = core_cycle;
+      traffic_start_ns = $realtime;
+    end
+  endtask
+
+  task automatic drive_idle(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge core_clk);
+      in_valid = 1'b0;
+      in_quad = noise_quad();
+      in_sol = 1'b0;
+      in_eol = 1'b0;
+      in_sos = 1'b0;
+      in_eos = 1'b0;
+      stream_stripe = -1;
+    end
+  endtask
+
+  // Sends the first count beats of a new stripe, from the next falling edge on
+  task automatic send_stripe(input int count);
+    int stripe;
+    @(negedge core_clk);
+    stripe = open_stripe();
+    stream_stripe = stripe;
+    for (int index = 0; index < count; index++) begin
+      if (index > 0)
+        @(negedge core_clk);
+      stream_index = index;
+      drive_beat(stripe_image[stripe], index, stripe);
+    end
+  endtask
+
+  task automatic send_stripes(input int count);
+    for (int stripe = 0; stripe < count; stripe++)
+      send_stripe(quads);
+    drive_idle(1);
+  endtask
+
+  task automatic stream_until_stop();
+    while (!stream_stop)
+      send_stripe(quads);
+    drive_idle(1);
+  endtask
+
+  task automatic wait_drained();
+    int guard;
+    guard = 0;
+    while (sb_head != sb_tail) begin
+      drive_idle(1);
+      guard++;
+      if (guard > latency_bound + 64)
+        fatal("output did not drain");
+    end
+  endtask
+
+  // Core reset in mid-traffic. The interrupted stripe's beats keep coming and must be ignored,
+  // and the port is released at a falling edge.
+  task automatic core_reset_in_traffic(input int image, input int index, input int hold_cycles);
+    @(negedge core_clk);
+    drive_beat(image, index, -1);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b0;
+    sb_head = sb_tail;
+    for (int stripe = 0; stripe < stripes_opened; stripe++)
+      if (!stripe_resolved[stripe])
+        stripe_cut[stripe] = 1'b1;
+    next_explicit = 1'b1;
+    next_base = '0;
+    if (commit_target >= 0 && stripe_cut[commit_target] && stripe_first_out[commit_target] < 0) begin
+      update_pending = 1'b1;
+      pending_mask = ALL_NEW;
+      pending_switched = stripe_switched[commit_target];
+      update_cycle = -1000000;
+      commit_target = -1;
+    end
+    #(core_period_ns / 8.0);
+    assert (out_valid === 1'b0)
+      else fail("out_valid not cleared by core_rst_n");
+    for (int cycle = 1; cycle < hold_cycles; cycle++) begin
+      @(negedge core_clk);
+      drive_beat(image, (index + cycle) % quads, -1);
+      if (request_outstanding)
+        assert (ring_busy === 1'b1)
+          else fail("ring_busy fell during a core reset with an update pending");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drive_beat(image, (index + hold_cycles) % quads, -1);
+  endtask
+
+  // Ring port, driven at the falling edge of ring_clk, where every ring task starts and ends
+  task automatic ring_load(input logic [11:0] state, input int check, input logic [11:0] check_state);
+    for (int position = 0; position < ring_length; position++) begin
+      if (position > 0)
+        @(negedge ring_clk);
+      assert (ring_busy === 1'b0)
+        else fail($sformatf("ring_busy %b during a load, bit %0d", ring_busy, position));
+      if (check == CHECK_ZERO)
+        assert (ring_out === 1'b0)
+          else fail($sformatf("ring bit %0d reads %b after a ring reset, expected 0", position, ring_out));
+      if (check == CHECK_STATE)
+        assert (ring_out === ring_bit(check_state, position))
+          else fail($sformatf("ring bit %0d reads %b, expected %b: the ring is not %0d bits long",
+                              position, ring_out, ring_bit(check_state, position), ring_length));
+      ring_in = ring_bit(state, position);
+      ring_shift = 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    assert (ring_out === ring_bit(state, 0))
+      else fail("ring_out after a load is not the first bit shifted in");
+  endtask
+
+  task automatic ring_request_update(input logic [11:0] state, input logic [7:0] outcomes);
+    int taken_cycle;
+    assert (ring_busy === 1'b0)
+      else fail("ring_busy before an update");
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    taken_cycle = core_cycle;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    assert (ring_busy === 1'b1)
+      else fail("ring_busy not raised by the update");
+    if (stripes_opened > 0 && stream_stripe >= 0 &&
+        stripe_start[stripes_opened - 1] + REQUEST_SEEN_CYCLES >= taken_cycle)
+      fail("bench: update too close to a stripe start");
+    update_pending = 1'b1;
+    pending_mask = outcomes;
+    pending_switched = state;
+    update_cycle = taken_cycle;
+    commit_target = -1;
+    request_outstanding = 1'b1;
+  endtask
+
+  task automatic ring_wait_not_busy(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (ring_busy !== 1'b0) begin
+      if (waited >= limit) begin
+        fail($sformatf("ring_busy still 1 %0d ring cycles after %s", limit, what));
+        return;
+      end
+      @(negedge ring_clk);
+      waited++;
+    end
+  endtask
+
+  // Commit while no stripe is in flight, when every unit copies at once
+  task automatic await_commit_idle();
+    ring_wait_not_busy(BUSY_FALL_RING_CYCLES, "an update while idle");
+    request_outstanding = 1'b0;
+  endtask
+
+  // Commit during traffic, with ring_busy high until the target stripe's last copy
+  task automatic await_commit(input bit check_early);
+    forever begin
+      if (ring_busy === 1'b0)
+        break;
+      if (commit_target >= 0 && stripe_first_out_ring[commit_target] >= 0 &&
+          ring_cycle > stripe_first_out_ring[commit_target] + BUSY_FALL_RING_CYCLES) begin
+        fail($sformatf("ring_busy still 1 %0d ring cycles after the first output quad of stripe %0d",
+                       BUSY_FALL_RING_CYCLES, commit_target));
+        return;
+      end
+      @(negedge ring_clk);
+    end
+    request_outstanding = 1'b0;
+    if (check_early) begin
+      if (commit_target < 0)
+        fail("ring_busy fell before the first stripe after the update started");
+      else if (core_cycle < stripe_start[commit_target] + 10 * width)
+        fail($sformatf("ring_busy fell %0d cycles after stripe %0d started, before its coring copy",
+                       core_cycle - stripe_start[commit_target], commit_target));
+    end
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  task automatic load_and_commit_idle(input logic [11:0] state);
+    @(negedge ring_clk);
+    ring_load(state, CHECK_NONE, '0);
+    ring_request_update(state, ALL_NEW);
+    await_commit_idle();
+  endtask
+
+  // Waits until the stream is in the first half of a stripe, far from both ends
+  task automatic wait_mid_stripe();
+    int guard;
+    guard = 0;
+    while (!(stream_stripe >= 0 && stream_index >= quads / 4 && stream_index < quads / 2)) begin
+      @(negedge ring_clk);
+      guard++;
+      if (guard > 100000)
+        fatal("stream never reached mid-stripe");
+    end
+  endtask
+
+  task automatic wait_target_opened();
+    int guard;
+    guard = 0;
+    while (update_pending || commit_target < 0) begin
+      @(negedge ring_clk);
+      guard++;
+      if (guard > 100000)
+        fatal("the stripe after the update never started");
+    end
+  endtask
+
+  task automatic wait_stripes_opened(input int count);
+    int guard;
+    guard = 0;
+    while (stripes_opened < count) begin
+      @(negedge ring_clk);
+      guard++;
+      if (guard > 100000)
+        fatal("stream stopped early");
+    end
+  endtask
+
+  // Ring reset. ring_busy is 1 from assertion until the release has passed the synchroniser.
+  // Returns at the falling edge where ring_busy is first seen low.
+  task automatic ring_reset_pulse(input int hold_cycles, input bit shift_meanwhile,
+                                  input int target, input logic [7:0] outcomes);
+    ring_rst_n = 1'b0;
+    request_outstanding = 1'b0;
+    if (target >= 0 && target < stripes_opened) begin
+      stripe_alive[target] = stripe_alive[target] & outcomes;
+      if (stripe_alive[target] == '0)
+        fail($sformatf("stripe %0d: its output so far fits no outcome the ring reset allows", target));
+    end else if (update_pending) begin
+      pending_mask = (target >= 0) ? (pending_mask & outcomes) : ALL_OLD;
+    end
+    #1;
+    assert (ring_busy === 1'b1)
+      else fail("ring_busy not 1 at ring reset");
+    if (shift_meanwhile) begin
+      ring_shift = 1'b1;
+      ring_in = 1'b1;
+    end
+    for (int cycle = 0; cycle < hold_cycles; cycle++) begin
+      @(negedge ring_clk);
+      ring_in = noise_bit();
+      assert (ring_busy === 1'b1)
+        else fail("ring_busy fell during ring reset");
+    end
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    assert (ring_busy === 1'b1)
+      else fail("ring_busy fell one ring edge after the reset release, inside the synchroniser");
+    ring_wait_not_busy(RING_RELEASE_RING_CYCLES, "the ring reset release");
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  // Reset at start
+  task automatic power_on_reset();
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge core_clk);
+    checking = 1'b1;
+    repeat (6) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) begin
+      @(negedge ring_clk);
+      assert (ring_busy === 1'b1)
+        else fail("ring_busy not 1 during ring reset");
+    end
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_wait_not_busy(RING_RELEASE_RING_CYCLES, "the first ring reset release");
+  endtask
+
+  // Runs
+
+  // Loaded settings, then back-to-back stripes
+  task automatic run_stripes(input int count);
+    load_and_commit_idle(uniform_state(1));
+    ring_idle(2);
+    send_stripes(count);
+  endtask
+
+  // k0 = 0 committed during traffic that runs on the reset defaults
+  task automatic run_identity();
+    fork
+      stream_until_stop();
+      begin
+        @(negedge ring_clk);
+        ring_load(uniform_state(1), CHECK_NONE, '0);
+        wait_mid_stripe();
+        ring_request_update(uniform_state(1), ALL_NEW);
+        await_commit(1'b1);
+        wait_stripes_opened(commit_target + 2);
+        stream_stop = 1'b1;
+      end
+    join
+  endtask
+
+  // Load during traffic with read-back, commit in mid-stripe, shifts while busy
+  task automatic run_ring_commit();
+    load_and_commit_idle(uniform_state(1));
+    fork
+      stream_until_stop();
+      begin
+        ring_load(uniform_state(2), CHECK_STATE, uniform_state(1));
+        wait_mid_stripe();
+        ring_request_update(uniform_state(2), ALL_NEW);
+        for (int cycle = 0; cycle < 24; cycle++) begin
+          assert (ring_busy === 1'b1)
+            else fail("ring_busy fell right after the update");
+          ring_shift = 1'b1;
+          ring_in = noise_bit();
+          @(negedge ring_clk);
+        end
+        ring_shift = 1'b0;
+        ring_in = 1'b0;
+        await_commit(1'b1);
+        wait_stripes_opened(commit_target + 2);
+        stream_stop = 1'b1;
+      end
+    join
+  endtask
+
+  // Ring reset alone in mid-traffic, then a load from the first ring cycle after ring_busy falls
+  task automatic run_ring_reset();
+    load_and_commit_idle(uniform_state(1));
+    fork
+      stream_until_stop();
+      begin
+        wait_stripes_opened(2);
+        wait_mid_stripe();
+        ring_reset_pulse(4, 1'b1, -1, ALL_OLD);
+        ring_load(uniform_state(2), CHECK_ZERO, '0);
+        wait_mid_stripe();
+        ring_request_update(uniform_state(2), ALL_NEW);
+        await_commit(1'b1);
+        wait_stripes_opened(commit_target + 2);
+        stream_stop = 1'b1;
+      end
+    join
+  endtask
+
+  // Core reset alone in mid-traffic, twice, without and then with an update pending
+  bit reset_target_armed = 1'b0;
+
+  task automatic run_core_reset();
+    load_and_commit_idle(uniform_state(1));
+    fork
+      begin
+        send_stripe(quads);
+        send_stripe(5 * width + 17);
+        core_reset_in_traffic(stripe_image[stripes_opened - 1], 5 * width + 17, 20);
+        @(negedge core_clk);
+        drive_beat(stripe_image[stripes_opened - 1], 5 * width + 38, -1);
+        // in_sos in the first cycle after the synchronised release
+        while (!stream_stop) begin
+          if (reset_target_armed && update_pending) begin
+            reset_target_armed = 1'b0;
+            send_stripe(3 * width + 5);
+            core_reset_in_traffic(stripe_image[stripes_opened - 1], 3 * width + 5, 30);
+            for (int index = quads - 40; index < quads; index++) begin
+              @(negedge core_clk);
+              drive_beat(stripe_image[stripes_opened - 1], index, -1);
+            end
+          end
+          send_stripe(quads);
+        end
+        drive_idle(1);
+      end
+      begin
+        wait_stripes_opened(3);
+        wait_mid_stripe();
+        ring_request_update(uniform_state(1), ALL_NEW);
+        await_commit(1'b1);
+        ring_load(uniform_state(2), CHECK_STATE, uniform_state(1));
+        wait_mid_stripe();
+        reset_target_armed = 1'b1;
+        ring_request_update(uniform_state(2), ALL_NEW);
+        await_commit(1'b0);
+        wait_target_opened();
+        wait_stripes_opened(commit_target + 2);
+        stream_stop = 1'b1;
+      end
+    join
+  endtask
+
+  // Ring reset at offsets around each unit's copy. Each trial loads the opposite settings in
+  // every unit, so each unit's outcome shows in the output.
+  function automatic logic [7:0] reset_outcomes(input int reset_cycle, input int start, input int latency);
+    bit black_new;
+    bit black_old;
+    bit bilateral_new;
+    bit bilateral_old;
+    bit coring_new;
+    bit coring_old;
+    logic [7:0] outcomes;
+    // Copies finished before the assertion are kept, and copies that the core can only reach after
+    // it has seen the request drop are cancelled. Bounds follow each unit's boundary, with margin.
+    black_new = reset_cycle >= start + 16;
+    black_old = reset_cycle <= start - 6;
+    bilateral_new = reset_cycle >= start + latency;
+    bilateral_old = reset_cycle <= start + 8 * width - 24;
+    coring_new = reset_cycle >= start + latency;
+    coring_old = reset_cycle <= start + 10 * width - 24;
+    outcomes = '0;
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      if (IN_ORDER[pattern] &&
+          !(pattern[0] ? black_old : black_new) &&
+          !(pattern[1] ? bilateral_old : bilateral_new) &&
+          !(pattern[2] ? coring_old : coring_new))
+        outcomes[pattern] = 1'b1;
+    end
+    return outcomes;
+  endfunction
+
+  function automatic logic [11:0] opposite_state(input logic [11:0] state);
+    logic [11:0] result;
+    result[11:8] = (state[11:8] == 4'd1) ? 4'd2 : 4'd1;
+    result[7:4] = (state[7:4] == 4'd1) ? 4'd2 : 4'd1;
+    result[3:0] = (state[3:0] == 4'd1) ? 4'd2 : 4'd1;
+    return result;
+  endfunction
+
+  task automatic run_ring_reset_sweep();
+    int offsets [8];
+    logic [11:0] current;
+    logic [11:0] next;
+    logic [7:0] outcomes;
+    int target;
+    int start;
+    int guard;
+
+    load_and_commit_idle(uniform_state(1));
+    current = uniform_state(1);
+    fork
+      stream_until_stop();
+      begin
+        for (int trial = 0; trial < 8; trial++) begin
+          next = opposite_state(current);
+          @(negedge ring_clk);
+          ring_load(next, (trial == 0) ? CHECK_STATE : CHECK_ZERO, current);
+          if (latency_first < 0)
+            fatal("no latency measured before the sweep");
+          offsets[0] = -300;
+          offsets[1] = -2;
+          offsets[2] = 2;
+          offsets[3] = 4 * width;
+          offsets[4] = 8 * width;
+          offsets[5] = 9 * width;
+          offsets[6] = latency_first - 3;
+          offsets[7] = latency_first + 2;
+
+          wait_mid_stripe();
+          ring_request_update(next, IN_ORDER);
+          target = stream_stripe + 1;
+          start = stripe_start[stream_stripe] + quads;
+          while (core_cycle < start + offsets[trial])
+            @(negedge core_clk);
+          if (target < stripes_opened && stripe_start[target] != start)
+            fatal("bench: stream not back to back");
+          outcomes = reset_outcomes(core_cycle, start, latency_first);
+          ring_reset_pulse(4, 1'b0, target, outcomes);
+
+          guard = 0;
+          while (!stripe_settled(target, current)) begin
+            @(negedge core_clk);
+            guard++;
+            if (guard > latency_bound + 2 * quads)
+              fatal($sformatf("sweep trial %0d: stripe %0d never settled", trial, target));
+          end
+          $display("ring reset sweep: trial %0d, reset %0d cycles after stripe %0d started, settings %03h",
+                   trial, offsets[trial], target, current);
+        end
+        stream_stop = 1'b1;
+      end
+    join
+  endtask
+
+  // Random sizes and settings, with a commit while idle between stripes
+  task automatic run_random_config();
+    load_and_commit_idle(uniform_state(1));
+    fork
+      send_stripes(2);
+      ring_load(uniform_state(2), CHECK_STATE, uniform_state(1));
+    join
+    // Idle means no stripe in flight, so we leave two periods after the last output quad
+    wait_drained();
+    drive_idle(2 * width + 64);
+    @(negedge ring_clk);
+    ring_request_update(uniform_state(2), ALL_NEW);
+    await_commit_idle();
+    send_stripes(1);
+  endtask
+
+  // End of a run
+  task automatic finish_run();
+    real quads_per_cycle;
+    wait_drained();
+    drive_idle(2 * width);
+    for (int stripe = 0; stripe < stripes_opened; stripe++)
+      if (!stripe_cut[stripe] && !stripe_resolved[stripe])
+        fail($sformatf("stripe %0d: output incomplete", stripe));
+    if (request_outstanding)
+      fail("an update was never committed");
+
+    quads_per_cycle = (outputs_seen > 0) ? real'(outputs_seen) / real'(last_out_cycle - first_out_cycle + 1) : 0.0;
+    $display("%0d stripes, %0d output quads, latency %0d cycles, bound %0d", stripes_opened, outputs_seen,
+             latency_first, latency_bound);
+    if (test_name == "workload") begin
+      assert (outputs_seen == last_out_cycle - first_out_cycle + 1)
+        else fail($sformatf("output not gap-free: %0d quads in %0d cycles", outputs_seen,
+                            last_out_cycle - first_out_cycle + 1));
+      $display("FIGURE quads_per_cycle %0.4f", quads_per_cycle);
+      $display("FIGURE latency_slack_cycles %0d", slack_least);
+      $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
+      $display("FIGURE traffic_end_ns %0.1f", last_out_ns);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    if (outputs_seen == 0)
+      fail("no output");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin : main
+    load_case();
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "stripe_ends": watchdog_cycles = 45000;
+      "narrow": watchdog_cycles = 30000;
+      "core_reset": watchdog_cycles = 70000;
+      "ring_reset": watchdog_cycles = 60000;
+      "ring_commit": watchdog_cycles = 60000;
+      "ring_reset_sweep": watchdog_cycles = 240000;
+      "identity": watchdog_cycles = 40000;
+      "random_config": watchdog_cycles = 60000;
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    power_on_reset();
+    case (test_name)
+      "workload": run_stripes(3);
+      "stripe_ends": run_stripes(3);
+      "narrow": run_stripes(2);
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring_commit": run_ring_commit();
+      "ring_reset_sweep": run_ring_reset_sweep();
+      "identity": run_identity();
+      "random_config": run_random_config();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule
