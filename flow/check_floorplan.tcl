@@ -1,0 +1,397 @@
+# Floorplan and scan targets held against a placed DEF; exits 1 on any miss
+
+source flow/settings.tcl
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/6_detailed_place.def"}]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $def_file
+source $build_dir/channels.tcl
+set modules [read_hierarchy $synth_dir/$design.hierarchy.tsv]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+  puts "MISS: $text"
+}
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# Outline: about 1.6:1, long side west to east
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set ratio [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $ratio]
+if {abs($ratio - $aspect_ratio) > 0.05} {
+  miss [format "outline is %.3f:1, not %.1f:1" $ratio $aspect_ratio]
+}
+
+# Macros: sixteen of the kit's 256x48, level-0 in rows facing the north channel and the
+# spine, coarse ones facing the south channel
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 16} {
+  miss "[llength $macros] macros, not 16"
+}
+set macro_area 0.0
+set rows {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [um [$box dx]] * [um [$box dy]]}]
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    miss "[$inst getName] is a [[$inst getMaster] getName]"
+  }
+  dict lappend rows [$box yMin] $inst
+}
+set row_keys [lsort -integer [dict keys $rows]]
+if {[llength $row_keys] != 6} {
+  miss "macros stand in [llength $row_keys] rows, not 6"
+}
+
+# A row's pins face north in MX and south in R0; channels lie between an MX row and the
+# R0 row above it
+set facing {}
+foreach key $row_keys {
+  set orientations [lsort -unique [lmap inst [dict get $rows $key] {$inst getOrient}]]
+  if {[llength $orientations] != 1 || [lindex $orientations 0] ni {R0 MX}} {
+    miss [format "row at %.2f um has orientations %s, not one of R0 and MX" [um $key] $orientations]
+  }
+  lappend facing [lindex $orientations 0]
+}
+set expected {MX R0 MX R0 MX R0}
+if {$facing ne $expected} {
+  miss "row orientations from south to north are $facing, not $expected"
+}
+set channel_rows {south {0 1} spine {2 3} north {4 5}}
+foreach channel {south spine north} {
+  set kinds {}
+  set count 0
+  foreach index [dict get $channel_rows $channel] {
+    foreach inst [dict get $rows [lindex $row_keys $index]] {
+      set above [dict values [modules_above $modules [$inst getName]]]
+      lappend kinds [expr {"bnr_coarse" in $above ? "coarse" : ("bnr_level0" in $above ? "level0" : "other")}]
+      incr count
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  set want [expr {$channel eq "south" ? {coarse 4} : {level0 6}}]
+  puts "channel $channel: $count macros, $kinds"
+  if {$kinds ne [lindex $want 0] || $count != [lindex $want 1]} {
+    miss "channel $channel faces $count macros of kinds $kinds, not [lindex $want 1] [lindex $want 0]"
+  }
+}
+
+# Two aligned gaps of about 100 um in every row
+set gap_starts {}
+foreach key $row_keys {
+  set boxes [lsort -integer -index 0 [lmap inst [dict get $rows $key] {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+  set starts {}
+  for {set slot 1} {$slot < [llength $boxes]} {incr slot} {
+    set gap [um [expr {[lindex $boxes $slot 0] - [lindex $boxes $slot-1 1]}]]
+    if {$gap < 90.0 || $gap > 150.0} {
+      miss [format "row at %.2f um has a gap of %.2f um" [um $key] $gap]
+    }
+    lappend starts [lindex $boxes $slot-1 1]
+  }
+  lappend gap_starts $starts
+}
+
+# Rows 5 and 6 end after two macros, so their one gap lines up with the first of the others
+set full [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $gap_starts] 0]
+foreach starts $gap_starts {
+  if {[llength $full] != 2 || $starts ne [lrange $full 0 [expr {[llength $starts] - 1}]]} {
+    miss "gaps are not aligned from row to row: $gap_starts"
+    break
+  }
+}
+
+# Keep-outs: no cell and no row within the halo of a macro
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set cell_area 0.0
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+if {$intruders > 0} {
+  miss "$intruders cells within $macro_halo um of a macro"
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      miss "row [$row getName] lies within the halo of [$macro getName]"
+    }
+  }
+}
+
+# Utilisation: 53% at placement start, lower only where the row of macros set the width
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set macro_width [um [[[ord::get_db] findMaster $sram_master] getWidth]]
+set row_width [expr {3 * $macro_width + 2 * $macro_gap + 2 * $edge_space}]
+puts [format "utilisation: %.1f%% at placement start, %.1f%% placed" [expr {100 * $starting_utilisation}] \
+  [expr {100 * $cell_area / $free_area}]]
+if {$starting_utilisation > $target_utilisation + 0.01} {
+  miss [format "starting utilisation %.1f%% is over %.0f%%" [expr {100 * $starting_utilisation}] [expr {100 * $target_utilisation}]]
+}
+# Repairs add buffers after placement starts, but a placed design far above its floorplan's
+# figure was laid out in another outline
+if {$cell_area / $free_area > $starting_utilisation + 0.10} {
+  miss [format "placed utilisation %.1f%% is far above the floorplan's %.1f%%" [expr {100 * $cell_area / $free_area}] \
+    [expr {100 * $starting_utilisation}]]
+}
+if {$starting_utilisation < $target_utilisation - 0.01 && $core_width > $row_width + 1.0} {
+  miss [format "starting utilisation %.1f%% is under %.0f%% while the macros do not set the width" \
+    [expr {100 * $starting_utilisation}] [expr {100 * $target_utilisation}]]
+}
+
+# Pin sides: stream in west, stream out east, the rest south; pins on signal layers
+set die [$block getDieArea]
+set spine_row [lindex [dict get $rows [lindex $row_keys 2]] 0]
+set spine_low [expr {[lindex $row_keys 2] + [[$spine_row getBBox] getDY]}]
+set spine_high [lindex $row_keys 3]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    miss "port $name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+    miss "port $name is on $layer"
+  }
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  if {[string match in_* $name]} {
+    set want west
+  } elseif {[string match out_* $name]} {
+    set want east
+  } else {
+    set want south
+  }
+  if {$side ne $want} {
+    miss "port $name is on the $side edge, not the $want edge"
+  } elseif {$side in {west east} && ([$box yMin] < $spine_low || [$box yMax] > $spine_high)} {
+    miss [format "port %s at %.2f um lies outside the spine" $name [um [$box yMin]]]
+  }
+}
+
+# Routing layers: signals on Metal1 to Metal5, the top straps on TopMetal1 and TopMetal2
+lassign [split $signal_layers -] low high
+set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+if {[lsearch $order $low] < 0 || [lsearch $order $high] < 0 || [lsearch $order $high] > 4} {
+  miss "signal layers $signal_layers reach beyond Metal1 to Metal5"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach layer [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] {
+    if {[lsearch $order $layer] > 4} {
+      miss "net [$net getName] is routed on $layer"
+      break
+    }
+  }
+}
+foreach supply {VDD VSS} {
+  set layers {}
+  set net [$block findNet $supply]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  foreach layer {Metal1 Metal5 TopMetal1 TopMetal2} {
+    if {$layer ni $layers} {
+      miss "$supply has no straps on $layer"
+    }
+  }
+}
+
+# Scan: every chain from scan_in through SCD pins to an AND with scan_mode and scan_out,
+# one clock domain a chain, balanced within each domain
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [list cell $iterm]
+    }
+  }
+  return {}
+}
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+      return $driver
+    }
+    if {$kind ne "cell"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+# The driver behind buffers, delay cells and pairs of inverters
+proc through_buffers {net} {
+  set inverted 0
+  while {1} {
+    lassign [driver_of $net] kind driver
+    if {$kind ne "cell" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[[$driver getInst] getMaster] getName] -> type]} {
+      if {$inverted} {
+        return [list inverted $driver]
+      }
+      return [list $kind $driver]
+    }
+    if {$type eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+  if {[regexp {^sg13g2_(dfrbpq?|dlh|dll)} [[$inst getMaster] getName]]} {
+    miss "[$inst getName] is a [[$inst getMaster] getName], not a scan flop"
+  }
+}
+set chains {}
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+  incr chain_count
+  lassign [through_buffers [$bterm getNet]] kind driver
+  set gate [expr {$kind eq "cell" ? [$driver getInst] : "NULL"}]
+  if {$gate eq "NULL" || ![string match sg13g2_and2_* [[$gate getMaster] getName]]} {
+    miss "scan_out\[$index\] is not driven by an AND gate"
+    continue
+  }
+  set tail ""
+  set gated 0
+  foreach pin {A B} {
+    lassign [through_buffers [[$gate findITerm $pin] getNet]] kind source
+    if {$kind eq "port" && $source eq "scan_mode"} {
+      set gated 1
+    } elseif {$kind eq "cell"} {
+      set tail [$source getInst]
+    }
+  }
+  if {!$gated || $tail eq ""} {
+    miss "scan_out\[$index\] is not the last flop's output gated by scan_mode"
+    continue
+  }
+
+  # Walk back from the last flop through the SCD pins
+  set length 0
+  set domains {}
+  set inst $tail
+  while {1} {
+    if {![dict exists $scan_flops [$inst getName]]} {
+      miss "chain $index passes [$inst getName], which is no scan flop"
+      break
+    }
+    if {[dict get $scan_flops [$inst getName]]} {
+      miss "[$inst getName] lies in two chains"
+      break
+    }
+    dict set scan_flops [$inst getName] 1
+    incr length
+    lappend domains [clock_port [[$inst findITerm CLK] getNet]]
+    if {[[$inst findITerm SCE] getNet] eq "NULL" || [lindex [through_buffers [[$inst findITerm SCE] getNet]] 1] ne "scan_en"} {
+      miss "[$inst getName] does not take its scan enable from scan_en"
+    }
+    lassign [through_buffers [[$inst findITerm SCD] getNet]] kind source
+    if {$kind eq "port"} {
+      if {$source ne "scan_in\[$index\]"} {
+        miss "chain $index starts at $source"
+      }
+      break
+    }
+    if {$kind ne "cell"} {
+      miss "chain $index is open at [$inst getName]"
+      break
+    }
+    set inst [$source getInst]
+  }
+  set domains [lsort -unique $domains]
+  puts "scan chain $index: $length flops on $domains"
+  if {[llength $domains] != 1} {
+    miss "chain $index mixes clock domains $domains"
+  }
+  dict lappend chains [lindex $domains 0] $length
+}
+if {$chain_count != $scan_chain_count} {
+  miss "$chain_count scan chains, not $scan_chain_count"
+}
+dict for {domain lengths} $chains {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > 1} {
+    miss "chains on $domain differ by $spread flops: $lengths"
+  }
+}
+set unstitched [llength [lsearch -all [dict values $scan_flops] 0]]
+if {$unstitched > 0} {
+  miss "$unstitched scan flops are in no chain"
+}
+
+# scan_en reaches its flops through a buffer tree
+set fanout [expr {[llength [[[$block findBTerm scan_en] getNet] getITerms]]}]
+if {$fanout > 8} {
+  miss "scan_en drives $fanout pins without a buffer"
+}
+
+if {[llength $misses] > 0} {
+  puts "floorplan check: [llength $misses] misses in $def_file"
+  exit 1
+}
+puts "floorplan check: all targets held in $def_file"
+exit 0
