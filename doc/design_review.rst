@@ -1,0 +1,134 @@
+Serrana-BNR plan review
+=======================
+
+The plan was reviewed once before design work, by readers who had only the
+requirements and the plan, and each finding was fixed in the plan before the
+specification was written. The table keeps each finding's failing case, its
+severity, the fix, and the test or run that covers it now. Bench runs are those
+of ``tb/bnr_tb.sv`` (``+test=NAME``), the cycle-level check is
+``model/schedule.py`` with its tests in ``tests/test_schedule.py``, and runs
+are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - W = 256 with each coarse row in one half-macro: one macro needs about 310
+       accesses in 256 cycles, and a four-entry write buffer cannot absorb it
+     - high
+     - every row's columns interleaved over the four macros with a row-dependent
+       offset; fixed-phase access pick; buffer depth checked every cycle
+     - cycle-level check (``--map whole-row`` fails, the interleave passes for
+       W = 128 to 256); RTL assertions on buffer overflow and lane conflicts in
+       every bench run; bench run workload
+   * - R2
+     - back-to-back stripes at W = 256: three R1 rows live at the boundary with
+       two fixed R1 slots, so output row H - 1 of every stripe but the last is
+       wrong
+     - high
+     - one pool of seven tagged slots for G1 and R1 rows with a free list
+     - cycle-level check (``--slots fixed`` fails, the pool passes across
+       boundaries); bench run stripe_ends
+   * - R3
+     - back-to-back stripes never leave the block idle, so a commit that waits
+       for idle never happens
+     - high
+     - each unit keeps its own active settings and copies at its own boundary
+       of the first stripe after the request
+     - bench run ring_commit
+   * - R4
+     - a ring reset shortly after the core took a request clears the shadow while
+       the core may still copy it
+     - high
+     - the request drops at once, the shadow clears two ring cycles later, and the
+       core cancels copies not yet made
+     - bench run ring_reset_sweep
+   * - R5
+     - shifts in the first ring cycles after a ring reset release are lost, and an
+       in_sos right after a core reset release loses the stripe's first quad
+     - medium
+     - ring_busy is 1 until the ring release has passed its synchroniser; the
+       stream accepts the first in_sos after the core release
+     - bench runs core_reset and ring_reset
+   * - R6
+     - the spare macro sites left the north channel five sites for six level-0
+       macros
+     - high
+     - rows 1 to 4 hold the twelve level-0 macros, rows 5 and 6 the coarse
+       macros, and the spare sites are at the east ends of rows 5 and 6
+     - floorplan script and the floorplan check (macros per channel)
+   * - R7
+     - the north channel held 109% of its area at a 53% target
+     - high
+     - channel heights from each channel's own cell area; only the coring tables
+       and lookups stay north
+     - first placement, cell area per channel against channel area
+       (``runs/``)
+   * - R8
+     - the plan gave the wrong reason for taking the level-0 detail against E1
+     - medium
+     - the specification gives the bandwidth reason and states that k0 = 0
+       outputs G0 exactly
+     - ``tests/test_model.py`` (flat noisy patch at k0 = 0 and at the planned
+       gain, and the identity); bench run identity
+   * - R9
+     - the bilateral's range index divided by a per-sample sigma, about 5,000
+       cells the plan left out
+     - medium
+     - range index min(abs difference >> shift, 15) into a per-plane table, no
+       division
+     - the bit-exact model; synthesis of the bilateral alone (``runs/``)
+   * - R10
+     - the size estimate was low and the outline too narrow for a row of three
+       macros
+     - medium
+     - NOISE_SEGMENTS and the outline set from the first synthesis
+     - first synthesis at NOISE_SEGMENTS = 8, 16 and 20 (``runs/``)
+   * - R11
+     - 25 gate levels a stage do not fit 7.30 ns at the slow corner
+     - medium
+     - pipelined to about 20 levels
+     - placed timing at 7.575 and 7.30 ns (``runs/``)
+   * - R12
+     - L larger than planned, so narrow stripes fail the level-0 rotation
+     - medium
+     - stripes 128 to 256 quads wide
+     - cycle-level check (latency per W); bench run narrow
+   * - R13
+     - SRAM input hold of about 1 ns at the slow corner needs delay cells
+     - medium
+     - hold checked at both corners from the first placement, with delay cells
+       at the SRAM inputs
+     - open: hold is judged after the clock tree, in the first full pass
+
+A later finding of the same kind came from the cycle-level check and changed
+the schedule before the RTL was frozen:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - the plan's window for G2(0) in periods 6 and 7 meets the previous
+       stripe's last window when stripes follow back to back
+     - high
+     - G2(0) is made in window 0 together with B1(0)
+     - cycle-level check across boundaries; bench runs workload and stripe_ends
+   * - S2
+     - releasing an R1 slot when its last reading row starts lets a G1 row of a
+       stripe that starts an odd number of periods later overwrite it
+     - high
+     - the slot is released at the end of that row's period
+     - cycle-level check (``--r1-release start`` fails with gaps of 1 and 3
+       periods)
