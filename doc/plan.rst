@@ -354,11 +354,12 @@ Slot pool
 ~~~~~~~~~
 
 G1 and R1 rows share seven slots, each with a tag (kind, stripe parity, row mod
-16), handed out lowest first from a free list when a row's first word is
-written. A G1 row is released at the end of the second period of the last
-window that reads it. An R1 row is released at the end of the period in which
-its last reading output row starts, so the next row can be written behind that
-last read, column by column. The writer then trails the reader by at least
+16), handed out lowest first from a free list in the cycle before a row's first
+word is pushed. A G1 row is released once the last window that reads it has
+issued its last read, in cycle 4 WINDOW_LEAD of the period after that window.
+An R1 row is released during the period in which its last reading output row
+starts, and its slot is not handed out again before the next period, so the
+next row can be written behind that last read, column by column. The writer then trails the reader by at least
 W - E1_DELAY cycles, more than the four columns that share a word group.
 
 Releasing an R1 row at the start of its last reading row would be enough for
@@ -370,21 +371,23 @@ R1(14) after G1(0) of the next stripe has overwritten it). The cycle-level
 check covers gaps of 0 to 11 periods.
 
 Steady state uses five G1 and two R1 slots: G1(n) lives from period 2n + 2 to
-the end of period 2n + 11, and R1(m) from period 2m + 8 to the start of
-output row 2m + 1. At the bottom of a stripe the mirror keeps R1(H/2 - 2) alive
-until output row H - 1 while the next stripe's R1(0) is written from period
-H + 8. Three R1 rows are then live. The last G1 row of the stripe is released
-at the end of period H + 7, because no window H/2 exists, and its slot takes the
-next stripe's R1(0). Fixed roles would need 4.5W words and fail above W = 224
+early in period 2n + 12, and R1(m) from period 2m + 8 to output row 2m + 1.
+At the bottom of a stripe the mirror keeps R1(H/2 - 2) alive until output row
+H - 1 while the next stripe's R1(0) is written from period H + 8. Three R1 rows
+are then live. The last G1 row of the stripe is released early in period H + 8,
+because no window H/2 exists, and its slot takes the next stripe's R1(0). Fixed roles would need 4.5W words and fail above W = 224
 (R2 in the review).
 
 Frame schedule and access pick
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Coarse accesses are grouped in frames of four cycles, aligned to the period
-(frame f holds cycles 4f .. 4f + 3, phase t = cycle mod 4). In each frame the
-readers present their requests, and the bank serves them in the next frame in
-fixed phases:
+(frame f holds cycles 4f .. 4f + 3, phase t = cycle mod 4). The readers load
+the requests of frame f at the end of cycle 4f + 1 and hold them for four
+cycles. The read of phase t is routed to its macro in cycle 4f + 2 + t, picked
+in cycle 4f + 3 + t, and reaches the macro pins in the cycle after the pick.
+Its data is at the reader in cycle 4f + 6 + t, from the capture flops at the
+macro or, for a read that hits the write buffer, from the buffer entry.
 
 .. list-table:: Reads in a frame (alpha = macro of the first G1 lane's word)
    :header-rows: 1
@@ -400,7 +403,14 @@ fixed phases:
      - the word on macro alpha + t + 1
    * - window G2 lane
      - at most one word
-     - first phase in which its macro is free
+     - phase 1 on macro alpha, phase 2 on alpha + 1, phase 0 on the others
+
+In a frame without window G1 requests alpha is 0. Output row y asks for
+columns 2P and 2P + 1 in frame (E1_DELAY - 16) / 4 + P of period y + 10. The
+G2 lane of window m asks for word g >> 1 in frame WINDOW_LEAD + 2 + g
+(g = 0 .. W/2 - 1), of G2((m - 1) >> 1) for even g and, in even windows, of
+G2(m / 2) for odd g. Window 0 reads no G2 row. The last frames of both window
+lanes fall into the next window's first frames.
 
 The three readers never meet on one macro in one phase. In every phase, a
 macro without a read commits the oldest entry of its write buffer. The access
@@ -409,13 +419,31 @@ completes in one cycle.
 
 Writes go through a four-entry associative buffer per macro. The G1 writer
 pushes in phases 0 and 2, the R1 writer in phase 1 and the G2 writer in phase
-3, so one push reaches the buffers per cycle. A read whose address matches a
-buffered entry takes the buffer's data. The model checks, cycle by cycle, that
-no buffer overflows and that every read follows the write of its word, for
-W = 128, 192, 244 and 256 across back-to-back stripes.
+3, so one push reaches the buffers per cycle. G1(n, j) is pushed two cycles
+after it arrives, and G2(k, i) in cycle 4 WINDOW_LEAD + 27 + 8i of the first
+period of the window that makes it. A push is seen by the pick from the next
+cycle on. A read whose address matches a buffered entry takes that entry's
+data and leaves its macro idle, so nothing is committed there in that cycle.
+A buffer never holds one address twice.
 
-Read data is captured at each macro's pins and reaches the reader two frames
-after the request.
+Slots change hands at fixed cycles. A G1 row takes its slot one cycle after
+its first word arrives, and an R1 row one cycle before its first push. These
+are different cycles of every period, so one row at most takes a slot in a
+cycle. The lowest free slot is taken, and a release in the same cycle is not
+seen. A window looks up its G1 rows by tag in cycle 2 of its first period, and
+an output row its R1 rows in cycle 2 of its period. Lane 4 of a five-lane
+window m >= 1 reads G1(m + 3), which is still being written, and takes that
+row's slot from the G1 writer as the request is routed. Window m releases
+G1(m - 1), and in the stripe's last window also G1(m), in cycle
+4 WINDOW_LEAD of period 2m + 10, when its last reads of them are picked.
+Output row y releases the R1 rows that it reads last in cycle E1_DELAY - 12 of
+period y + 10. That is after both allocation cycles of the period, so a
+released R1 slot is taken again only in a later period.
+
+The model follows these cycles and checks port use, buffer depth, slot
+occupancy, the level-0 rotation and that every read returns the last word
+written to its address, for W = 128 to 256 in steps of 4, H = 16, 20, 32, 36
+and 64, stripes back to back, gaps of 1 to 11 periods and restarts after idle.
 
 
 Clocks and resets

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Cycle-level check of the level-0 and coarse banks under the specified schedule."""
+"""Cycle-level check of the level-0 and coarse banks on the RTL's timeline."""
 
 import argparse
+import bisect
 import re
 import sys
 from dataclasses import dataclass, field, fields, replace
 from pathlib import Path
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "bnr_pkg.sv"
+PACKAGE_NAMES = ("G1_DELAY", "WINDOW_LEAD", "BILATERAL_PIPE", "E1_DELAY")
 
 LEVEL0_MACROS = 12
 COARSE_MACROS = 4
@@ -19,39 +21,99 @@ G2_BASE = 224
 G2_WORDS = 16
 HALF_MACRO = 128
 
+# Last plane that the column stage takes from each G1 lane register; later planes come from copies
+LANE_LAST_PLANE = (0, 1, 2, 3, 2)
+
+# Phase of the G2 lane by its macro less alpha
+G2_PHASE = (1, 2, 0, 0)
+
+PUSH_PHASES = {"G1": (0, 2), "R1": (1,), "G2": (3,)}
+
 
 @dataclass(frozen=True)
 class Constants:
-    # Level-0 bank, cycles after the input register holds quad (p, x)
-    LEVEL0_WRITE_DELAY: int = 3
-    LEVEL0_TAP_DELAY: int = 3
-    LEVEL0_OUTPUT_LEAD: int = 3
-
-    # G1 writer: G1(n, j) pushed in cycle 2j + G1_DELAY of period 2n + 2
     G1_DELAY: int = 10
-
-    # Window: G1 column f requested in frame WINDOW_LEAD + f of period 2m + 8
     WINDOW_LEAD: int = 2
-
-    # Bilateral takes column j as centre in frame WINDOW_LEAD + BILATERAL_LAG + j
-    BILATERAL_LAG: int = 8
-    BILATERAL_PIPE: int = 30
-    R1_WRITE_DELAY: int = 1
-
-    # Level-2 reduce and E2; the G2 lane requests column i G2_LANE_LEAD frames before centre column 2i
-    REDUCE1_PIPE: int = 4
-    D1_PIPE: int = 4
-    G2_LANE_LEAD: int = 6
-
-    # Output: E1(y, x) at the coring stage in cycle x + E1_DELAY of period y + 10
-    # The R1 lane requests columns 2i, 2i + 1 in frame (E1_DELAY - R1_LANE_LEAD) // 4 + i
-    E1_DELAY: int = 88
-    R1_LANE_LEAD: int = 12
-    EXPAND1_PIPE: int = 3
-    CORE_PIPE: int = 8
+    BILATERAL_PIPE: int = 8
+    E1_DELAY: int = 68
+    CORING_PIPE: int = 8
 
 
 CONSTANT_NAMES = [item.name for item in fields(Constants)]
+
+
+@dataclass(frozen=True)
+class Timeline:
+    # Bank: frame F is loaded at the end of cycle 4F + 1, and its phase t is routed in
+    # 4F + ROUTE + t, picked in 4F + PICK + t and at the reader in 4F + DATA + t
+    ROUTE: int
+    PICK: int
+    DATA: int
+
+    # Level-0 macro accesses, cycles after the input register holds quad (p, x)
+    LEVEL0_WRITE: int
+    LEVEL0_TAP: int
+    LEVEL0_OUTPUT: int
+
+    # G1 writer, cycles of period 2n + 2
+    G1_ALLOCATE: int
+    G1_PUSH: int
+
+    # Window m, cycles of period 2m + 8
+    WINDOW_LOOKUP: int
+    G1_FRAME: int
+    G2_FRAME: int
+    COLUMN_STAGE: int
+    G2_SHIFT: int
+    G2_PUSH: int
+    R1_ALLOCATE: int
+    R1_PUSH: int
+    G1_RELEASE: int
+
+    # Output row y, cycles of period y + 10
+    OUTPUT_LOOKUP: int
+    R1_FRAME: int
+    VERTICAL_SUM: int
+    R1_RELEASE: int
+    OUTPUT: int
+
+
+def derive_timeline(constants):
+    """Offsets of the RTL's schedule from the package constants."""
+    if constants.E1_DELAY % 4:
+        raise ValueError("E1_DELAY must be a multiple of 4, because the output's R1 requests keep the frame "
+                         "grid, got %d" % constants.E1_DELAY)
+    lead = 4 * constants.WINDOW_LEAD
+
+    # R1 word j is complete one cycle after the bilateral returns its plane 3 and leaves in the next phase 0
+    feed = lead + 32
+    complete = feed + 3 + constants.BILATERAL_PIPE + 1
+    issue = -(-complete // 4) * 4
+
+    return Timeline(
+        ROUTE=2,
+        PICK=3,
+        DATA=6,
+        LEVEL0_WRITE=3,
+        LEVEL0_TAP=3,
+        LEVEL0_OUTPUT=constants.E1_DELAY - 3,
+        G1_ALLOCATE=constants.G1_DELAY + 1,
+        G1_PUSH=constants.G1_DELAY + 2,
+        WINDOW_LOOKUP=2,
+        G1_FRAME=constants.WINDOW_LEAD,
+        G2_FRAME=constants.WINDOW_LEAD + 2,
+        COLUMN_STAGE=lead + 10,
+        G2_SHIFT=lead + 22,
+        G2_PUSH=lead + 27,
+        R1_ALLOCATE=issue,
+        R1_PUSH=issue + 1,
+        G1_RELEASE=lead,
+        OUTPUT_LOOKUP=2,
+        R1_FRAME=(constants.E1_DELAY - 16) // 4,
+        VERTICAL_SUM=constants.E1_DELAY - 6,
+        R1_RELEASE=constants.E1_DELAY - 12,
+        OUTPUT=constants.E1_DELAY + constants.CORING_PIPE,
+    )
 
 
 def package_constants(path=PACKAGE):
@@ -60,7 +122,7 @@ def package_constants(path=PACKAGE):
     if not Path(path).is_file():
         return found
     text = Path(path).read_text()
-    for name in CONSTANT_NAMES:
+    for name in PACKAGE_NAMES:
         match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
         if match:
             found[name] = int(match.group(1))
@@ -71,9 +133,7 @@ def package_constants(path=PACKAGE):
 class Options:
     map: str = "interleave"          # interleave, whole-row
     slots: str = "pool"              # pool, fixed
-    g1_release: str = "period"       # period (end of period 2m + 9), frame (end of the last served frame)
-    r1_release: str = "end"          # end (of the period of the last reading output row), start (of that row)
-    g2_source: str = "bypass"        # bypass (row made in the window goes straight to E2), bank
+    r1_release: str = "end"          # end (RTL: after the period's last allocation), start (of the last reading row)
 
 
 def mirror(index, size):
@@ -98,7 +158,7 @@ class Stripe:
 
 
 def plan_stripes(width, heights, gaps):
-    """Start cycles from the gap rule: whole periods after the last quad, or idle plus cycles."""
+    """Start cycles from the gap rule: whole periods after the last row, or idle plus cycles."""
     stripes = []
     for index, height in enumerate(heights):
         if height % 4 or height < 16:
@@ -121,41 +181,34 @@ def plan_stripes(width, heights, gaps):
     return stripes
 
 
-def window_lanes(m, height):
-    """Base row and lane count of window m."""
-    if m == 0:
-        return -2, 5
-    if m % 2 == 1 and (m + 1) // 2 <= height // 4 - 1:
-        return m - 1, 5
-    return m - 1, 3
-
-
-def window_g2_made(m, height):
-    if m == 0:
-        return 0
-    if m % 2 == 1 and (m + 1) // 2 <= height // 4 - 1:
-        return (m + 1) // 2
-    return None
-
-
-def window_g2_rows(m, height):
-    half = height // 2
-    return sorted({mirror(n, half) >> 1 for n in (m - 1, m, m + 1)})
-
-
-def output_r1_rows(y, height):
-    if y % 2 == 0:
-        return [y // 2]
-    return [(y - 1) // 2, mirror((y + 1) // 2, height // 2)]
-
-
-def lane_phase(lane):
-    return lane if lane < 4 else 2
-
-
 def row_name(row):
     stripe, kind, index = row
     return "%s(%d) of stripe %d" % (kind, index, stripe)
+
+
+def reader_name(reader):
+    kind, stripe, index = reader
+    if kind == "window":
+        return "window %d of stripe %d" % (index, stripe)
+    return "output row %d of stripe %d" % (index, stripe)
+
+
+def tag(row):
+    stripe, kind, index = row
+    return kind, stripe % 2, index % 16
+
+
+@dataclass
+class Read:
+    reader: tuple
+    lane: str
+    row: tuple
+    column: int
+    register: tuple
+    need: tuple
+    live: bool = False
+    macro: int = None
+    address: int = None
 
 
 @dataclass
@@ -187,50 +240,63 @@ class Result:
 
 
 class BankCheck:
-    def __init__(self, width, heights, gaps=(0,), constants=None, options=None, trace=None):
+    def __init__(self, width, heights, gaps=(0,), constants=None, options=None, trace=None, timeline=None):
         if width % 4 or not 128 <= width <= 256:
             raise ValueError("W must be a multiple of 4 from 128 to 256, got %d" % width)
         self.width = width
         self.constants = constants or Constants()
+        self.timeline = timeline or derive_timeline(self.constants)
         self.options = options or Options()
-        if self.constants.G1_DELAY % 2:
-            raise ValueError("G1_DELAY must be even")
         self.stripes = plan_stripes(width, list(heights), list(gaps))
+        self.starts = [stripe.start for stripe in self.stripes]
         self.result = Result(width, list(heights), list(gaps))
         self.trace = trace
         self.limit = 20
 
+        # Schedule by cycle
         self.level0_events = {}
-        self.coarse_frames = {}
+        self.frames = {}
         self.frame_alpha = {}
+        self.lookups = {}
+        self.allocations = {}
         self.pushes = {}
         self.releases = {}
         self.reads_at = {}
 
+        # Coarse bank
         self.memory = {}
         self.written = {}
         self.scheduled = {}
         self.last_read = {}
         self.buffers = [[] for _ in range(COARSE_MACROS)]
+        self.demand = {}
+        self.arrivals = {}
+
+        # Slot pool
+        self.slot_holder = {}
+        self.slot_of = {}
+        self.found = {}
+        self.writer_slots = []
+        self.release_cycle = {}
+        self.allocation_plan = {}
+
+        # Level-0 bank
         self.level0_memory = {}
         self.level0_last_read = {}
 
-        self.live_rows = set()
-        self.slot_holder = {}
-        self.slot_of = {}
-        self.release_cycle = {}
-        self.demand = {}
-
     # Reporting
 
+    def stripe_at(self, cycle):
+        return self.stripes[max(bisect.bisect_right(self.starts, cycle) - 1, 0)]
+
     def where(self, cycle):
-        stripe = self.stripes[0]
-        for candidate in self.stripes:
-            if candidate.start <= cycle:
-                stripe = candidate
+        stripe = self.stripe_at(cycle)
         offset = cycle - stripe.start
         return "cycle %d (stripe %d period %d cycle %d)" % (
             cycle, stripe.index, offset // self.width, offset % self.width)
+
+    def phase(self, cycle):
+        return (cycle - self.stripe_at(cycle).start) % 4
 
     def fail(self, cycle, kind, text):
         count = self.result.counts.get(kind, 0)
@@ -252,17 +318,18 @@ class BankCheck:
     def build(self):
         for stripe in self.stripes:
             self.build_level0(stripe)
-            self.build_g1_writes(stripe)
+            self.build_g1_writer(stripe)
             self.build_windows(stripe)
             self.build_output(stripe)
             self.check_latency(stripe)
         last = self.stripes[-1]
         self.result.cycles = last.period(last.height + 12, self.width) + 4 * self.width
+        self.allocation_plan = {cycle: list(entries) for cycle, entries in self.allocations.items()}
 
     def build_level0(self, stripe):
         width = self.width
         height = stripe.height
-        constants = self.constants
+        timeline = self.timeline
 
         def macro(p):
             return (stripe.level0_base + p) % LEVEL0_MACROS
@@ -271,9 +338,10 @@ class BankCheck:
             start = stripe.period(p, width)
             for x in range(width):
                 data = (stripe.index, p, x)
-                self.level0_events.setdefault(start + x + constants.LEVEL0_WRITE_DELAY, []).append(
-                    ("write", macro(p), x, data, "G0(%d) write" % p))
+                self.level0_events.setdefault(start + x + timeline.LEVEL0_WRITE, []).append(
+                    ("write", macro(p), x, data, ("G0(%d) write", p)))
 
+        # The live row p is not read back, except as a mirror at the bottom
         for p in range(2, height + 1, 2):
             n = p // 2 - 1
             taps = {mirror(2 * n + a, height) for a in range(-2, 3)}
@@ -282,153 +350,146 @@ class BankCheck:
             start = stripe.period(p, width)
             for row in sorted(taps):
                 for x in range(width):
-                    self.level0_events.setdefault(start + x + constants.LEVEL0_TAP_DELAY, []).append(
-                        ("read", macro(row), x, (stripe.index, row, x), "G1(%d) tap G0(%d)" % (n, row)))
+                    self.level0_events.setdefault(start + x + timeline.LEVEL0_TAP, []).append(
+                        ("read", macro(row), x, (stripe.index, row, x), ("G1(%d) tap G0(%d)", n, row)))
 
         for y in range(height):
             start = stripe.period(y + 10, width)
             for x in range(width):
-                cycle = start + x + constants.E1_DELAY - constants.LEVEL0_OUTPUT_LEAD
-                self.level0_events.setdefault(cycle, []).append(
-                    ("read", macro(y), x, (stripe.index, y, x), "output row %d" % y))
+                self.level0_events.setdefault(start + x + timeline.LEVEL0_OUTPUT, []).append(
+                    ("read", macro(y), x, (stripe.index, y, x), ("output row %d", y)))
 
-    def build_g1_writes(self, stripe):
+    def build_g1_writer(self, stripe):
         half = self.width // 2
         for n in range(stripe.height // 2):
             start = stripe.period(2 * n + 2, self.width)
             row = (stripe.index, "G1", n)
+            self.allocations.setdefault(start + self.timeline.G1_ALLOCATE, []).append((row, stripe.g1_base + n))
             for j in range(half):
-                self.push(start + 2 * j + self.constants.G1_DELAY, row, j, stripe.g1_base + n)
+                self.push(start + self.timeline.G1_PUSH + 2 * j, row, j)
 
-    def push(self, cycle, row, column, order):
-        self.pushes.setdefault(cycle, []).append((row, column, order))
+    def push(self, cycle, row, column):
+        self.pushes.setdefault(cycle, []).append((row, column))
         self.scheduled[(row, column)] = cycle
 
-    def request(self, frame_start, reader, row, column):
-        self.coarse_frames.setdefault(frame_start, []).append((reader, row, column))
+    def request(self, frame_start, read):
+        self.frames.setdefault(frame_start, []).append(read)
+
+    def release(self, cycle, reader, row):
+        self.releases.setdefault(cycle, []).append((reader, row))
+        self.release_cycle[row] = cycle
 
     def build_windows(self, stripe):
         width = self.width
         height = stripe.height
         half = width // 2
         quarter = width // 4
-        constants = self.constants
-        lead = constants.WINDOW_LEAD
-        lag = constants.BILATERAL_LAG
-        last_window = {}
+        rows = height // 2
+        timeline = self.timeline
 
-        for m in range(height // 2):
+        for m in range(rows):
             start = stripe.period(2 * m + 8, width)
-            base, lanes = window_lanes(m, height)
+            reader = ("window", stripe.index, m)
+            first = m == 0
+            last = m == rows - 1
+            five = first or (m % 2 == 1 and not last)
+            bottom = m % 2 == 1 and m + 2 == rows - 1
+            base = -2 if first else m - 1
+            reading = (not first, not first, not last, five, five and not bottom)
 
-            # G1 lanes
+            # Lane 4 of a later five-lane window reads G1(m + 3), which is being written
+            live = five and not first
+
+            def g1_row(lane):
+                return stripe.index, "G1", base + lane
+
+            # Slot lookups
+            for lane in range(5):
+                if reading[lane] and not (lane == 4 and live):
+                    self.lookups.setdefault(start + timeline.WINDOW_LOOKUP, []).append((reader, g1_row(lane)))
+
+            # G1 lanes, column f in frame G1_FRAME + f
             for f in range(half):
-                served = start + 4 * (lead + f + 1)
-                self.frame_alpha[served] = (f + base) % 4
-                for lane in range(lanes):
-                    n = base + lane
-                    if 0 <= n < height // 2:
-                        self.request(served, ("G1 lane", lane), (stripe.index, "G1", n), f)
-            for lane in range(lanes):
-                n = base + lane
-                if 0 <= n < height // 2:
-                    last_window[n] = m
+                frame = start + 4 * (timeline.G1_FRAME + f)
+                self.frame_alpha[frame] = (f + base) % 4
+                stage = start + timeline.COLUMN_STAGE + 4 * f
+                for lane in range(5):
+                    if reading[lane]:
+                        self.request(frame, Read(reader, "G1 lane %d" % lane, g1_row(lane), f, ("G1 lane", lane),
+                                                 (stage, stage + LANE_LAST_PLANE[lane]), live=lane == 4 and live))
 
-            # Level-2 reduce
-            made = window_g2_made(m, height)
-            g2_ready = {}
-            if made is not None:
+            # G2 lane: source A in even frames for m >= 1, source B in odd frames for even m >= 2
+            for g in range(half):
+                frame = start + 4 * (timeline.G2_FRAME + g)
+                word = g // 2
+                shift = start + timeline.G2_SHIFT + 8 * word
+                if g % 2 == 0 and not first:
+                    row = (stripe.index, "G2", (m - 1) >> 1)
+                    self.request(frame, Read(reader, "G2 lane A", row, word, ("G2", "A"), (shift, shift)))
+                if g % 2 == 1 and m % 2 == 0 and not first:
+                    row = (stripe.index, "G2", m // 2)
+                    self.request(frame, Read(reader, "G2 lane B", row, word, ("G2", "B"), (shift, shift + 3)))
+
+            # Level-2 reduce, G2(0) in window 0 and G2((m + 1) / 2) in odd windows but the last
+            if five:
+                row = (stripe.index, "G2", 0 if first else (m + 1) // 2)
                 for i in range(quarter):
-                    last_column = min(2 * i + 2, half - 1)
-                    ready = start + 4 * (lead + last_column + 2) + constants.REDUCE1_PIPE
-                    g2_ready[i] = ready
-                    cycle = ready + (start + 3 - ready) % 4
-                    self.push(cycle, (stripe.index, "G2", made), i, None)
-
-            # G2 lane
-            needed = window_g2_rows(m, height)
-            lane_rows = [k for k in needed if not (self.options.g2_source == "bypass" and k == made)]
-            g2_available = {}
-            for q, k in enumerate(lane_rows):
-                for i in range(quarter):
-                    frame = lead + lag + 2 * i - constants.G2_LANE_LEAD + q
-                    self.request(start + 4 * (frame + 1), ("G2 lane", q), (stripe.index, "G2", k), i)
-                    g2_available[(k, i)] = start + 4 * (frame + 2)
-            for k in needed:
-                if k == made and k not in lane_rows:
-                    for i in range(quarter):
-                        g2_available[(k, i)] = g2_ready[i]
-
-            # Bilateral inputs: D1 column d is first needed by centre column max(d - 1, 0)
-            for d in range(half):
-                centre = max(d - 1, 0)
-                due = start + 4 * (lead + lag + centre) - constants.D1_PIPE
-                ready = start + 4 * (lead + d + 2)
-                columns = {d // 2, mirror((d + 1) // 2, quarter)}
-                for k in needed:
-                    for i in columns:
-                        ready = max(ready, g2_available[(k, i)])
-                self.margin("bilateral input", due - ready)
-                if ready > due:
-                    self.fail(due, "bilateral", "D1 column %d of window %d of stripe %d is ready in cycle %d, "
-                              "%d cycles after the bilateral needs it" % (d, m, stripe.index, ready, ready - due))
+                    self.push(start + timeline.G2_PUSH + 8 * i, row, i)
 
             # R1 writer
+            row = (stripe.index, "R1", m)
+            self.allocations.setdefault(start + timeline.R1_ALLOCATE, []).append((row, stripe.r1_base + m))
             for j in range(half):
-                result = start + 4 * (lead + lag + j) + 3 + constants.BILATERAL_PIPE + constants.R1_WRITE_DELAY
-                cycle = result + (start + 1 - result) % 4
-                self.push(cycle, (stripe.index, "R1", m), j, stripe.r1_base + m)
+                self.push(start + timeline.R1_PUSH + 4 * j, row, j)
 
-        # G1 release
-        for n, m in last_window.items():
-            row = (stripe.index, "G1", n)
-            if self.options.g1_release == "period":
-                cycle = stripe.period(2 * m + 10, width)
-            else:
-                cycle = stripe.period(2 * m + 8, width) + 4 * (lead + half + 1)
-            self.releases.setdefault(cycle, []).append(row)
-            self.release_cycle[row] = cycle
+            # Release of lanes 0 and 1 when their last reads are picked
+            cycle = stripe.period(2 * m + 10, width) + timeline.G1_RELEASE
+            if not first:
+                self.release(cycle, reader, g1_row(0))
+            if last:
+                self.release(cycle, reader, g1_row(1))
 
     def build_output(self, stripe):
         width = self.width
         height = stripe.height
         quarter = width // 4
-        constants = self.constants
-        first_frame = (constants.E1_DELAY - constants.R1_LANE_LEAD) // 4
-        last_reader = {}
+        timeline = self.timeline
 
         for y in range(height):
             start = stripe.period(y + 10, width)
-            rows = output_r1_rows(y, height)
-            for m in rows:
-                last_reader[m] = y
-            for i in range(quarter):
-                frame = first_frame + i
-                served = start + 4 * (frame + 1)
-                for m in rows:
-                    for column in (2 * i, 2 * i + 1):
-                        self.request(served, ("R1 lane", 0), (stripe.index, "R1", m), column)
-                ready = start + 4 * (frame + 2) + constants.EXPAND1_PIPE
-                due = start + constants.E1_DELAY + (4 * i - 1 if i else 0)
-                self.margin("R1 lane data", due - ready)
-                if ready > due:
-                    self.fail(due, "output", "R1 columns %d and %d for output row %d of stripe %d are ready in "
-                              "cycle %d, %d cycles late" % (2 * i, 2 * i + 1, y, stripe.index, ready, ready - due))
+            reader = ("output", stripe.index, y)
+            upper = (stripe.index, "R1", y >> 1)
+            rows = [("upper", upper)]
+            if y % 2:
+                lower = (y >> 1) - 1 if y == height - 1 else (y >> 1) + 1
+                rows.append(("lower", (stripe.index, "R1", lower)))
 
-        for m, y in last_reader.items():
-            row = (stripe.index, "R1", m)
-            offset = 10 if self.options.r1_release == "start" else 11
-            cycle = stripe.period(y + offset, width)
-            self.releases.setdefault(cycle, []).append(row)
-            self.release_cycle[row] = cycle
+            for _, row in rows:
+                self.lookups.setdefault(start + timeline.OUTPUT_LOOKUP, []).append((reader, row))
+
+            for pair in range(quarter):
+                frame = start + 4 * (timeline.R1_FRAME + pair)
+                vertical = start + timeline.VERTICAL_SUM + 4 * pair
+                for name, row in rows:
+                    for column in (2 * pair, 2 * pair + 1):
+                        self.request(frame, Read(reader, "R1 lane", row, column, ("R1", name, column % 2),
+                                                 (vertical, vertical)))
+
+            if self.options.r1_release == "start":
+                cycle = start + timeline.OUTPUT_LOOKUP
+            else:
+                cycle = start + timeline.R1_RELEASE
+            if y % 2 and y != height - 3:
+                self.release(cycle, reader, upper)
+            if y == height - 1:
+                self.release(cycle, reader, rows[1][1])
 
     def check_latency(self, stripe):
         width = self.width
-        constants = self.constants
         bound = 12 * width + 24
         for y in range(stripe.height):
             arrive = stripe.period(y, width)
-            leave = stripe.period(y + 10, width) + constants.E1_DELAY + constants.CORE_PIPE
+            leave = stripe.period(y + 10, width) + self.timeline.OUTPUT
             for x in range(width):
                 latency = (leave + x) - (arrive + x) + 1
                 slack = bound - latency
@@ -453,31 +514,76 @@ class BankCheck:
 
     # Slot pool
 
-    def allocate(self, cycle, row, order):
-        _, kind, index = row
-        tag = (kind, row[0] % 2, index % 16)
-        for other in self.live_rows:
-            if (other[1], other[0] % 2, other[2] % 16) == tag:
-                self.fail(cycle, "slot", "%s gets the tag of %s, which is still live"
-                          % (row_name(row), row_name(other)))
-        if self.options.slots == "fixed":
-            slot = order % FIXED_G1_SLOTS if kind == "G1" else FIXED_G1_SLOTS + order % 2
-            holder = self.slot_holder.get(slot)
-            if holder is not None and holder in self.live_rows:
-                self.fail(cycle, "slot", "fixed slot %d still holds %s (live until cycle %d) when %s is written to it"
-                          % (slot, row_name(holder), self.release_cycle[holder], row_name(row)))
-        else:
-            free = [s for s in range(COARSE_SLOTS) if self.slot_holder.get(s) not in self.live_rows]
-            if free:
-                slot = free[0]
+    def lookup(self, cycle, reader, row):
+        wanted = tag(row)
+        for slot in sorted(self.slot_holder):
+            if tag(self.slot_holder[slot]) == wanted:
+                self.found[(reader, row)] = slot
+                return
+        self.fail(cycle, "slot", "%s finds no slot for %s (allocated in cycle %s)"
+                  % (reader_name(reader), row_name(row), self.allocated_at(row)))
+
+    def allocated_at(self, row):
+        for cycle, entries in self.allocation_plan.items():
+            if any(entry[0] == row for entry in entries):
+                return cycle
+        return "never"
+
+    def allocate(self, cycle, entries):
+        if len(entries) > 1:
+            self.fail(cycle, "slot", "%d rows take a slot in one cycle: %s"
+                      % (len(entries), ", ".join(row_name(row) for row, _ in entries)))
+        taken = []
+        for row, order in entries:
+            _, kind, _ = row
+            for slot, holder in self.slot_holder.items():
+                if tag(holder) == tag(row):
+                    self.fail(cycle, "slot", "%s gets the tag of %s, which still holds slot %d"
+                              % (row_name(row), row_name(holder), slot))
+            if self.options.slots == "fixed":
+                slot = order % FIXED_G1_SLOTS if kind == "G1" else FIXED_G1_SLOTS + order % 2
+                holder = self.slot_holder.get(slot)
+                if holder is not None:
+                    self.fail(cycle, "slot", "fixed slot %d still holds %s (released in cycle %s) when %s takes it"
+                              % (slot, row_name(holder), self.release_cycle.get(holder), row_name(row)))
             else:
-                slot = 100 + len([s for s in self.slot_holder if s >= 100])
-                live = ", ".join(row_name(other) for other in sorted(self.live_rows, key=self.release_cycle.get))
-                self.fail(cycle, "slot", "no free slot for %s; all seven hold live rows: %s" % (row_name(row), live))
-        self.slot_holder[slot] = row
-        self.slot_of[row] = slot
-        self.live_rows.add(row)
-        self.result.slot_peak = max(self.result.slot_peak, len(self.live_rows))
+                free = [s for s in range(COARSE_SLOTS) if s not in self.slot_holder and s not in taken]
+                if free:
+                    slot = free[0]
+                else:
+                    slot = COARSE_SLOTS + len([s for s in self.slot_of.values() if s >= COARSE_SLOTS])
+                    live = ", ".join(row_name(holder) for _, holder in sorted(self.slot_holder.items()))
+                    self.fail(cycle, "slot", "no free slot for %s, all seven hold rows: %s" % (row_name(row), live))
+            taken.append(slot)
+            self.slot_holder[slot] = row
+            self.slot_of[row] = slot
+            if kind == "G1":
+                self.writer_slots.append((cycle + 1, slot))
+        self.result.slot_peak = max(self.result.slot_peak, len(self.slot_holder))
+
+    def free(self, cycle, reader, row):
+        slot = self.found.get((reader, row), self.slot_of.get(row))
+        if slot is None:
+            self.fail(cycle, "slot", "%s releases %s, which has no slot" % (reader_name(reader), row_name(row)))
+            return
+        holder = self.slot_holder.get(slot)
+        if holder is None:
+            self.fail(cycle, "slot", "%s releases slot %d of %s, which is free" % (reader_name(reader), slot,
+                                                                                   row_name(row)))
+            return
+        if holder != row:
+            self.fail(cycle, "slot", "%s releases slot %d for %s, but it holds %s"
+                      % (reader_name(reader), slot, row_name(row), row_name(holder)))
+        del self.slot_holder[slot]
+
+    def writer_slot(self, cycle):
+        """Slot of the G1 row being written, as the writer's register holds it in this cycle."""
+        slot = None
+        for valid, value in reversed(self.writer_slots):
+            if valid <= cycle:
+                slot = value
+                break
+        return slot
 
     # Simulation
 
@@ -486,17 +592,30 @@ class BankCheck:
         return self.simulate()
 
     def simulate(self):
+        timeline = self.timeline
         for cycle in range(self.result.cycles + 1):
-            for row in self.releases.pop(cycle, []):
-                self.live_rows.discard(row)
             self.step_level0(cycle)
-            if cycle in self.coarse_frames:
-                self.pick(cycle, self.coarse_frames.pop(cycle))
+            for reader, row in self.lookups.pop(cycle, []):
+                self.lookup(cycle, reader, row)
+            frame = cycle - timeline.ROUTE
+            if frame in self.frames:
+                self.route(frame, self.frames.pop(frame))
             self.step_coarse(cycle)
-        for events in (self.level0_events, self.coarse_frames, self.pushes, self.reads_at):
+
+            # An allocation never sees a release of its own cycle
+            entries = self.allocations.pop(cycle, None)
+            if entries:
+                self.allocate(cycle, entries)
+            for reader, row in self.releases.pop(cycle, []):
+                self.free(cycle, reader, row)
+
+        for events in (self.level0_events, self.frames, self.pushes, self.reads_at, self.lookups,
+                       self.allocations, self.releases):
             if events:
                 self.fail(self.result.cycles, "model", "%d events left after the last cycle" % len(events))
+        self.check_arrivals()
         self.result.demand = max(self.demand.values(), default=0)
+
         # Reads and pushes of W cycles that no pick can serve in W cycles with a four-entry buffer
         for (macro, block), count in sorted(self.demand.items()):
             if count > self.width + WRITE_BUFFER_DEPTH:
@@ -524,7 +643,7 @@ class BankCheck:
                 if stored is not None:
                     found = "G0(%d) column %d of stripe %d" % (stored[0][1], stored[0][2], stored[0][0])
                 self.fail(cycle, "level0-data", "level-0 macro %d, %s, reads G0(%d) column %d of stripe %d "
-                          "but finds %s" % (macro, label, data[1], data[2], data[0], found))
+                          "but finds %s" % (macro, label[0] % label[1:], data[1], data[2], data[0], found))
             else:
                 self.margin("level-0 read after write", cycle - stored[1])
                 self.level0_last_read[key] = cycle
@@ -532,60 +651,72 @@ class BankCheck:
             self.result.level0_accesses = max(self.result.level0_accesses, len(labels))
             if len(labels) > 1:
                 self.fail(cycle, "level0-port", "level-0 macro %d gets %d accesses: %s"
-                          % (macro, len(labels), ", ".join(labels)))
+                          % (macro, len(labels), ", ".join(label[0] % label[1:] for label in labels)))
 
-    def pick(self, frame_start, requests):
+    def slot_for(self, read, cycle):
+        if read.row[1] == "G2":
+            return None
+        if read.live:
+            return self.writer_slot(cycle)
+        return self.found.get((read.reader, read.row))
+
+    def route(self, frame, reads):
         """Place one frame's reads in phases: fixed for the interleave, first free for whole rows."""
-        alpha = self.frame_alpha.get(frame_start, 0)
+        timeline = self.timeline
+        alpha = self.frame_alpha.get(frame, 0)
+        routed = frame + timeline.ROUTE
         located = []
-        for reader, row, column in requests:
-            if row[1] == "G2":
-                macro, address = self.locate(row, column, None)
-            elif row in self.slot_of:
-                macro, address = self.locate(row, column, self.slot_of[row])
-            else:
-                self.fail(frame_start, "coarse-data", "%s reads %s column %d before the row has a slot (its first "
-                          "word is pushed in cycle %s)" % (reader[0], row_name(row), column,
-                                                           self.scheduled.get((row, 0), "never")))
+        for read in reads:
+            slot = self.slot_for(read, routed)
+            if slot is None and read.row[1] != "G2":
                 continue
-            located.append((reader, row, column, macro, address))
+            read.macro, read.address = self.locate(read.row, read.column, slot)
+            located.append(read)
 
-        busy = {}
-        placed = []
-        order = {"G1 lane": 0, "R1 lane": 1, "G2 lane": 2}
-        located.sort(key=lambda item: (order[item[0][0]], item[0][1]))
-        for reader, row, column, macro, address in located:
-            if self.options.map == "interleave" and reader[0] == "G1 lane":
-                phase = lane_phase(reader[1])
-            elif self.options.map == "interleave" and reader[0] == "R1 lane":
-                phase = (macro - alpha - 1) % 4
+        busy = set()
+        order = {"G1": 0, "R1": 1, "G2": 2}
+        located.sort(key=lambda item: (order[item.lane[:2]], item.lane))
+        for read in located:
+            if self.options.map == "interleave":
+                if read.lane.startswith("G1"):
+                    lane = int(read.lane[-1])
+                    phase = lane if lane < 4 else 2
+                elif read.lane.startswith("R1"):
+                    phase = (read.macro - alpha - 1) % 4
+                else:
+                    phase = G2_PHASE[(read.macro - alpha) % 4]
             else:
-                free = [t for t in range(4) if (macro, t) not in busy]
+                free = [t for t in range(4) if (read.macro, t) not in busy]
                 if free:
                     phase = free[0]
                 else:
                     phase = 0
-                    self.fail(frame_start, "coarse-port", "coarse macro %d is asked for more than four reads in the "
-                              "frame starting here (%s column %d finds no free phase)"
-                              % (macro, row_name(row), column))
-            busy.setdefault((macro, phase), []).append(reader)
-            placed.append((phase, reader, row, column, macro, address))
-        for phase, reader, row, column, macro, address in placed:
-            self.reads_at.setdefault(frame_start + phase, []).append((reader, row, column, macro, address))
+                    self.fail(routed, "coarse-port", "coarse macro %d is asked for more than four reads in the "
+                              "frame (%s column %d finds no free phase)"
+                              % (read.macro, row_name(read.row), read.column))
+            busy.add((read.macro, phase))
+            self.reads_at.setdefault(frame + timeline.PICK + phase, []).append(read)
 
     def step_coarse(self, cycle):
         reads = self.reads_at.pop(cycle, [])
         used = {}
-        for reader, row, column, macro, address in reads:
-            used.setdefault(macro, []).append("%s %s column %d" % (reader[0], row_name(row), column))
-            self.read_word(cycle, reader, row, column, macro, address)
-            self.count_demand(cycle, macro)
-        for macro, labels in used.items():
-            if len(labels) > 1:
-                self.fail(cycle, "coarse-port", "coarse macro %d serves %d accesses in one cycle: %s"
-                          % (macro, len(labels), "; ".join(labels)))
-        peak = max((len(labels) for labels in used.values()), default=0)
+        for read in reads:
+            # The live lane takes the writer's slot in the cycle that routes it
+            if read.live:
+                read.macro, read.address = self.locate(read.row, read.column, self.writer_slot(cycle - 1))
+            used.setdefault(read.macro, []).append(read)
+            self.read_word(cycle, read)
+            self.count_demand(cycle, read.macro)
+            visible = cycle + self.timeline.DATA - self.timeline.PICK + 1
+            self.arrivals.setdefault(read.register, []).append((visible, cycle, read))
+        for macro, group in used.items():
+            if len(group) > 1:
+                self.fail(cycle, "coarse-port", "coarse macro %d is picked for %d reads in one cycle: %s"
+                          % (macro, len(group), "; ".join("%s %s column %d" % (read.lane, row_name(read.row),
+                                                                               read.column) for read in group)))
+        peak = max((len(group) for group in used.values()), default=0)
 
+        # A macro without a read commits its oldest entry, and a read that hits the buffer leaves it idle
         for macro in range(COARSE_MACROS):
             if macro in used:
                 continue
@@ -600,19 +731,31 @@ class BankCheck:
         pushes = self.pushes.pop(cycle, [])
         if len(pushes) > 1:
             self.fail(cycle, "write-port", "%d pushes in one cycle: %s" % (
-                len(pushes), "; ".join("%s column %d" % (row_name(row), column) for row, column, _ in pushes)))
-        for row, column, order in pushes:
-            if row[1] != "G2" and column == 0:
-                self.allocate(cycle, row, order)
-            slot = self.slot_of.get(row)
+                len(pushes), "; ".join("%s column %d" % (row_name(row), column) for row, column in pushes)))
+        for row, column in pushes:
+            kind = row[1]
+            phase = self.phase(cycle)
+            if phase not in PUSH_PHASES[kind]:
+                self.fail(cycle, "write-port", "%s column %d is pushed in phase %d, which belongs to another "
+                          "writer" % (row_name(row), column, phase))
+            slot = None if kind == "G2" else self.slot_of.get(row)
+            if slot is None and kind != "G2":
+                self.fail(cycle, "slot", "%s column %d is pushed before the row has a slot"
+                          % (row_name(row), column))
+                continue
             macro, address = self.locate(row, column, slot)
             key = (macro, address)
             if key in self.last_read:
-                self.margin("%s write behind read" % row[1], cycle - self.last_read.pop(key))
+                self.margin("%s push behind read" % kind, cycle - self.last_read.pop(key))
             data = (row, column)
             self.written[data] = cycle
             self.count_demand(cycle, macro)
             buffer = self.buffers[macro]
+            for entry_address, entry_data, _ in buffer:
+                if entry_address == address:
+                    self.fail(cycle, "buffer", "write buffer of coarse macro %d holds address %d twice when %s "
+                              "column %d is pushed over %s column %d"
+                              % (macro, address, row_name(row), column, row_name(entry_data[0]), entry_data[1]))
             buffer.append((address, data, cycle))
             self.record(cycle, "coarse", macro, "push", address, data)
             self.result.buffer_depth = max(self.result.buffer_depth, len(buffer))
@@ -624,43 +767,67 @@ class BankCheck:
         key = (macro, cycle // self.width)
         self.demand[key] = self.demand.get(key, 0) + 1
 
-    def read_word(self, cycle, reader, row, column, macro, address):
+    def read_word(self, cycle, read):
+        macro, address = read.macro, read.address
+
+        # A push is seen from the next cycle, and the oldest matching entry answers
         found = None
-        for entry_address, data, pushed in reversed(self.buffers[macro]):
+        for entry_address, data, pushed in self.buffers[macro]:
             if entry_address == address and pushed < cycle:
                 found = (data, pushed)
                 break
         if found is None:
             found = self.memory.get((macro, address))
-        self.record(cycle, "coarse", macro, "read", address, (row, column))
-        expected = (row, column)
+        self.record(cycle, "coarse", macro, "read", address, (read.row, read.column))
+        expected = (read.row, read.column)
         if found is not None and found[0] == expected:
-            self.margin("%s read after write" % row[1], cycle - found[1])
+            self.margin("%s read after push" % read.row[1], cycle - found[1])
             self.last_read[(macro, address)] = cycle
             return
-        pushed = self.written.get((row, column))
+        pushed = self.written.get(expected)
         if found is None:
             what = "nothing written yet"
         else:
             what = "%s column %d" % (row_name(found[0][0]), found[0][1])
         if pushed is None or pushed >= cycle:
-            later = self.scheduled.get((row, column))
+            later = self.scheduled.get(expected)
             if later is None:
-                when = "before its write"
+                when = "which is never pushed"
             elif later == cycle:
-                when = "in the cycle of its write"
+                when = "in the cycle of its push"
             else:
-                when = "%d cycles before its write" % (later - cycle)
+                when = "%d cycle%s before its push" % (later - cycle, "s" if later - cycle > 1 else "")
             self.fail(cycle, "coarse-data", "%s reads %s column %d on coarse macro %d address %d %s, and finds %s"
-                      % (reader[0], row_name(row), column, macro, address, when, what))
+                      % (read.lane, row_name(read.row), read.column, macro, address, when, what))
         else:
-            self.fail(cycle, "coarse-data", "%s reads %s column %d on coarse macro %d address %d, written in "
+            self.fail(cycle, "coarse-data", "%s reads %s column %d on coarse macro %d address %d, pushed in "
                       "cycle %d, but finds %s written over it"
-                      % (reader[0], row_name(row), column, macro, address, pushed, what))
+                      % (read.lane, row_name(read.row), read.column, macro, address, pushed, what))
+
+    def check_arrivals(self):
+        """Each read reaches its register before the reader uses it and stays until the last use."""
+        for register, entries in self.arrivals.items():
+            entries.sort(key=lambda entry: (entry[0], entry[1]))
+            name = register[0] if register[0] != "G1 lane" else "G1"
+            for index, (visible, picked, read) in enumerate(entries):
+                first, last = read.need
+                self.margin("%s data before use" % name, first - visible)
+                if visible > first:
+                    self.fail(picked, "arrival", "%s %s column %d for %s is held from cycle %d, after its use "
+                              "in cycle %d" % (read.lane, row_name(read.row), read.column, reader_name(read.reader),
+                                               visible, first))
+                if index + 1 < len(entries):
+                    following, _, other = entries[index + 1]
+                    self.margin("%s data held" % name, following - 1 - last)
+                    if following <= last:
+                        self.fail(picked, "arrival", "%s %s column %d for %s is replaced in cycle %d by %s column "
+                                  "%d, before its last use in cycle %d"
+                                  % (read.lane, row_name(read.row), read.column, reader_name(read.reader),
+                                     following, row_name(other.row), other.column, last))
 
 
-def run_check(width, heights, gaps=(0,), constants=None, options=None, trace=None):
-    return BankCheck(width, heights, gaps, constants, options, trace).run()
+def run_check(width, heights, gaps=(0,), constants=None, options=None, trace=None, timeline=None):
+    return BankCheck(width, heights, gaps, constants, options, trace, timeline).run()
 
 
 def constants_from(arguments):
@@ -703,9 +870,7 @@ def main(argv=None):
                         help="whole periods between stripes, or idle or idle+CYCLES, repeated over the boundaries")
     parser.add_argument("--map", choices=["interleave", "whole-row"], default="interleave")
     parser.add_argument("--slots", choices=["pool", "fixed"], default="pool")
-    parser.add_argument("--g1-release", choices=["period", "frame"], default="period")
     parser.add_argument("--r1-release", choices=["start", "end"], default="end")
-    parser.add_argument("--g2-source", choices=["bypass", "bank"], default="bypass")
     parser.add_argument("--package", default=str(PACKAGE), help="package to take schedule constants from")
     parser.add_argument("--set", nargs="+", metavar="NAME=VALUE", help="override a schedule constant")
     parser.add_argument("--margins", action="store_true", help="also print the least margins")
@@ -713,8 +878,7 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     constants = constants_from(arguments)
-    options = Options(arguments.map, arguments.slots, arguments.g1_release, arguments.r1_release,
-                      arguments.g2_source)
+    options = Options(arguments.map, arguments.slots, arguments.r1_release)
     heights = [arguments.heights[s % len(arguments.heights)] for s in range(arguments.stripes)]
     print(" ".join("%s=%d" % (name, getattr(constants, name)) for name in CONSTANT_NAMES))
 
