@@ -542,10 +542,161 @@ outputs tied low.
 Floorplan and clocking
 ----------------------
 
-See the floorplan section once the first synthesis has set the size.
+The macros block Metal1 to Metal4, so the floorplan is built around them. They
+stand in six rows of three, each row 3 x 596.48 um of macros and two aligned
+gaps of 130 um, in facing pairs around three west-east channels of logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from north
+     - content
+     - orientation
+   * - row 1
+     - three level-0 macros
+     - R0, pins down into the north channel
+   * - north channel
+     - six level-0 macros' capture flops and read select, the coring tables and
+       the four noise lookups
+     -
+   * - rows 2 and 3
+     - six level-0 macros, back to back
+     - MX (pins up), R0 (pins down)
+   * - spine
+     - input, CFA split, level-0 write and reduce, the line scheduler, expand,
+       coring and output
+     -
+   * - rows 4 and 5
+     - three level-0 macros, then two coarse macros and logic in the east slot
+     - MX, R0
+   * - south channel
+     - the coarse macros' access pick and write buffers, the level-2 reduce and
+       the bilateral with its settings
+     -
+   * - row 6
+     - two coarse macros and logic in the east slot
+     - MX, pins up
+
+Data flows west to east. Stream in sits on the west edge and stream out on
+the east edge, both within the spine's height. The ring, the clocks, the
+resets and the scan ports sit on the south edge, in the two gaps of row 6.
+Signals use Metal2 to Metal5 (Metal1 carries the rails and cell pins), and
+north-south signals cross the macro rows only in the gaps.
+
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis at NOISE_SEGMENTS = 8. Counting
+every flop as its scan twin, the standard cells take 1,203,428 um2 at
+placement start, and the 16 macros 1,133,598 um2. At 53% starting
+utilisation of the core less the macros, the core is
+1,133,598 + 1,203,428 / 0.53 = 3,404,217 um2, and at 1.6:1 it is
+2334.24 x 1459.08 um (3,405,818 um2, on the site and row grids). That is wider
+than a row of three macros with two gaps (2049.4 um, 2069.4 um with the edge
+space), so the rows are centred and leave columns of logic at both edges.
+
+Channel heights come from each channel's own cell area, not an even split,
+so that every channel starts near the same utilisation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - cell area (um2)
+     - height (um)
+     - starting utilisation
+   * - north
+     - 197,401
+     - 109.62
+     - 61.0%
+   * - spine
+     - 544,046
+     - 351.54
+     - 61.3%
+   * - south
+     - 461,981
+     - 225.24
+     - 60.3%
+
+The channels start above 53% because the gaps, the east slots of rows 5 and 6
+and the edge columns count as core but hold few cells. About 640 nets cross
+rows 2 and 3 between the north channel and the spine: the north macros' read
+data, write data and addresses, and the lookups' round trip. At 130 um a gap
+gives about 325 Metal2 and Metal4 tracks after the routing adjustments, so the
+gaps are kept free of cells. With 100 um gaps holding cells, global routing
+overflowed by 6,460 tracks, 5,355 of them on Metal2 in the gaps.
+
+The flops that drive a macro's inputs or capture its read data are kept in a
+strip along its pin edge, because the read access leaves about 1.1 ns at
+7.30 ns and a capture flop placed far away lost about 1 ns to the wire.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows. TopMetal1 (vertical) and TopMetal2 (horizontal)
+straps of 2.2 um at a 75.6 um pitch carry the supply over the whole core, and
+2.0 um Metal5 stripes at a 20 um pitch cross every macro's Metal4 VDD!,
+VDDARRAY! and VSS! pins and join TopMetal1. The macros' periphery and array
+supplies both join the core supply.
+
+Clocking
+~~~~~~~~
+
+core_clk reaches about 11,700 flops, the clock gates of the active settings
+and the 16 macros. Its tree is built with at most eight sinks a buffer, the
+kit's fanout limit, so it is about six levels deep. ring_clk reaches the
+1,639 flops of the shadow chain and the handshake. The macros are balanced
+with the flops that capture their read data.
 
 
 Size and timing budgets
 -----------------------
 
-See the budget section once the first synthesis has set the size.
+The requirements plan about 32,000 placed standard cells. The first synthesis
+gave about twice that at every value of NOISE_SEGMENTS, so the parameter is
+set to 8, the value that comes nearest, and the planned size is corrected to
+about 62,000 placed cells:
+
+.. list-table:: First synthesis, slow corner (run 1 in runs/)
+   :header-rows: 1
+
+   * - NOISE_SEGMENTS
+     - synthesized cells
+     - flops
+     - cell area, no macros (um2)
+   * - 8
+     - 53,895
+     - 13,336
+     - 1,033,618
+   * - 16
+     - 59,168
+     - 15,384
+     - 1,164,876
+   * - 20
+     - 61,565
+     - 16,408
+     - 1,227,865
+
+One segment costs about 640 cells in all four planes, with its shadow and
+active flops. The block holds 13,336 flops at 8 segments: 3,264 for the
+shadow and active settings, about 1,800 in the coarse bank (capture flops and
+write buffers), about 1,500 in the window's G1 delay line and D1 columns,
+about 1,300 at the level-0 macros and in the reduce, about 1,400 in the coring
+pipelines and 930 in the bilateral. Placement adds about 8,000 cells: buffers
+for the kit's fanout limit of 8 and for timing, and 1,888 tie cells for the
+macros' constant pins, grouped eight pins a tie.
+
+Timing
+~~~~~~
+
+At the slow corner (1.08 V, 125 C) with 5% derates and a setup uncertainty of
+3% of the period, a stage is budgeted at about 20 cell levels. A flop's
+clock-to-output of 0.38 ns and setup of 0.34 ns leave about 6.0 ns of logic at
+7.30 ns, about 0.24 ns a level. The SRAM read path (5.34 ns at slow, 5.6 ns
+with the derate) ends at the capture flops beside each macro, with about
+1.1 ns to spare. The macros' inputs have hold requirements of up to 1.0 ns at
+slow and 0.4 ns at fast, so their drivers need delay cells near the pins, and
+hold is checked at both corners.
+
+Synthesis targets 7.30 ns, so that the base keeps margin for the ECO rounds;
+layout and sign-off of the base use 7.575 ns.
