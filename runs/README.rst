@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run that decided something has a record here. Figures are at the slow
+corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty unless a
+record says otherwise. WNS and TNS are setup figures in ns at 7.575 ns, with
+the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `1 first synthesis <01_first_synthesis.rst>`_
+     - before 2ecf992
+     - synthesis at 8, 16, 20 segments
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,033,618 at 8
+   * - `2 bilateral alone <02_bilateral_alone.rst>`_
+     - c96c045
+     - synthesis of bnr_bilateral
+     - -0.61 (pre-repair, 7.30)
+     - -11.9
+     - n/a
+     - n/a
+     - n/a
+     - 130,835
+   * - `3 first placement <03_first_placement.rst>`_
+     - before 2ecf992
+     - detailed placement, global-route trial
+     - +0.449 (+0.182)
+     - 0
+     - not judged
+     - 8,668
+     - n/a
+     - 1,300,566
+   * - `4 gaps, ties, 7.30 ns synthesis <04_gaps_ties.rst>`_
+     - 9091274
+     - detailed placement, global route
+     - +0.248 (-0.019)
+     - 0 (-0.019)
+     - not judged
+     - 180
+     - n/a
+     - 1,282,120
