@@ -208,6 +208,42 @@ after the core sees the request, or at once if no stripe is in flight then.
 The map is 608 + 128S bits long: 2656 at S = 16. Fields are packed LSB first.
 All-zero settings give an output equal to the black-level-subtracted input.
 
+Ports in reset
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - while its domain is in reset
+     - in the first cycle after the synchronised release
+   * - in_* (core)
+     - ignored
+     - an in_sos starts a stripe, which is accepted whole; other beats are
+       ignored until an in_sos
+   * - out_* (core)
+     - out_valid and the markers are 0
+     - 0 until the first output quad of a stripe accepted after the release
+   * - ring_in, ring_shift, ring_update (ring)
+     - ignored
+     - ignored while ring_busy is 1; ring_busy falls once the release has
+       passed the synchroniser, and the first shift or update after that counts
+   * - ring_out (ring)
+     - bit 0 of the shadow chain, cleared two ring cycles after the assertion
+     - bit 0 of the shadow chain
+   * - ring_busy (ring)
+     - 1
+     - 1 until the release has passed the two-flop synchroniser
+   * - scan_out
+     - 0 in mode func
+     - 0 in mode func
+
+The core reset synchroniser releases two core_clk edges after core_rst_n
+rises, and the ring's two ring_clk edges after ring_rst_n rises. A reset of
+one domain leaves the other running: a core reset keeps the shadow chain and a
+pending update, and a ring reset keeps the active settings and the stream.
+
 Where requests meet
 -------------------
 
