@@ -54,3 +54,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - 180
      - n/a
      - 1,282,120
+   * - `5 mutants and coverage <05_mutants.rst>`_
+     - 9091274
+     - RTL checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
