@@ -35,7 +35,7 @@ An earlier draw of the same check also left feed_active stuck at 1 in
 bnr_detail1's sample_first: the bilateral gates its boundary pulse with the
 sample's valid bit, so the pulse never leaves the unit while no sample flows.
 
-The uncovered lines are four lines of the bilateral's reciprocal index and
-eleven others listed in the check's uncovered.txt; the two uncovered branches
-are one arm in the bilateral and the scan bypass arm of the reset
+The uncovered lines lie in the bilateral's two constant functions that build
+the bias words of its adder trees. The two uncovered branches are the
+bilateral's upper clamp of E2 + B1 and the scan bypass arm of the reset
 synchroniser, which the testbench never takes because scan_mode stays 0.
