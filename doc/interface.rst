@@ -153,7 +153,7 @@ width. The last row is the row whose quad at column W - 1 carries in_eos.
 Stream out
 ----------
 
-Each output quad leaves exactly 10W + 77 cycles after its input quad, counted
+Each output quad leaves exactly 10W + 81 cycles after its input quad, counted
 between the edges that sample it at the input and at the output, so
 the output stripe is as gap-free as the input stripe. out_valid is 0 between
 stripes and in reset.
@@ -258,7 +258,7 @@ Where requests meet
    * - coarse reads of three readers in one cycle
      - never on one macro, by the fixed phases of the frame schedule
    * - a slot's next row written while its old row is still read
-     - the writer trails the last reader by at least W - 68 cycles,
+     - the writer trails the last reader by at least W - 72 cycles,
        so every read sees the old row
    * - update request while a stripe is in flight
      - each unit switches at its own boundary of the next stripe; the current

@@ -275,10 +275,10 @@ below 128 less the read lead.
      - window m requests column f of its G1 rows in frame WINDOW_LEAD + f of
        period 2m + 8, so that G1(2k + 2) is written before it is read
    * - BILATERAL_PIPE
-     - 8
+     - 9
      - cycles from a bilateral sample to its R1 value
    * - E1_DELAY
-     - 68
+     - 72
      - E1(y, x) and G0(y, x) meet at the coring stage in cycle x + E1_DELAY of
        period y + 10
    * - coring pipeline
@@ -289,12 +289,13 @@ E1_DELAY is the earliest value that keeps the output's R1 reads behind the R1
 writes: R1(m, j) is pushed in cycle E1_DELAY - 15 + 4j of period 2m + 8, and
 output row 2m - 1 reads the last columns of R1(m) one period later, at twice
 the column rate. It follows from the other constants as
-4 WINDOW_LEAD + 52 + BILATERAL_PIPE rounded up to a whole frame. The level-0
-bank caps it at W + 6, so it has 66 cycles of margin at W = 128.
+4 WINDOW_LEAD + 52 + BILATERAL_PIPE rounded up to a whole frame, which gives
+72 for any bilateral pipeline of 9 to 12 cycles. The level-0 bank caps it at
+W + 6, so it has 62 cycles of margin at W = 128.
 
-The latency of every quad is therefore 10W + 77 cycles, from the edge that
+The latency of every quad is therefore 10W + 81 cycles, from the edge that
 samples it at the input to the edge that samples it at the output, and its
-slack against 12W + 24 is 2W - 53 cycles: 203 at W = 128 and 459 at W = 256.
+slack against 12W + 24 is 2W - 57 cycles: 199 at W = 128 and 455 at W = 256.
 
 Level-0 bank
 ------------

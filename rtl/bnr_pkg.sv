@@ -43,7 +43,7 @@ package bnr_pkg;
   // Schedule constants of the units, in cycles (see the specification's schedule)
   localparam int G1_DELAY = 10;
   localparam int WINDOW_LEAD = 2;
-  localparam int BILATERAL_PIPE = 8;
-  localparam int E1_DELAY = 68;
+  localparam int BILATERAL_PIPE = 9;
+  localparam int E1_DELAY = 72;
 
 endpackage

@@ -76,7 +76,9 @@ def test_timeline_derivation():
     assert TIMELINE.R1_PUSH == CONSTANTS.E1_DELAY - 15
     assert TIMELINE.G1_ALLOCATE < TIMELINE.R1_ALLOCATE < TIMELINE.R1_RELEASE
     assert TIMELINE.G1_RELEASE < TIMELINE.G1_ALLOCATE
-    slower = schedule.derive_timeline(replace(CONSTANTS, BILATERAL_PIPE=CONSTANTS.BILATERAL_PIPE + 1))
+    # One cycle past a whole frame of bilateral latency moves the R1 rows a frame later
+    whole_frames = -(-CONSTANTS.BILATERAL_PIPE // 4) * 4
+    slower = schedule.derive_timeline(replace(CONSTANTS, BILATERAL_PIPE=whole_frames + 1))
     assert slower.R1_ALLOCATE == CONSTANTS.E1_DELAY - 12
     with pytest.raises(ValueError, match="multiple of 4"):
         schedule.derive_timeline(replace(CONSTANTS, E1_DELAY=CONSTANTS.E1_DELAY + 2))
