@@ -135,7 +135,7 @@ foreach clock {core_clk ring_clk} {
     # Scan output through an AND with scan_mode, so it stays 0 in function, and a buffer
     # at the port, which the port buffering passes over as constant in function
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
-    set gated_net [odb::dbNet_create $block "scan_out_gate_$port"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_mode
     [$gate findITerm X] connect $gated_net

@@ -171,7 +171,7 @@ dict for {key loads} $groups {
   foreach run $runs {
     set name "tie_${tie_level}_$new_ties"
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$tie findITerm $tie_pin] connect $net
     set sum_x 0
     set sum_y 0
