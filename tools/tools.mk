@@ -6,3 +6,10 @@ HIERARCHY_SCRIPT ?= tools/bnr_hierarchy.tcl
 ROUTER ?= laypnr -threads $(NUM_THREADS) -exit
 SIMULATOR ?= poppy
 EQUIVALENCE_CHECKER ?= eqcheck
+
+# Four-state run of a file list, a top and a seed, with plusargs after it
+SIMULATION_THREADS ?= 2
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
+
+# Delay-free cell models of a Liberty file, for gate-level benches
+cell_models = $(SYNTHESIS) models --lib $(1) -o $(2)
