@@ -13,6 +13,7 @@ all: signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
 
 # Reference model and memory schedule
 model-check:
@@ -25,7 +26,7 @@ cases:
 signoff-rtl:
 	signoff run signoff/bnr.toml --only lock,design,bench,mutants
 
-ci: model-check signoff-rtl place check-floorplan equivalence early
+ci: model-check signoff-rtl place check-floorplan equivalence scan-flush reset-check early
 
 clean:
 	rm -rf $(BUILD)/*
