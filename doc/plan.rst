@@ -587,12 +587,12 @@ north-south signals cross the macro rows only in the gaps.
 Outline
 ~~~~~~~
 
-The outline follows from the first synthesis at NOISE_SEGMENTS = 8. Counting
-every flop as its scan twin, the standard cells take 1,203,428 um2 at
-placement start, and the 16 macros 1,133,598 um2. At 53% starting
-utilisation of the core less the macros, the core is
-1,133,598 + 1,203,428 / 0.53 = 3,404,217 um2, and at 1.6:1 it is
-2334.24 x 1459.08 um (3,405,818 um2, on the site and row grids). That is wider
+The outline follows from the synthesized netlist at NOISE_SEGMENTS = 8 (run 6
+in runs/). Counting every flop as its scan twin, the standard cells take
+1,231,399 um2 at placement start, and the 16 macros 1,133,598 um2. At 53%
+starting utilisation of the core less the macros, the core is
+1,133,598 + 1,231,399 / 0.53 = 3,456,992 um2, and at 1.6:1 it is
+2352.00 x 1470.42 um (3,458,428 um2, on the site and row grids). That is wider
 than a row of three macros with two gaps (2049.4 um, 2069.4 um with the edge
 space), so the rows are centred and leave columns of logic at both edges.
 
@@ -608,15 +608,15 @@ so that every channel starts near the same utilisation:
      - starting utilisation
    * - north
      - 197,401
-     - 109.62
-     - 61.0%
+     - 105.84
+     - 61.5%
    * - spine
-     - 544,046
-     - 351.54
-     - 61.3%
+     - 551,012
+     - 355.32
+     - 60.7%
    * - south
-     - 461,981
-     - 225.24
+     - 482,986
+     - 236.58
      - 60.3%
 
 The channels start above 53% because the gaps, the east slots of rows 5 and 6
@@ -643,7 +643,7 @@ supplies both join the core supply.
 Clocking
 ~~~~~~~~
 
-core_clk reaches about 11,700 flops, the clock gates of the active settings
+core_clk reaches about 12,000 flops, the clock gates of the active settings
 and the 16 macros. Its tree is built with at most eight sinks a buffer, the
 kit's fanout limit, so it is about six levels deep. ring_clk reaches the
 1,639 flops of the shadow chain and the handshake. The macros are balanced
@@ -656,7 +656,7 @@ Size and timing budgets
 The requirements plan about 32,000 placed standard cells. The first synthesis
 gave about twice that at every value of NOISE_SEGMENTS, so the parameter is
 set to 8, the value that comes nearest, and the planned size is corrected to
-about 62,000 placed cells:
+about 63,000 placed cells:
 
 .. list-table:: First synthesis, slow corner (run 1 in runs/)
    :header-rows: 1
@@ -683,9 +683,10 @@ active flops. The block holds 13,336 flops at 8 segments: 3,264 for the
 shadow and active settings, about 1,800 in the coarse bank (capture flops and
 write buffers), about 1,500 in the window's G1 delay line and D1 columns,
 about 1,300 at the level-0 macros and in the reduce, about 1,400 in the coring
-pipelines and 930 in the bilateral. Placement adds about 8,000 cells: buffers
-for the kit's fanout limit of 8 and for timing, and 1,888 tie cells for the
-macros' constant pins, grouped eight pins a tie.
+pipelines and 1,230 in the bilateral. Placement adds about 8,000 cells:
+buffers for the kit's fanout limit of 8 and for timing, and 1,934 tie cells
+for the macros' constant pins and the constant reset pins of flops without a
+reset, grouped eight pins a tie.
 
 Timing
 ~~~~~~

@@ -63,3 +63,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - n/a
      - n/a
      - n/a
+   * - `6 bilateral split <06_bilateral_split.rst>`_
+     - f613287
+     - detailed placement, global route
+     - +0.815 (+0.548)
+     - 0 (0)
+     - not judged
+     - 431
+     - n/a
+     - 1,311,503

@@ -9,9 +9,9 @@ rebuilds the image, with a fixed latency and no backpressure. Sixteen 256x48
 single-port SRAMs hold the rows. The base revision targets 132 MHz at the slow
 corner, and the routed base is to reach 137 MHz by timing ECO rounds.
 
-![Placed layout, run 4](runs/04_placed.png)
+![Placed layout, run 6](runs/06_placed.png)
 
-Placed layout of run 4: six macro rows in facing pairs around three channels,
+Placed layout of run 6: six macro rows in facing pairs around three channels,
 stream in on the west edge, stream out on the east edge, ring, clocks, resets
 and scan on the south edge.
 
@@ -23,21 +23,21 @@ parasitics and ideal clocks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, base | 7.575 ns at slow, 5% OCV, 3% uncertainty | placed WNS +0.248 ns, TNS 0 | run 4, 9091274 |
-| core clock, ECO | 7.30 ns | placed WNS -0.019 ns (one endpoint) | run 4, 9091274 |
+| core clock, base | 7.575 ns at slow, 5% OCV, 3% uncertainty | placed WNS +0.815 ns, TNS 0 | run 6, f613287 |
+| core clock, ECO | 7.30 ns | placed WNS +0.548 ns, TNS 0 | run 6, f613287 |
 | hold | 50 ps uncertainty, slow and fast | not judged before the clock tree | |
-| throughput | one quad a cycle, 105 fps at 132 MHz | 1.0000 quads a cycle, 105.6 fps | bench workload, 9091274 |
-| latency | 12W + 24 cycles | 10W + 77 cycles, slack 435 at W = 244, 203 at W = 128 | bench, 9091274 |
-| size | about 32,000 placed cells | 62,049 placed, 53,943 synthesized (planned size corrected) | run 4, 9091274 |
-| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | run 4, 9091274 |
-| outline | 1.6:1 at 53% starting utilisation | core 2334.24 x 1459.08 um, 1.600:1, 53.0% | run 4, 9091274 |
-| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | run 4, 9091274 |
-| global route | no overflow | 180 tracks over, all gcells with free tracks | run 4, 9091274 |
+| throughput | one quad a cycle, 105 fps at 132 MHz | 1.0000 quads a cycle, 105.6 fps | bench workload, f613287 |
+| latency | 12W + 24 cycles | 10W + 81 cycles, slack 431 at W = 244, 199 at W = 128 | bench, f613287 |
+| size | about 32,000 placed cells | 63,260 placed, 55,204 synthesized (planned size corrected) | run 6, f613287 |
+| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | run 6, f613287 |
+| outline | 1.6:1 at 53% starting utilisation | core 2352.00 x 1470.42 um, 1.600:1, 53.0% | run 6, f613287 |
+| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | run 6, f613287 |
+| global route | no overflow | 431 tracks over the adjusted capacity, all gcells with free tracks | run 6, f613287 |
 | static IR drop | 3% a rail | not measured | |
-| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,670 or 1,671 flops), 1 on ring_clk (1,639) | run 4, 9091274 |
+| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,718 or 1,719 flops), 1 on ring_clk (1,639); flush passes | run 6, f613287 |
 | coverage | 90% of lines and branches | 98.9% of lines, 99.5% of branches | sign-off coverage, 9091274 |
 | mutants | 26 of 30, 14 of 20 in control | passed; three control survivors | sign-off mutants, 9091274 |
-| equivalence | netlists equal to the RTL | synthesized and placed netlists proved | CI, 9091274 |
+| equivalence | netlists equal to the RTL | synthesized and placed netlists proved | run 6, f613287 |
 
 Open: the clock trees, timing repair at slow and fast, routing, the GDS, the
 whole sign-off in modes func and shift, IR drop, DRC and LVS, and the ECO
