@@ -1,4 +1,4 @@
-# Synthesis and layout through detailed placement, the global route trial, pictures and checks
+# Synthesis and layout to the routed GDS, the global route trial, pictures and checks
 
 FLOW_BUILD ?= $(BUILD)/bnr
 SYNTH_DIR ?= $(BUILD)/synth
@@ -95,5 +95,58 @@ placed-timing: place
 	CORE_PERIOD=7.575 $(ROUTER) flow/report_placed.tcl > $(LOG_DIR)/placed_timing_7.575.log 2>&1
 	CORE_PERIOD=7.30 $(ROUTER) flow/report_placed.tcl > $(LOG_DIR)/placed_timing_7.30.log 2>&1
 	head -8 $(FLOW_BUILD)/placed_timing_7.575.txt $(FLOW_BUILD)/placed_timing_7.30.txt
+
+# Clock trees with timing repair, global and detailed routing, the final database and its
+# stream. The final DEF, database and GDS go where the sign-off configuration reads them.
+FINAL_DIR ?= $(BUILD)/final
+export FINAL_DIR
+KLAYOUT ?= klayout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
+STREAM_LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+STREAM_GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
+# The macro's layout holds a few bit-cell frames with nothing drawn in them
+STREAM_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)
+TIMING_SCENES = flow/timing_scenes.tcl
+
+.PHONY: cts route final gds clock-report
+
+$(FLOW_BUILD)/8_clock_tree.odb: $(FLOW_BUILD)/6_detailed_place.odb flow/clock_tree.tcl $(TIMING_SCENES) $(SDC_FILE)
+	$(call layout_stage,clock_tree)
+	grep '^clock port' $(LOG_DIR)/clock_tree.log
+	cat $(FLOW_BUILD)/8_clock_tree_report.txt
+
+$(FLOW_BUILD)/9_route_global.odb: $(FLOW_BUILD)/8_clock_tree.odb flow/route_global.tcl $(TIMING_SCENES)
+	$(call layout_stage,route_global)
+	cat $(FLOW_BUILD)/9_route_global_report.txt
+
+$(FLOW_BUILD)/10_route_detailed.odb: $(FLOW_BUILD)/9_route_global.odb flow/route_detailed.tcl $(TIMING_SCENES)
+	$(call layout_stage,route_detailed)
+	grep '^detailed route:' $(LOG_DIR)/route_detailed.log
+
+$(FINAL_DIR)/bnr.def: $(FLOW_BUILD)/10_route_detailed.odb flow/final.tcl $(TIMING_SCENES)
+	$(call layout_stage,final)
+	cat $(FLOW_BUILD)/final_report.txt
+
+$(FINAL_DIR)/bnr.gds: $(FINAL_DIR)/bnr.def flow/stream_gds.py
+	$(KLAYOUT) -b -r flow/stream_gds.py -rd def_file=$(FINAL_DIR)/bnr.def -rd out_file=$@ -rd top=bnr \
+	  -rd technology_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(STREAM_LEF_FILES)" -rd gds_files="$(STREAM_GDS_FILES)" \
+	  -rd allow_empty='$(STREAM_ALLOW_EMPTY)' > $(LOG_DIR)/stream_gds.log 2>&1 || (tail -20 $(LOG_DIR)/stream_gds.log; exit 1)
+	grep '^stream:' $(LOG_DIR)/stream_gds.log
+
+cts: $(FLOW_BUILD)/8_clock_tree.odb
+
+route: $(FLOW_BUILD)/10_route_detailed.odb
+
+final: $(FINAL_DIR)/bnr.def
+
+gds: $(FINAL_DIR)/bnr.gds
+
+# Clock arrival after the tree and on the routed base
+clock-report: $(FLOW_BUILD)/8_clock_tree.odb $(FINAL_DIR)/bnr.def flow/report_clocks.tcl
+	CLOCK_REPORT_STAGE=8_clock_tree $(ROUTER) flow/report_clocks.tcl > $(LOG_DIR)/clocks_8_clock_tree.log 2>&1 || (tail -20 $(LOG_DIR)/clocks_8_clock_tree.log; exit 1)
+	CLOCK_REPORT_STAGE=final $(ROUTER) flow/report_clocks.tcl > $(LOG_DIR)/clocks_final.log 2>&1 || (tail -20 $(LOG_DIR)/clocks_final.log; exit 1)
+	cat $(FLOW_BUILD)/final_clocks.txt
 
 include tools/equivalence.mk
