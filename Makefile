@@ -7,7 +7,7 @@ BUILD ?= build
 NOISE_SEGMENTS ?= 8
 NUM_THREADS ?= 4
 
-.PHONY: all model-check cases lint bench signoff-rtl ci signoff clean
+.PHONY: all model-check cases signoff-rtl ci signoff own-checks clean
 
 all: signoff
 
@@ -27,6 +27,17 @@ signoff-rtl:
 	signoff run signoff/bnr.toml --only lock,design,bench,mutants
 
 ci: model-check signoff-rtl place check-floorplan equivalence scan-flush reset-check early
+
+# Whole sign-off from a clean checkout: the flow to the GDS, the sign-off command, and the
+# project's own checks on the final netlist
+SIGNOFF_CORES ?= 12
+
+own-checks: gds clock-report check-floorplan
+	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_DIR)/bnr.v
+	$(MAKE) reset-check
+
+signoff: gds own-checks
+	signoff run signoff/bnr.toml -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf $(BUILD)/*
