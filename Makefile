@@ -24,7 +24,7 @@ cases:
 
 # Bench and early sign-off groups
 signoff-rtl:
-	signoff run signoff/bnr.toml --only lock,design,bench,mutants
+	signoff run signoff/bnr.toml --only lock,design,bench,mutants,coverage
 
 ci: model-check signoff-rtl place check-floorplan equivalence scan-flush reset-check early
 
