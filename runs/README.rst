@@ -72,3 +72,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - 431
      - n/a
      - 1,311,503
+   * - `7 first full pass <07_first_full_pass.rst>`_
+     - 2ee357c
+     - routed GDS, whole sign-off
+     - +0.668 (+0.445 flow)
+     - 0
+     - +0.060 fast
+     - 469 (global)
+     - 0 router; deck running
+     - 1,356,687

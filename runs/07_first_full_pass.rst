@@ -1,0 +1,75 @@
+Run 7: first full pass to the GDS and the first whole sign-off
+==============================================================
+
+The flow ran from a clean checkout of commit 2ee357c (RTL of f613287) to the
+routed, streamed GDS in five minutes on eight threads: clock trees with
+clusters of eight, the port budgets read again after the tree, repair at the
+slow and fast corners together, global route, antenna repair, fill, detailed
+routing and the stream merged with the kit's cell and SRAM layouts. The whole
+sign-off command then ran on it in modes func and shift at the slow, typical
+and fast corners.
+
+.. code-block:: text
+
+   detailed route: 0 violations, 0 antenna violations
+   global route: 469 tracks over the adjusted capacity, all gcells with free tracks
+   final cells 66,756, cell area 1,356,687 um2, 58.4% of the core less the macros
+   die 2372.16 x 1493.10 um, core 2352.00 x 1470.42 um
+
+Slack from the sign-off command, extracted parasitics, 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow
+     - +0.668
+     - +0.113
+   * - func
+     - typical
+     - +3.186
+     - +0.091
+   * - func
+     - fast
+     - +3.680
+     - +0.060
+   * - shift
+     - slow
+     - +18.682
+     - +0.113
+   * - shift
+     - fast
+     - +21.221
+     - +0.060
+
+At 7.30 ns the flow's own report of the routed base gives +0.445 ns of setup
+slack at slow, so the 137 MHz target needs no ECO change for setup on this
+database; the ECO rounds start from that margin.
+
+Clock report of the routed base (flow/report_clocks.tcl), slow corner:
+
+.. code-block:: text
+
+   core_clk  12,027 registers  insertion 1.712 to 1.936 ns  skew 0.224 ns
+   ring_clk   1,639 registers  insertion 1.658 to 1.778 ns  skew 0.120 ns
+   port registers within 0.103 ns (core_clk) and 0.046 ns (ring_clk) of the mean
+   macros clocked 0.533 to 0.837 ns ahead of the flops capturing their read data
+
+The sign-off checks that finished passed: lock, design, size, bench,
+coverage, mutants, gatesim (synthesized and final netlists from three random
+starts and all ones), structure, crossings, equiv, rtl, placement, macros,
+grid, antenna, routing, parasitics, corners, slack, clocks, electrical, sdc,
+constrained, exceptions, power and ir (static drop 0.17% on VDD). Each of
+them printed FAIL only for its open row in signoff/pending, under which
+nothing failed any more; those rows are removed. The rtl check rests 145 of
+44,541 compare points (the noise lookups' rounded products) on 20,000 random
+cycles, as the check allows. The own checks passed on the final netlist: the
+scan flush through all eight chains and the four-state reset check.
+
+DRC with the kit's extra rules on the 3.5 mm2 die was still running when the
+session's time for this pass ran out, and LVS had not started, so both stay
+open. Goals and record were not reached in this run.

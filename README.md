@@ -17,31 +17,35 @@ and scan on the south edge.
 
 ## Targets and results
 
-The design is **not signed off**: it has been placed, not yet routed, and no
-whole sign-off run has been made. Figures from placement use placement
-parasitics and ideal clocks.
+The design is **not signed off**. The first whole sign-off run (run 7) passed
+every check it finished, in modes func and shift at the slow, typical and fast
+corners, but DRC with the kit's extra rules did not finish in the session and
+LVS was not reached; both stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, base | 7.575 ns at slow, 5% OCV, 3% uncertainty | placed WNS +0.815 ns, TNS 0 | run 6, f613287 |
-| core clock, ECO | 7.30 ns | placed WNS +0.548 ns, TNS 0 | run 6, f613287 |
-| hold | 50 ps uncertainty, slow and fast | not judged before the clock tree | |
+| core clock, base | 7.575 ns at slow, 5% OCV, 3% uncertainty | setup slack +0.668 ns (sign-off, extracted) | run 7, 2ee357c |
+| core clock, ECO | 7.30 ns | setup slack +0.445 ns on the routed base (flow report) | run 7, 2ee357c |
+| hold | 50 ps uncertainty, slow and fast | +0.113 ns slow, +0.060 ns fast | run 7, 2ee357c |
+| scan shift | 40 ns on both clocks | setup +18.68 ns, hold +0.060 ns | run 7, 2ee357c |
 | throughput | one quad a cycle, 105 fps at 132 MHz | 1.0000 quads a cycle, 105.6 fps | bench workload, f613287 |
 | latency | 12W + 24 cycles | 10W + 81 cycles, slack 431 at W = 244, 199 at W = 128 | bench, f613287 |
-| size | about 32,000 placed cells | 63,260 placed, 55,204 synthesized (planned size corrected) | run 6, f613287 |
-| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | run 6, f613287 |
-| outline | 1.6:1 at 53% starting utilisation | core 2352.00 x 1470.42 um, 1.600:1, 53.0% | run 6, f613287 |
-| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | run 6, f613287 |
-| global route | no overflow | 431 tracks over the adjusted capacity, all gcells with free tracks | run 6, f613287 |
-| static IR drop | 3% a rail | not measured | |
-| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,718 or 1,719 flops), 1 on ring_clk (1,639); flush passes | run 6, f613287 |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.5% of branches | sign-off coverage, 9091274 |
-| mutants | 26 of 30, 14 of 20 in control | passed; three control survivors | sign-off mutants, 9091274 |
-| equivalence | netlists equal to the RTL | synthesized and placed netlists proved | run 6, f613287 |
+| size | about 32,000 placed cells | 66,756 final, 55,204 synthesized (planned size corrected) | run 7, 2ee357c |
+| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | run 7, 2ee357c |
+| outline | 1.6:1 at 53% starting utilisation | core 2352.00 x 1470.42 um, 53.0%; die 2372.16 x 1493.10 um | run 7, 2ee357c |
+| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | run 7, 2ee357c |
+| routing | no violation | 0 router violations, 0 antenna violations | run 7, 2ee357c |
+| static IR drop | 3% a rail | 0.17% on VDD | run 7, 2ee357c |
+| clock tree | fanout 8, registers at ports near the mean | skew 0.224 ns core_clk, 0.120 ns ring_clk; port registers within 0.103 ns | run 7, 2ee357c |
+| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,718 or 1,719 flops), 1 on ring_clk (1,639); flush passes on the routed netlist | run 7, 2ee357c |
+| coverage | 90% of lines and branches | every line; every branch but the bilateral's upper clamp and the scan reset bypass | run 7, 2ee357c |
+| mutants | 26 of 30, 14 of 20 in control | passed; three control survivors | run 7, 2ee357c |
+| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | run 7, 2ee357c |
+| DRC, LVS | no marker | not finished | run 7 |
 
-Open: the clock trees, timing repair at slow and fast, routing, the GDS, the
-whole sign-off in modes func and shift, IR drop, DRC and LVS, and the ECO
-rounds. What is open stands in `signoff/pending`.
+The RTL is frozen at f613287 (see the specification's section RTL freeze).
+Open: DRC and LVS, the goals and record checks of a complete whole run, and
+the ECO rounds at 137 MHz. What is open stands in `signoff/pending`.
 
 ## Documents
 
@@ -65,10 +69,12 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model checks (pytest), the testbench and mutants through the
-sign-off command, synthesis and the layout flow through detailed placement
+It runs the model checks (pytest), the testbench, coverage and mutants through
+the sign-off command, synthesis and the layout flow through detailed placement
 with the floorplan check, the equivalence of the synthesized and placed
 netlists with the RTL, and the early sign-off on the placed DEF. Other targets:
 `make synth`, `make place`, `make placed-timing`, `make groute`, `make picture`,
-`make equivalence`, `make cases` (regenerates the testbench's vectors from the
-model).
+`make equivalence`, `make gds`, `make clock-report`, `make scan-flush`,
+`make reset-check`, `make cases` (regenerates the testbench's vectors from the
+model), and `make signoff`, which rebuilds everything from a clean checkout to
+the GDS, runs the own checks on the final netlist and then the whole sign-off.
