@@ -702,3 +702,36 @@ hold is checked at both corners.
 
 Synthesis targets 7.30 ns, so that the base keeps margin for the ECO rounds;
 layout and sign-off of the base use 7.575 ns.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f613287, after the first whole sign-off run on
+the routed GDS (run 7 in runs/) in modes func and shift, with coverage and
+mutants at their bars and every check that finished passing. DRC and LVS of
+that run are open. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
+
+The die outline for the frozen netlist follows from the same rule as the
+core: the 55,204 synthesized cells take 1,231,399 um2 at placement start with
+every flop counted as its scan twin, so the core is
+1,133,598 + 1,231,399 / 0.53 = 3,456,992 um2, which at 1.6:1 and on the site
+and row grids is 2352.00 x 1470.42 um. With the core margins of 10.08 um
+(east and west) and 11.34 um (north and south) the die is
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 2352.00
+     - 1470.42
+     - 3,458,428
+   * - die
+     - 2372.16
+     - 1493.10
+     - 3,541,872
