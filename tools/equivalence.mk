@@ -12,7 +12,7 @@ space := $(empty) $(empty)
 comma := ,
 EQUIVALENCE_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(EQUIVALENCE_LIBS))))
 
-.PHONY: equivalence equivalence-synth equivalence-placed
+.PHONY: equivalence equivalence-synth equivalence-placed equivalence-final
 
 equivalence: equivalence-synth equivalence-placed
 
@@ -42,3 +42,7 @@ equivalence-synth: $(SYNTH_DIR)/bnr.v
 # Scan is compared in function: scan_en held at 0, scan outputs off both sides
 equivalence-placed: $(FLOW_BUILD)/6_detailed_place.function.v
 	$(call equivalence_job,placed,$(FLOW_BUILD)/6_detailed_place.function.v,--remove-port scan_out,constants: {scan_en: 0})
+
+# The routed netlist, scan compared in function as for the placed one
+equivalence-final: $(FINAL_DIR)/bnr.function.v
+	$(call equivalence_job,final,$(FINAL_DIR)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0})
