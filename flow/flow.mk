@@ -141,6 +141,9 @@ route: $(FLOW_BUILD)/10_route_detailed.odb
 
 final: $(FINAL_DIR)/bnr.def
 
+$(FINAL_DIR)/bnr.function.v: $(FINAL_DIR)/bnr.def flow/placed_netlist.tcl
+	NETLIST_OF_FINAL=1 $(ROUTER) flow/placed_netlist.tcl > $(LOG_DIR)/final_netlist.log 2>&1 || (tail -20 $(LOG_DIR)/final_netlist.log; exit 1)
+
 gds: $(FINAL_DIR)/bnr.gds
 
 # Clock arrival after the tree and on the routed base
