@@ -32,7 +32,7 @@ ci: model-check signoff-rtl place check-floorplan equivalence scan-flush reset-c
 # project's own checks on the final netlist
 SIGNOFF_CORES ?= 12
 
-own-checks: gds clock-report check-floorplan
+own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_DIR)/bnr.v
 	$(MAKE) reset-check
 
