@@ -68,8 +68,8 @@ are recorded under ``runs/``.
      - high
      - channel heights from each channel's own cell area; only the coring tables
        and lookups stay north
-     - first placement, cell area per channel against channel area
-       (``runs/``)
+     - run 3 (cell area per channel against channel area) and the
+       floorplan's channel sizing
    * - R8
      - the plan gave the wrong reason for taking the level-0 detail against E1
      - medium
@@ -83,18 +83,19 @@ are recorded under ``runs/``.
      - medium
      - range index min(abs difference >> shift, 15) into a per-plane table, no
        division
-     - the bit-exact model; synthesis of the bilateral alone (``runs/``)
+     - the bit-exact model; run 2 (synthesis of the bilateral alone)
    * - R10
      - the size estimate was low and the outline too narrow for a row of three
        macros
      - medium
      - NOISE_SEGMENTS and the outline set from the first synthesis
-     - first synthesis at NOISE_SEGMENTS = 8, 16 and 20 (``runs/``)
+     - run 1 (first synthesis at NOISE_SEGMENTS = 8, 16 and 20)
    * - R11
      - 25 gate levels a stage do not fit 7.30 ns at the slow corner
      - medium
      - pipelined to about 20 levels
-     - placed timing at 7.575 and 7.30 ns (``runs/``)
+     - runs 4 and 6 (placed timing at 7.575 and 7.30 ns, the bilateral's
+       long stages split) and run 7 (sign-off slack)
    * - R12
      - L larger than planned, so narrow stripes fail the level-0 rotation
      - medium
@@ -105,7 +106,8 @@ are recorded under ``runs/``.
      - medium
      - hold checked at both corners from the first placement, with delay cells
        at the SRAM inputs
-     - open: hold is judged after the clock tree, in the first full pass
+     - run 7: hold at the slow and fast corners after repair with a margin
+       at the SRAM inputs, +0.113 and +0.060 ns
 
 A later finding of the same kind came from the cycle-level check and changed
 the schedule before the RTL was frozen:
