@@ -3,13 +3,12 @@
 source flow/settings.tcl
 source flow/timing_scenes.tcl
 set stage $::env(CLOCK_REPORT_STAGE)
+set ::clock_tree_built 1
 if {$stage eq "final"} {
   read_timing_setup $::env(FINAL_DIR)/$design.odb
 } else {
   read_timing_setup $build_dir/$stage.odb
 }
-set ::clock_tree_built 1
-read_mode_constraints
 set block [ord::get_db_block]
 
 # Extracted wires once the stage is routed, else the placement's estimate

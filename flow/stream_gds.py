@@ -1,7 +1,4 @@
 # GDS of the routed block from its DEF and the kit's layouts of the cells and the SRAM macro
-#
-# Run as: klayout -b -r flow/stream_gds.py -rd def_file=... -rd out_file=... -rd top=...
-#   -rd technology=LYT -rd layer_map=MAP -rd lef_files="..." -rd gds_files="..." -rd allow_empty=REGEX
 
 import re
 import sys
