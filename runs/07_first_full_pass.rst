@@ -72,4 +72,14 @@ scan flush through all eight chains and the four-state reset check.
 
 DRC with the kit's extra rules on the 3.5 mm2 die was still running when the
 session's time for this pass ran out, and LVS had not started, so both stay
-open. Goals and record were not reached in this run.
+open. Goals and record were not reached in this run. A separate
+``--only drc`` run on a GDS streamed from the same final DEF (equal SHA-256)
+ran the kit's 862 rules, main and extra, in 96 minutes and found no marker;
+the GDS held every shape and cell of the database.
+
+The global route ends 469 tracks over the adjusted capacity (Metal2 335,
+Metal3 98, Metal4 2, Metal5 34) with free tracks on every edge, and detailed
+routing finishes clean. Most of the Metal2 excess sits in the west gap
+between rows 2 and 3, which keeps 65% of its Metal2 back for cell pins though
+it holds no cells; a trial with the Metal2 adjustment lowered inside the gaps
+gave 239 tracks. The flow keeps the adjustments as they are for this pass.
