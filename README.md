@@ -41,7 +41,8 @@ LVS was not reached; both stand in `signoff/pending`.
 | coverage | 90% of lines and branches | every line; every branch but the bilateral's upper clamp and the scan reset bypass | run 7, 2ee357c |
 | mutants | 26 of 30, 14 of 20 in control | passed; three control survivors | run 7, 2ee357c |
 | equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | run 7, 2ee357c |
-| DRC, LVS | no marker | not finished | run 7 |
+| DRC | no marker | 0 markers, main and extra rules, in a separate run on the same layout; the whole run's deck did not finish | run 7, 2ee357c |
+| LVS | no error | not reached | run 7 |
 
 The RTL is frozen at f613287 (see the specification's section RTL freeze).
 Open: DRC and LVS, the goals and record checks of a complete whole run, and
