@@ -709,9 +709,9 @@ RTL freeze
 
 The RTL is frozen at commit f613287, after the first whole sign-off run on
 the routed GDS (run 7 in runs/) in modes func and shift, with coverage and
-mutants at their bars and every check that finished passing. DRC and LVS of
-that run are open. From here on an RTL change needs a reason from a report, a
-review or a failing test, and its commit names that reason.
+mutants at their bars and every check passing but record, which waits for a
+run made with --record. From here on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
 
 The die outline for the frozen netlist follows from the same rule as the
 core: the 55,204 synthesized cells take 1,231,399 um2 at placement start with

@@ -59,23 +59,35 @@ Clock report of the routed base (flow/report_clocks.tcl), slow corner:
    port registers within 0.103 ns (core_clk) and 0.046 ns (ring_clk) of the mean
    macros clocked 0.533 to 0.837 ns ahead of the flops capturing their read data
 
-The sign-off checks that finished passed: lock, design, size, bench,
-coverage, mutants, gatesim (synthesized and final netlists from three random
-starts and all ones), structure, crossings, equiv, rtl, placement, macros,
-grid, antenna, routing, parasitics, corners, slack, clocks, electrical, sdc,
-constrained, exceptions, power and ir (static drop 0.17% on VDD). Each of
-them printed FAIL only for its open row in signoff/pending, under which
-nothing failed any more; those rows are removed. The rtl check rests 145 of
-44,541 compare points (the noise lookups' rounded products) on 20,000 random
-cycles, as the check allows. The own checks passed on the final netlist: the
-scan flush through all eight chains and the four-state reset check.
+Every check of the whole run passed but record: lock, design, size, bench,
+coverage (99.8% of lines, 99.5% of branches), mutants, gatesim (synthesized
+and final netlists from three random starts and all ones), structure,
+crossings, equiv, rtl, placement, macros, grid, antenna, routing,
+parasitics, corners, slack, clocks, electrical, sdc, constrained,
+exceptions, power (105.5 mW on the workload), ir (static drop 0.17%), drc
+(the kit's main and extra rules, 6,147 s) and lvs (1,469 s), and goals. Those
+with an open row in signoff/pending printed FAIL only because nothing failed
+under that row any more; the rows are removed. Record needs runs/signoff.csv
+from a run made with --record, which this one was not, so the whole run is
+not yet a SIGNOFF PASS. The rtl check rests 145 of 44,541 compare points (the
+noise lookups' rounded products) on 20,000 random cycles, as the check allows.
+The own checks passed on the final netlist: the scan flush through all eight
+chains, the four-state reset check and the equivalence of the routed netlist
+with the RTL (33 s).
 
-DRC with the kit's extra rules on the 3.5 mm2 die was still running when the
-session's time for this pass ran out, and LVS had not started, so both stay
-open. Goals and record were not reached in this run. A separate
-``--only drc`` run on a GDS streamed from the same final DEF (equal SHA-256)
-ran the kit's 862 rules, main and extra, in 96 minutes and found no marker;
-the GDS held every shape and cell of the database.
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6147 s
+           fail pending/*: nothing fails under the pending row bnr:drc: remove the row
+   FAIL  lvs          10 of 11 items passed, 1469 s
+           fail pending/*: nothing fails under the pending row bnr:lvs: remove the row
+   OPEN  record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for bnr: run once with --record, and commit it
+   figures: synth_cells=55188 die_area_um2=3.5419e+06 core_area_um2=3.4584e+06
+            cell_area_um2=1.3567e+06 power_mw=105.5 setup_slack_ns=0.66752 hold_slack_ns=0.05971
+
+A separate ``--only drc`` run on a GDS streamed from the same final DEF
+(equal SHA-256) had also found no marker.
 
 The global route ends 469 tracks over the adjusted capacity (Metal2 335,
 Metal3 98, Metal4 2, Metal5 34) with free tracks on every edge, and detailed

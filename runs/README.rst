@@ -79,5 +79,5 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - 0
      - +0.060 fast
      - 469 (global)
-     - 0 router; deck running
+     - 0
      - 1,356,687
