@@ -43,7 +43,7 @@ that stands in `signoff/pending`.
 | equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | run 7, 2ee357c |
 | DRC | no marker | 0 markers, main and extra rules | run 7, 2ee357c |
 | LVS | every pin on its net | passed | run 7, 2ee357c |
-| power | | 105.5 mW on the workload | run 7, 2ee357c |
+| power | not bounded | 105.5 mW on the workload | run 7, 2ee357c |
 
 The RTL is frozen at f613287 (see the specification's section RTL freeze).
 Open: a whole run made with `--record`, and the ECO rounds at 137 MHz. What
