@@ -134,3 +134,62 @@ the schedule before the RTL was frozen:
      - the slot is released at the end of that row's period
      - cycle-level check (``--r1-release start`` fails with gaps of 1 and 3
        periods)
+
+A second reading of the plan against the requirements found four more cases.
+Each held for the plan as written. The fix and the test are in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - W = 244 with 20 idle cycles between two stripes: a schedule that runs on
+       sees the next in_sos in mid-row and mixes rows, and one that waits for
+       in_valid keeps the last stripe of a frame inside past 12W + 24. The
+       specification then required a gap-free stripe and a start on a period
+       boundary, and dropped any other stripe
+     - high
+     - idle samples freeze the schedule through one clock gate; after in_eos
+       the schedule waits at most GAP_HOLD = 128 idle samples for the next
+       in_sos and then drains, which keeps the last stripe within 12W + 24
+     - bench run stall (stalls inside stripes, gaps of 1 to 129 cycles,
+       a start on a drain period boundary and at idle, an off-grid in_sos
+       that must be ignored); every run checks each quad's latency against
+       10W + 81 plus its frozen edges
+   * - V2
+     - a horizontal edge from black to 2048 at row 4k + 7 gives E2 + B1 = -70,
+       which stored in 12 bits reads 4026 and cores the black pixel with the
+       bright end's threshold; a model that keeps 12 bits agrees with the RTL
+     - medium
+     - already handled: R1 = clamp(E2 + B1, 0, 4095) before it is stored, in
+       the specification, the model and the RTL
+     - bench run r1_clamp (edges next to black and to full scale in every
+       plane); the model's tests show E2 + B1 leaving the range at both ends
+       and a 12-bit wrap changing the output
+   * - V3
+     - an update pending across a core reset, with in_sos in the first cycle
+       after the release: a request synchroniser cleared by the reset would
+       see the request two cycles too late, and the stripe would run on the
+       defaults
+     - medium
+     - already handled: the request synchroniser has no reset, so the request
+       is seen in the first cycle after the release while the block is idle,
+       and every unit copies at once; the specification now says so
+     - bench run core_reset, with an update pending and in_sos in the first
+       cycle after the release
+   * - V4
+     - five stripes of W = 244 at quads 0, 195, 390, 585 and 780: decimation
+       counts from each stripe's start, so stripe 1 samples odd frame columns
+       and the overlap shows a seam
+     - medium
+     - every stripe starts at a frame column that is a multiple of 4 quads
+       (0, 196, 392, 588 and 780); outputs then match in the overlap except
+       the first 10 and last 9 columns of each stripe
+     - bench run overlap compares two output stripes of one frame with each
+       other; the model's tests pass at offsets of 96, 100 and 104 quads and
+       fail at 94, 95, 97 and 98

@@ -34,7 +34,7 @@ Ports
      - in
      - 1
      - core_clk
-     - a quad is on in_quad; must stay 1 from in_sos to in_eos
+     - a quad is on in_quad; a cycle at 0 inside a stripe freezes the block
    * - in_quad
      - in
      - 48
@@ -140,23 +140,41 @@ Stream in
 ---------
 
 A stripe is W quads wide and H rows high (W a multiple of 4 from 128 to 256,
-H a multiple of 4 from 16 to 4096), sent in raster order one quad a cycle with
-in_valid at 1 throughout. The block accepts a stripe's in_sos when it is idle,
-or at a period boundary of its running schedule (a whole number of rows of W
-cycles after the previous stripe's last quad) while it receives no other
-stripe. The usual case is the next stripe in the cycle right after in_eos. An
-in_sos at any other time is ignored, with every beat up to the next accepted
-in_sos. The width is taken from in_eol in row 0 of a stripe started when idle,
-and a stripe that starts while the previous one drains must have the same
-width. The last row is the row whose quad at column W - 1 carries in_eos.
+H a multiple of 4 from 16 to 4096), sent in raster order, one quad in each
+cycle with in_valid at 1. The usual case is a gap-free stripe and the next
+stripe in the cycle right after in_eos. The width is taken from in_eol in row
+0 of a stripe started when idle, and a stripe that starts while the previous
+one drains must have the same width. The last row is the row whose quad at
+column W - 1 carries in_eos.
+
+The read DMA may pause. A cycle with in_valid at 0 inside a stripe freezes the
+block for one cycle, and a stall may last any number of cycles. After in_eos
+the block waits up to 128 idle cycles for the next in_sos, frozen, so an
+in_sos up to 129 cycles after in_eos continues the schedule as if it had
+followed at once. After 128 idle cycles the last stripe drains, and the block
+is idle 11W + 129 cycles after in_eos. Until then an in_sos is taken only at
+a period boundary of the draining schedule (129 + kW cycles after in_eos, k
+= 1 to 10), and any other in_sos is ignored with every beat up to the next
+accepted in_sos.
+
+Stripes of a frame must start at frame columns that are multiples of 4
+quads, so that overlapping stripes sample the same pyramid grid. Their
+outputs then agree in the overlap except in the first 10 and the last 9
+columns of each stripe (Serrana-BNR specification, section Stripes of a
+frame).
 
 Stream out
 ----------
 
-Each output quad leaves exactly 10W + 81 cycles after its input quad, counted
-between the edges that sample it at the input and at the output, so
-the output stripe is as gap-free as the input stripe. out_valid is 0 between
-stripes and in reset.
+Each output quad leaves 10W + 81 cycles after its input quad, counted between
+the edges that sample it at the input and at the output, plus one cycle for
+every frozen edge in between. A frozen edge is the edge after an idle
+sample: a sample with in_valid at 0 inside a stripe, or one of the first 128
+samples after in_eos that does not start the next stripe. Each frozen edge
+gives one cycle with out_valid at 0, so the output stripe shows the input's
+gaps, delayed. A gap-free stripe followed at once by the next leaves
+gap-free, within 12W + 24 cycles. out_valid is 0 between stripes and in
+reset.
 
 Settings ring
 -------------
@@ -275,10 +293,21 @@ Where requests meet
        cycles after the assertion, after any copy in progress has finished
    * - core_rst_n while an update is pending
      - the core's copies are lost and the active settings reset to zero; the
-       request stays and is served by the first stripe after the release
+       request stays, is seen in the first cycle after the release and is
+       served by the first stripe, even one whose in_sos comes in that cycle
    * - in_sos in the first cycle after the core reset's synchronised release
      - the stripe is accepted whole
-   * - in_sos while a stripe drains, not on a period boundary
+   * - in_valid at 0 inside a stripe
+     - the block freezes for one cycle; out_valid shows a gap of one cycle,
+       later
+   * - in_sos within 128 idle cycles after in_eos
+     - the stripe starts as if it had followed at once
+   * - a beat without in_sos within 128 cycles after in_eos
+     - ignored, and counted as an idle cycle
+   * - in_sos while a stripe drains after the hold, not on a period boundary
      - ignored, with the beats that follow it until an accepted in_sos
+   * - update request while a stripe stalls
+     - the settings handshake is frozen with the schedule, so ring_busy stays
+       1 until the stripe continues
    * - scan_en at 1 in mode func
      - not allowed; clock gates open and flops shift

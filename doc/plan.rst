@@ -171,14 +171,37 @@ Output stripe
 The output stripe has the same W and H as the input stripe. Its quads leave in
 raster order with the same markers as the input.
 
+Stripes of a frame
+~~~~~~~~~~~~~~~~~~
+
+The read DMA cuts a frame into overlapping stripes, and each is processed
+alone. Decimation counts from the stripe's first column, so two stripes agree
+in their overlap only if their pyramids sample the same frame columns. Every
+stripe must therefore start at a frame column that is a multiple of 4 quads,
+the step of level 2. At W = 244, five stripes of a 1024-quad frame start at
+quads 0, 196, 392, 588 and 780.
+
+With that rule, two stripes give the same output in their overlap except
+near either stripe's edge, where the border mirror of some level reaches. The
+reach adds up from level 0. At the left edge, G1 column 0 reads mirrored
+samples, G2 columns 0 and 1 read it, E2 columns 0 to 3 read those, the
+bilateral widens that to R1 columns 0 to 4, and E1 reads R1 column 4 up to
+quad column 9. At the right edge the same steps reach quad column W - 9. So the
+first 10 and the last 9 columns of each stripe can differ from the frame's own
+result, and the rest of the overlap must match exactly. The
+block cannot see frame positions, so this rule binds the read DMA and is
+listed in the interface description.
+
 
 Schedule
 --------
 
-The block is a fixed schedule keyed to input rows. Input row p of a stripe
-arrives in period p, which is the W cycles [pW, pW + W) counted from the
-stripe's first quad. Cycle x of period p is the cycle in which the input
-register holds quad (p, x). The periods of consecutive stripes continue without
+The block is a fixed schedule keyed to input rows. The schedule advances in
+every cycle that carries a beat of the stripe being received, and stands
+still in a cycle without one (see Idle cycles below). Input row p of a stripe
+arrives in period p, which is the W advancing cycles [pW, pW + W) counted
+from the stripe's first quad. Cycle x of period p is the cycle in which the
+input register holds quad (p, x). The periods of consecutive stripes continue without
 a gap when the next stripe follows at once, so stripe s + 1 fills while the
 last rows of stripe s drain. Every unit's activity in a period belongs to one
 stripe, because each activity of stripe s + 1 starts after the same activity of
@@ -204,8 +227,9 @@ stripe s has ended.
      - y + 10
      - output row y, y = 0 .. H-1, starting E1_DELAY cycles into the period
 
-After the stripe's last input row, the block keeps the period count running on
-its own until the last output quad has left. The stripe ends (drains) ten
+After the stripe's last input row and the hold that follows it (see Idle
+cycles), the block keeps the period count running on its own until the last
+output quad has left. The stripe ends (drains) ten
 periods plus E1_DELAY cycles after its last input row.
 
 G2(0) is made in window 0, together with B1(0), which reads only G2(0). A
@@ -219,19 +243,49 @@ Stripe start
 
 A stripe starts with a quad that has in_valid and in_sos at 1. The block
 accepts it when it is idle, or at a period boundary of the running schedule
-while no stripe is being received. The next stripe may therefore follow in the
-cycle after the previous stripe's last quad, or any whole number of periods
-later, or at any time once the block is idle. Any other in_sos is ignored,
+while no stripe is being received. Idle samples do not count towards a
+period (see Idle cycles), so the next stripe may follow within GAP_HOLD idle
+cycles of the previous stripe's last quad, or a whole number of periods after
+the hold, or at any time once the block is idle. Any other in_sos is ignored,
 together with the beats that follow it until an accepted in_sos. A stripe
 started when the block is idle takes its W from row 0: in_eol marks its last
 quad. A stripe that starts while the previous one drains must have the same W.
 
-Once a stripe is accepted, every cycle until its end is a beat, so in_valid
-must stay 1 from in_sos to in_eos. The stripe's last row is the row whose quad
-at column W - 1 has in_eos at 1. The other markers are not checked. The block
+Once a stripe is accepted, every beat with in_valid at 1 is its next quad,
+whatever its markers, until the quad that ends it. The stripe's last row is
+the row whose quad at column W - 1 has in_eos at 1. The other markers are not checked. The block
 gives the output markers from its own counts: out_sos with quad (0, 0),
 out_eos with quad (H - 1, W - 1), out_sol at column 0 and out_eol at column
 W - 1.
+
+Idle cycles
+~~~~~~~~~~~
+
+The read DMA may leave cycles without a beat, inside a stripe and between
+stripes. The schedule then stands still. A sample of the input register is
+idle in these cases:
+
+* while a stripe is being received (from its accepted in_sos up to its quad
+  with in_eos), a sample with in_valid at 0;
+* after a stripe's last quad, each of the first GAP_HOLD = 128 samples that
+  does not start the next stripe, whether or not a stripe is still draining.
+  A beat in this time without in_sos is ignored and counts as idle.
+
+The edge after an idle sample is frozen: the core's gated clock does not
+pulse, so every register behind the input register keeps its value and no
+macro is accessed. The input register and the hold count run on the free
+clock. out_valid and the output markers are 0 in the cycle after a frozen
+edge. A gap-free stream freezes nothing.
+
+An in_sos up to GAP_HOLD + 1 cycles after in_eos therefore starts the next
+stripe exactly as if it had followed at once. Without it, the schedule runs
+on after GAP_HOLD idle samples and the previous stripe drains. Its last quad
+leaves 10W + 209 cycles after its in_eos, and the block is idle from
+11W + 129 cycles after the in_eos. The next in_sos must then wait until the
+block is idle, or come at a period boundary of the draining schedule, as the
+rule above allows. An in_sos at any other time is ignored, with its stripe.
+Inside a stripe a stall may last any number of cycles, and the block waits
+for the next beat.
 
 The coarse windows are back to back, each 2W cycles long, so the bilateral is
 loaded 100% (W/2 columns of four plane samples in 2W cycles). In window 2k - 1
@@ -284,6 +338,10 @@ below 128 less the read lead.
    * - coring pipeline
      - 8
      - cycles from the coring stage to the output register
+   * - GAP_HOLD
+     - 128
+     - idle cycles after a stripe's last quad during which the schedule waits
+       for the next in_sos
 
 E1_DELAY is the earliest value that keeps the output's R1 reads behind the R1
 writes: R1(m, j) is pushed in cycle E1_DELAY - 15 + 4j of period 2m + 8, and
@@ -293,9 +351,15 @@ the column rate. It follows from the other constants as
 72 for any bilateral pipeline of 9 to 12 cycles. The level-0 bank caps it at
 W + 6, so it has 62 cycles of margin at W = 128.
 
-The latency of every quad is therefore 10W + 81 cycles, from the edge that
-samples it at the input to the edge that samples it at the output, and its
-slack against 12W + 24 is 2W - 57 cycles: 199 at W = 128 and 455 at W = 256.
+The latency of every quad is therefore 10W + 81 advancing cycles. Counted in
+clock cycles, from the edge that samples it at the input to the edge that
+samples it at the output, it is 10W + 81 plus the number of frozen edges
+strictly between those two edges. With a gap-free stripe followed at once by
+the next, that is 10W + 81 cycles, and the slack against 12W + 24 is
+2W - 57 cycles: 199 at W = 128 and 455 at W = 256. The last stripe before a
+pause adds at most GAP_HOLD = 128 frozen edges, which leaves 2W - 185 cycles:
+71 at W = 128 and 327 at W = 256. Only stalls inside a stripe can take a
+quad past 12W + 24, and those are contention at the input.
 
 Level-0 bank
 ------------
@@ -466,7 +530,8 @@ Clocks and resets
 The two clocks are asynchronous. Clock gates are instances of the kit's
 sg13g2_slgcp_1 behind a wrapper, with scan_en as test enable. Both resets are
 active low, asserted asynchronously and released through a two-flop
-synchroniser of their own clock.
+synchroniser of their own clock. Behind the input register, the core runs on
+a gated copy of core_clk that stops at frozen edges (see Idle cycles).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -477,8 +542,11 @@ the reset and until the first output quad of the next stripe. In the first
 cycle after the synchronised release, and until the first in_sos, input beats
 are ignored. A stripe whose in_sos comes in the first cycle after the release
 is accepted whole. The shadow settings and a pending update request live in the
-ring domain and are kept. A pending request is served by the first stripe that
-starts after the release.
+ring domain and are kept. The core's request synchroniser has no reset, so it
+keeps following the request during the core reset. A pending request is
+therefore seen in the first cycle after the release, while the block is still
+idle, and every unit copies in that cycle. The first stripe after the release
+uses the new settings, even when its in_sos comes in that first cycle.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -644,8 +712,12 @@ Clocking
 ~~~~~~~~
 
 core_clk reaches about 12,000 flops, the clock gates of the active settings
-and the 16 macros. Its tree is built with at most eight sinks a buffer, the
-kit's fanout limit, so it is about six levels deep. ring_clk reaches the
+and the 16 macros. All of them but the input register, the hold count and the
+output's frozen-edge flag sit behind one schedule clock gate, which is closed
+at a frozen edge (see Idle cycles). Its enable comes from the input register
+and a few schedule flops through about five gates, so it has most of a cycle.
+Its tree is built with at most eight sinks a buffer, the kit's fanout limit,
+so it is about six levels deep. ring_clk reaches the
 1,639 flops of the shadow chain and the handshake. The macros are balanced
 with the flops that capture their read data.
 

@@ -19,6 +19,7 @@ SEGMENTS = int(re.search(r"parameter\s+int\s+NOISE_SEGMENTS\s*=\s*(\d+)", TOP.re
 
 # Header of params.hex and the sentinel word at the end of each data file, as tb/bnr_tb.sv reads them
 MAGIC = 0xB7A50001
+FRAME_MAGIC = 0xB7A50002
 SENTINEL_QUAD = 0xE0F0E0F0E0F0
 SENTINEL_WORD = 0xE0F0E0F0
 SENTINEL_BIT = 0xE
@@ -178,6 +179,7 @@ class Case:
         self.sets = [model.Settings(segments=SEGMENTS)]
         self.combos = []
         self.expected = {}
+        self.extra = {}
 
     def add_image(self, borders=False):
         self.images.append(make_image(self.rng, self.height, self.width, borders))
@@ -342,9 +344,108 @@ def case_random_config(seed):
     return case
 
 
+def edge_image(rng, height, width, bright):
+    """Horizontal edges at rows 4k + 7, next to black or to full scale, where R1 leaves 0..4095."""
+    image = np.zeros((height, width, model.PLANES), dtype=np.int64)
+    for plane in range(model.PLANES):
+        edge = 4 * (plane % 3) + 7
+        rows = np.arange(height)[:, None, None].repeat(width, axis=1)[:, :, 0]
+        if bright:
+            data = np.where(rows < edge, 4095.0, 2047.0)
+        else:
+            data = np.where(rows < edge, 0.0, 2048.0)
+        data = data + rng.normal(0.0, 2.0 * plane, size=(height, width))
+        image[:, :, plane] = np.clip(np.rint(data), 0, 4095).astype(np.int64)
+    return image
+
+
+def r1_excursions(stripe, settings):
+    """Samples of E2 + B1 below 0 and above 4095, and whether a 12-bit wrap would change the output."""
+    below = 0
+    above = 0
+    wrap_differs = False
+    height, width, _ = stripe.shape
+    for plane in range(model.PLANES):
+        levels = {}
+        out = model.process_plane(stripe[:, :, plane], plane, settings, levels)
+        raw = levels["e2"] + levels["b1"]
+        below += int(np.sum(raw < 0))
+        above += int(np.sum(raw > 4095))
+        wrapped = model.expand_level1(raw & 0xFFF, height, width)
+        wrapped_out = model.core(levels["g0"], wrapped, settings.gain[plane], settings.breakpoint[plane],
+                                 settings.base[plane], settings.slope[plane])
+        wrap_differs |= not np.array_equal(out, wrapped_out)
+    return below, above, wrap_differs
+
+
+# Stripes of a frame must start on multiples of 4 quads; these columns may differ at the edges
+OVERLAP_LEFT_MARGIN = 10
+OVERLAP_RIGHT_MARGIN = 9
+
+
+def overlap_mismatches(frame, offset, width, settings):
+    """Differing samples of two stripes of one frame in their overlap, away from the edges."""
+    left = model.process_stripe(frame[:, 0:width], settings)
+    right = model.process_stripe(frame[:, offset:offset + width], settings)
+    first = offset + OVERLAP_LEFT_MARGIN
+    last = width - OVERLAP_RIGHT_MARGIN
+    if first >= last:
+        raise ValueError("overlap has no columns away from the edges")
+    return int(np.sum(left[:, first:last] != right[:, first - offset:last - offset]))
+
+
+def case_r1_clamp():
+    case = Case("r1_clamp", 128, 32, 111)
+    case.images.append(edge_image(case.rng, case.height, case.width, bright=False))
+    case.images.append(edge_image(case.rng, case.height, case.width, bright=True))
+    settings = realistic_settings(case.rng)
+    settings.black = [0] * model.PLANES
+    settings.range_shift = [0] * model.PLANES
+    settings.range_table = [[255] * 16 for _ in range(model.PLANES)]
+    settings.gain = [32] * model.PLANES
+    active = case.add_set(settings)
+    case.need_all_states([same_state(active)])
+    below = 0
+    above = 0
+    for image in case.images:
+        image_below, image_above, wrap_differs = r1_excursions(image, settings)
+        below += image_below
+        above += image_above
+        if not wrap_differs:
+            raise SystemExit("r1_clamp: a 12-bit wrap of R1 would not change the output")
+    if below == 0 or above == 0:
+        raise SystemExit(f"r1_clamp: E2 + B1 leaves 0..4095 {below} times below and {above} above")
+    return case
+
+
+def case_overlap():
+    case = Case("overlap", 128, 16, 112)
+    offset = 96
+    frame = make_image(case.rng, case.height, case.width + offset)
+    case.images.append(frame[:, 0:case.width].copy())
+    case.images.append(frame[:, offset:offset + case.width].copy())
+    settings = realistic_settings(case.rng)
+    active = case.add_set(settings)
+    case.need_all_states([same_state(active)])
+    if overlap_mismatches(frame, offset, case.width, settings):
+        raise SystemExit("overlap: the two stripes differ away from their edges")
+    case.extra["frame.hex"] = [FRAME_MAGIC, offset, OVERLAP_LEFT_MARGIN, OVERLAP_RIGHT_MARGIN]
+    return case
+
+
+def case_stall():
+    case = Case("stall", 128, 16, 113)
+    for _ in range(6):
+        case.add_image()
+    active = case.add_set(realistic_settings(case.rng))
+    case.need_all_states([same_state(active)])
+    return case
+
+
 CASES = (case_workload, case_stripe_ends, case_narrow, case_core_reset, case_ring_reset,
          case_ring_commit, case_ring_reset_sweep, case_identity,
-         lambda: case_random_config(1), lambda: case_random_config(2))
+         lambda: case_random_config(1), lambda: case_random_config(2), case_stall, case_r1_clamp,
+         case_overlap)
 
 
 # Files
@@ -383,6 +484,8 @@ def write_case(case, folder):
     write_lines(folder / "expected.hex", outputs + [SENTINEL_QUAD], 12)
     write_lines(folder / "combos.hex", combos + [SENTINEL_WORD], 8)
     write_lines(folder / "ring.hex", ring + [SENTINEL_BIT], 1)
+    for name, words in case.extra.items():
+        write_lines(folder / name, words + [SENTINEL_WORD], 8)
 
 
 def main():
