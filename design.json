@@ -22,6 +22,7 @@
     "rtl/bnr_reduce1.sv",
     "rtl/bnr_reset_sync.sv",
     "rtl/bnr_ring.sv",
+    "rtl/bnr_schedule_clock.sv",
     "rtl/bnr_settings.sv",
     "rtl/bnr_slot_pool.sv",
     "rtl/bnr_sram.sv",
@@ -75,7 +76,9 @@
       "+test=ring_reset_sweep",
       "+test=identity",
       "+test=random_config +seed=1",
-      "+test=random_config +seed=2"
+      "+test=random_config +seed=2",
+      "+test=stall",
+      "+test=overlap"
     ]
   },
   "spec": "doc/plan.rst",

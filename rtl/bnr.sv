@@ -49,6 +49,22 @@ module bnr #(
     .rst_n      (core_reset_n)
   );
 
+  // Schedule clock, stopped at frozen edges
+  logic schedule_clk;
+  logic advance;
+  logic hold_wait;
+  logic hold_expired;
+
+  bnr_schedule_clock u_schedule_clock (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .hold_wait    (hold_wait),
+    .hold_expired (hold_expired),
+    .schedule_clk (schedule_clk)
+  );
+
   // Settings ring and active settings
   logic [RING_LENGTH-1:0]      shadow;
   logic                        request;
@@ -110,7 +126,7 @@ module bnr #(
   bnr_settings #(
     .NOISE_SEGMENTS (NOISE_SEGMENTS)
   ) u_settings (
-    .clk                (core_clk),
+    .clk                (schedule_clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .shadow             (shadow),
@@ -132,7 +148,8 @@ module bnr #(
   logic [47:0] g0_quad;
 
   bnr_input u_input (
-    .clk      (core_clk),
+    .free_clk (core_clk),
+    .clk      (schedule_clk),
     .rst_n    (core_reset_n),
     .in_valid (in_valid),
     .in_sos   (in_sos),
@@ -152,12 +169,15 @@ module bnr #(
   );
 
   bnr_line_sched u_sched (
-    .clk             (core_clk),
+    .clk             (schedule_clk),
     .rst_n           (core_reset_n),
     .q_valid         (q_valid),
     .q_sos           (q_sos),
     .q_eos           (q_eos),
     .q_eol           (q_eol),
+    .hold_expired    (hold_expired),
+    .advance         (advance),
+    .hold_wait       (hold_wait),
     .accept          (accept),
     .stripe_start    (stripe_start),
     .receive_parity  (receive_parity),
@@ -195,7 +215,7 @@ module bnr #(
   bnr_level0 #(
     .E1_DELAY (E1_DELAY)
   ) u_level0 (
-    .clk           (core_clk),
+    .clk           (schedule_clk),
     .rst_n         (core_reset_n),
     .g0_valid      (g0_valid),
     .g0_quad       (g0_quad),
@@ -232,7 +252,7 @@ module bnr #(
     .BILATERAL_PIPE (BILATERAL_PIPE),
     .G1_DELAY       (G1_DELAY)
   ) u_coarse (
-    .clk                (core_clk),
+    .clk                (schedule_clk),
     .rst_n              (core_reset_n),
     .grid_run           (grid_run),
     .column             (column),
@@ -269,8 +289,10 @@ module bnr #(
   bnr_coring #(
     .NOISE_SEGMENTS (NOISE_SEGMENTS)
   ) u_coring (
-    .clk             (core_clk),
+    .free_clk        (core_clk),
+    .clk             (schedule_clk),
     .rst_n           (core_reset_n),
+    .advance         (advance),
     .e1_valid        (e1_valid),
     .e1_quad         (e1_quad),
     .g0_quad         (g0_out_quad),

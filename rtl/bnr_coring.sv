@@ -3,12 +3,16 @@
 // coring settings in one stage only, two cycles after the quad enters. The soft
 // threshold out = E1 + sign(d) * max(|d| - t, 0), with d = G0 - E1, is formed
 // as G0 - t or G0 + t when |d| > t and as E1 otherwise, so the last stage has
-// one adder beside one compare. Markers travel with the quad.
+// one adder beside one compare. Markers travel with the quad. The output registers run on the
+// free clock and take the markers only when the schedule clock pulses at the same edge, so a
+// frozen edge gives a cycle with out_valid at 0.
 module bnr_coring #(
   parameter int NOISE_SEGMENTS = 16
 ) (
+  input  logic free_clk,
   input  logic clk,
   input  logic rst_n,
+  input  logic advance,
   input  logic e1_valid,
   input  logic [47:0] e1_quad,
   input  logic [47:0] g0_quad,
@@ -134,7 +138,11 @@ module bnr_coring #(
   end
 
   // Output registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [4:0] out_markers;
+
+  assign out_markers = marker_line[CORE_PIPE-1] & {5{advance}};
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_sos <= 1'b0;
@@ -143,11 +151,11 @@ module bnr_coring #(
       out_eol <= 1'b0;
       out_quad <= '0;
     end else begin
-      out_valid <= marker_line[CORE_PIPE-1][4];
-      out_sos <= marker_line[CORE_PIPE-1][3];
-      out_eos <= marker_line[CORE_PIPE-1][2];
-      out_sol <= marker_line[CORE_PIPE-1][1];
-      out_eol <= marker_line[CORE_PIPE-1][0];
+      out_valid <= out_markers[4];
+      out_sos <= out_markers[3];
+      out_eos <= out_markers[2];
+      out_sol <= out_markers[1];
+      out_eol <= out_markers[0];
       out_quad <= cored;
     end
   end

@@ -1,5 +1,7 @@
-// Stream input registers and CFA split
+// Stream input registers and CFA split. The input register runs on the free clock and the
+// split on the schedule clock.
 module bnr_input (
+  input  logic free_clk,
   input  logic clk,
   input  logic rst_n,
 
@@ -37,7 +39,7 @@ module bnr_input (
   logic [QUAD_BITS-1:0] split_quad;
 
   // Input register at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       q_valid <= 1'b0;
       q_sos <= 1'b0;
@@ -53,7 +55,7 @@ module bnr_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     q_quad <= in_quad;
   end
 

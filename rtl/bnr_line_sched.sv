@@ -2,7 +2,8 @@
 // idle, or at a period boundary while no stripe is being received. Two records follow the stripes in
 // flight: the stripe being received and the previous stripe draining, each with its period count.
 // The activity descriptors of the next period are planned from the records one cycle ahead and loaded
-// at the period boundary, which keeps the row arithmetic off the period-end path.
+// at the period boundary, which keeps the row arithmetic off the period-end path. The module runs on
+// the schedule clock, and advance says whether the next edge of that clock may pulse.
 module bnr_line_sched (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +11,9 @@ module bnr_line_sched (
   input  logic        q_sos,
   input  logic        q_eos,
   input  logic        q_eol,
+  input  logic        hold_expired,
+  output logic        advance,
+  output logic        hold_wait,
   output logic        accept,
   output logic        stripe_start,
   output logic        receive_parity,
@@ -53,6 +57,12 @@ module bnr_line_sched (
   logic stripe_open;
 
   assign stripe_open = ~grid_run | (period_start & ~receive_valid);
+
+  // Idle samples freeze the schedule: a missing beat inside a stripe, and after a stripe's last
+  // quad each sample until the next in_sos or the end of the hold. The schedule stands at the
+  // start of a period during the hold, so an in_sos then is accepted as if back to back.
+  assign hold_wait = drain_valid & ~receive_valid;
+  assign advance = receive_valid ? q_valid : ((hold_wait & ~hold_expired) ? (q_valid & q_sos) : 1'b1);
   assign stripe_start = q_valid & q_sos & stripe_open;
   assign accept = stripe_start | receive_valid;
   assign receive_parity = latest_parity ^ stripe_start;

@@ -46,4 +46,7 @@ package bnr_pkg;
   localparam int BILATERAL_PIPE = 9;
   localparam int E1_DELAY = 72;
 
+  // Idle samples after a stripe's last quad that wait for the next in_sos
+  localparam int GAP_HOLD = 128;
+
 endpackage

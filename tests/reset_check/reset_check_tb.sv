@@ -17,6 +17,9 @@ module reset_check_tb;
   localparam int QUADS = WIDTH * HEIGHT;
   localparam int LATENCY = 10 * WIDTH + 77;
 
+  // A stripe followed by a pause waits 128 idle cycles for the next in_sos before it drains
+  localparam int GAP_HOLD = 128;
+
   // Resets and waits, in cycles of their clock
   localparam int RESET_CORE_CYCLES = 40;
   localparam int RESET_RING_CYCLES = 4;
@@ -216,12 +219,12 @@ module reset_check_tb;
     in_eos = 1'b0;
   endtask
 
-  // The whole stripe leaves LATENCY cycles after it enters
+  // A pause follows, so the stripe leaves within LATENCY + GAP_HOLD cycles
   task automatic stripe_through(int stripe, string phase);
     int quads_before;
     quads_before = valid_quads;
     send_stripe(stripe);
-    repeat (LATENCY + 16) @(negedge core_clk);
+    repeat (LATENCY + GAP_HOLD + 16) @(negedge core_clk);
     if (valid_quads - quads_before != QUADS) begin
       fail($sformatf("%s: stripe %0d gave %0d output quads, expected %0d", phase, stripe,
                      valid_quads - quads_before, QUADS));
@@ -265,7 +268,7 @@ module reset_check_tb;
         release_core();
       end
     join
-    repeat (LATENCY + 16) @(negedge core_clk);
+    repeat (LATENCY + GAP_HOLD + 16) @(negedge core_clk);
     stripe_through(3, "core reset");
     $display("core reset: checked through core cycle %0d, ring cycle %0d, %0d errors", core_cycle,
              ring_cycle, errors);
