@@ -168,9 +168,9 @@ Each held for the plan as written. The fix and the test are in the table.
      - medium
      - already handled: R1 = clamp(E2 + B1, 0, 4095) before it is stored, in
        the specification, the model and the RTL
-     - bench run r1_clamp (edges next to black and to full scale in every
-       plane); the model's tests show E2 + B1 leaving the range at both ends
-       and a 12-bit wrap changing the output
+     - bench run stall, whose first two stripes have edges next to black and
+       to full scale in every plane; the model's tests show E2 + B1 leaving
+       the range at both ends and a 12-bit wrap changing the output
    * - V3
      - an update pending across a core reset, with in_sos in the first cycle
        after the release: a request synchroniser cleared by the reset would

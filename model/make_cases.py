@@ -394,33 +394,9 @@ def overlap_mismatches(frame, offset, width, settings):
     return int(np.sum(left[:, first:last] != right[:, first - offset:last - offset]))
 
 
-def case_r1_clamp():
-    case = Case("r1_clamp", 128, 32, 111)
-    case.images.append(edge_image(case.rng, case.height, case.width, bright=False))
-    case.images.append(edge_image(case.rng, case.height, case.width, bright=True))
-    settings = realistic_settings(case.rng)
-    settings.black = [0] * model.PLANES
-    settings.range_shift = [0] * model.PLANES
-    settings.range_table = [[255] * 16 for _ in range(model.PLANES)]
-    settings.gain = [32] * model.PLANES
-    active = case.add_set(settings)
-    case.need_all_states([same_state(active)])
-    below = 0
-    above = 0
-    for image in case.images:
-        image_below, image_above, wrap_differs = r1_excursions(image, settings)
-        below += image_below
-        above += image_above
-        if not wrap_differs:
-            raise SystemExit("r1_clamp: a 12-bit wrap of R1 would not change the output")
-    if below == 0 or above == 0:
-        raise SystemExit(f"r1_clamp: E2 + B1 leaves 0..4095 {below} times below and {above} above")
-    return case
-
-
 def case_overlap():
     case = Case("overlap", 128, 16, 112)
-    offset = 96
+    offset = 64
     frame = make_image(case.rng, case.height, case.width + offset)
     case.images.append(frame[:, 0:case.width].copy())
     case.images.append(frame[:, offset:offset + case.width].copy())
@@ -433,19 +409,42 @@ def case_overlap():
     return case
 
 
+def clamp_settings(rng):
+    """Equal range weights, so that B1 follows the edge, and a coring gain that shows E1."""
+    settings = realistic_settings(rng)
+    settings.black = [0] * model.PLANES
+    settings.range_shift = [0] * model.PLANES
+    settings.range_table = [[255] * 16 for _ in range(model.PLANES)]
+    settings.gain = [32] * model.PLANES
+    return settings
+
+
 def case_stall():
+    """Stalls and gaps; its first two images also hold the edges where R1 must be clamped."""
     case = Case("stall", 128, 16, 113)
-    for _ in range(6):
+    case.images.append(edge_image(case.rng, case.height, case.width, bright=False))
+    case.images.append(edge_image(case.rng, case.height, case.width, bright=True))
+    for _ in range(4):
         case.add_image()
-    active = case.add_set(realistic_settings(case.rng))
+    settings = clamp_settings(case.rng)
+    active = case.add_set(settings)
     case.need_all_states([same_state(active)])
+    below = 0
+    above = 0
+    for image in case.images[:2]:
+        image_below, image_above, wrap_differs = r1_excursions(image, settings)
+        below += image_below
+        above += image_above
+        if not wrap_differs:
+            raise SystemExit("stall: a 12-bit wrap of R1 would not change the output")
+    if below == 0 or above == 0:
+        raise SystemExit(f"stall: E2 + B1 leaves 0..4095 {below} times below and {above} above")
     return case
 
 
 CASES = (case_workload, case_stripe_ends, case_narrow, case_core_reset, case_ring_reset,
          case_ring_commit, case_ring_reset_sweep, case_identity,
-         lambda: case_random_config(1), lambda: case_random_config(2), case_stall, case_r1_clamp,
-         case_overlap)
+         lambda: case_random_config(1), lambda: case_random_config(2), case_stall, case_overlap)
 
 
 # Files

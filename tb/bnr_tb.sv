@@ -5,6 +5,7 @@ module bnr_tb;
 
   // Case stores
   localparam logic [31:0] CASE_MAGIC = 32'hB7A5_0001;
+  localparam logic [31:0] FRAME_MAGIC = 32'hB7A5_0002;
   localparam logic [47:0] SENTINEL_QUAD = 48'hE0F0_E0F0_E0F0;
   localparam logic [31:0] SENTINEL_WORD = 32'hE0F0_E0F0;
   localparam logic [3:0]  SENTINEL_BIT = 4'hE;
@@ -15,6 +16,12 @@ module bnr_tb;
   localparam int STRIPES = 256;
   localparam int SCOREBOARD_DEPTH = 4096;
   localparam int ERROR_LIMIT = 20;
+
+  // Schedule constants of the specification (Schedule, Idle cycles and Latency)
+  localparam int GAP_HOLD = 128;
+  localparam int LATENCY_ROWS = 10;
+  localparam int LATENCY_CYCLES = 81;
+  localparam int HISTORY = 65536;
 
   // Ring timing
   localparam real RING_PERIOD_NS = 40.0;
@@ -160,6 +167,13 @@ module bnr_tb;
   logic [31:0] combo_store [0:COMBO_WORDS-1];
   logic [3:0]  ring_store [0:RING_WORDS-1];
 
+  // Two stripes of one frame, the second overlap_offset quads to the right of the first
+  logic [31:0] frame_params [0:7];
+  logic [47:0] overlap_store [0:EXPECTED_WORDS-1];
+  int overlap_offset;
+  int overlap_left;
+  int overlap_right;
+
   int segments;
   int ring_length;
   int width;
@@ -172,6 +186,7 @@ module bnr_tb;
   int coring_bits;
   int quads;
   int latency_bound;
+  int latency_base;
   int watchdog_cycles = 0;
 
   task automatic load_case();
@@ -201,6 +216,7 @@ module bnr_tb;
     coring_bits = params[10];
     quads = params[11];
     latency_bound = 12 * width + 24;
+    latency_base = LATENCY_ROWS * width + LATENCY_CYCLES;
 
     if (quads != width * height || ring_length != black_bits + bilateral_bits + coring_bits)
       fatal("case sizes disagree");
@@ -224,8 +240,34 @@ module bnr_tb;
         ring_store[set_count * ring_length] !== SENTINEL_BIT)
       fatal($sformatf("case files in %s do not match params.hex", case_folder));
 
+    if (test_name == "overlap")
+      load_frame();
+
     $display("test %s, cases %s: W %0d, H %0d, NOISE_SEGMENTS %0d, ring %0d bits, latency bound %0d cycles",
              test_name, case_folder, width, height, segments, ring_length, latency_bound);
+  endtask
+
+  task automatic load_frame();
+    frame_params[0] = '0;
+    frame_params[4] = '0;
+    $readmemh({case_folder, "/frame.hex"}, frame_params);
+    if (frame_params[0] !== FRAME_MAGIC || frame_params[4] !== SENTINEL_WORD)
+      fatal($sformatf("%s/frame.hex is missing or stale; run model/make_cases.py", case_folder));
+    overlap_offset = frame_params[1];
+    overlap_left = frame_params[2];
+    overlap_right = frame_params[3];
+    if (2 * quads > EXPECTED_WORDS)
+      fatal("case too large for the bench's overlap store");
+    if (image_count < 2 || overlap_offset % 4 != 0 || overlap_offset + overlap_left > width - 1 - overlap_right)
+      fatal($sformatf("frame.hex: offset %0d with margins %0d and %0d leaves no overlap to compare",
+                      overlap_offset, overlap_left, overlap_right));
+
+    // The two input stripes must be cut from one frame
+    for (int index = 0; index < quads; index++)
+      if (index % width >= overlap_offset &&
+          input_store[index] !== input_store[quads + index - overlap_offset])
+        fatal($sformatf("input stripes disagree at row %0d column %0d of the overlap",
+                        index / width, index % width));
   endtask
 
   function automatic int expected_offset(input int image, input logic [11:0] state);
@@ -378,6 +420,103 @@ module bnr_tb;
     sb_tail++;
   endfunction
 
+  // Input model. At each rising edge it judges the sample that the input register takes, from
+  // the port alone: a quad of an accepted stripe, an idle sample, or an ignored beat. The driver
+  // states what it meant each beat to be, and a beat the model judges otherwise stops the run.
+  int beat_stripe = -1;
+  int beat_index = 0;
+  bit model_receiving = 1'b0;
+  bit model_in_flight = 1'b0;
+  int model_count = 0;
+  int model_after_eos = 0;
+  int model_reset_tail = 0;
+
+  // Idle samples before each cycle's sample, all and those inside a stripe
+  int idle_total = 0;
+  int stall_total = 0;
+  int ignored_total = 0;
+  int idle_before [HISTORY];
+  int stall_before [HISTORY];
+
+  // The edge into cycle k is frozen when the sample of cycle k - 2 is idle
+  function automatic bit edge_frozen(input int cycle);
+    if (cycle < 2)
+      return 1'b0;
+    return idle_before[(cycle - 1) % HISTORY] != idle_before[(cycle - 2) % HISTORY];
+  endfunction
+
+  // Frozen edges strictly between the input edge of the quad driven in cycle start and the
+  // output edge of a quad seen in cycle finish, that is the idle samples of start .. finish - 2
+  function automatic int frozen_between(input int start, input int finish);
+    return idle_before[(finish - 1) % HISTORY] - idle_before[start % HISTORY];
+  endfunction
+
+  function automatic int stalls_between(input int start, input int finish);
+    return stall_before[(finish - 1) % HISTORY] - stall_before[start % HISTORY];
+  endfunction
+
+  always @(posedge core_clk) begin : input_model
+    bit accepted;
+    bit idle;
+    bit stall;
+    int after;
+    accepted = 1'b0;
+    idle = 1'b0;
+    stall = 1'b0;
+    idle_before[core_cycle % HISTORY] = idle_total;
+    stall_before[core_cycle % HISTORY] = stall_total;
+
+    // The core leaves reset two edges after core_rst_n rises
+    if (core_rst_n !== 1'b1 || model_reset_tail > 0) begin
+      model_reset_tail = (core_rst_n !== 1'b1) ? 2 : model_reset_tail - 1;
+      model_receiving = 1'b0;
+      model_in_flight = 1'b0;
+    end else if (model_receiving) begin
+      if (in_valid === 1'b1) begin
+        accepted = 1'b1;
+        model_count++;
+        if (in_eos === 1'b1 && (model_count - 1) % width == width - 1) begin
+          model_receiving = 1'b0;
+          model_after_eos = 0;
+        end
+      end else begin
+        idle = 1'b1;
+        stall = 1'b1;
+      end
+    end else begin
+      // After in_eos, GAP_HOLD idle samples, then periods of W until the block is idle
+      after = model_after_eos + 1;
+      if (in_valid === 1'b1 && in_sos === 1'b1 &&
+          (!model_in_flight || after <= GAP_HOLD + 1 || (after - GAP_HOLD - 1) % width == 0)) begin
+        accepted = 1'b1;
+        model_receiving = 1'b1;
+        model_in_flight = 1'b1;
+        model_count = 1;
+      end else if (model_in_flight) begin
+        idle = (after <= GAP_HOLD);
+        model_after_eos = after;
+        if (after >= 11 * width + GAP_HOLD + 1)
+          model_in_flight = 1'b0;
+      end
+    end
+
+    if (accepted) begin
+      if (beat_stripe < 0 || beat_index != model_count - 1)
+        fatal($sformatf("bench: the specification accepts this beat as quad %0d, the stimulus meant stripe %0d quad %0d",
+                        model_count - 1, beat_stripe, beat_index));
+      scoreboard_push(beat_stripe, beat_index);
+    end else if (in_valid === 1'b1) begin
+      if (beat_stripe >= 0)
+        fatal($sformatf("bench: the specification ignores stripe %0d quad %0d of the stimulus", beat_stripe,
+                        beat_index));
+      ignored_total++;
+    end
+    if (idle)
+      idle_total++;
+    if (stall)
+      stall_total++;
+  end
+
   // Output checker
   bit  checking = 1'b0;
   int  outputs_seen = 0;
@@ -385,12 +524,16 @@ module bnr_tb;
   int  last_out_cycle = -1;
   int  latency_first = -1;
   int  slack_least = 1 << 30;
+  int  frozen_seen = 0;
+  int  frozen_at_last_out = 0;
   real last_out_ns = 0.0;
 
   function automatic void check_output();
     int stripe;
     int index;
     int latency;
+    int expected_latency;
+    int stalls;
     int row;
     int column;
     logic [7:0] alive_before;
@@ -404,21 +547,25 @@ module bnr_tb;
     stripe = sb_stripe[sb_head % SCOREBOARD_DEPTH];
     index = sb_index[sb_head % SCOREBOARD_DEPTH];
     latency = core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH];
+    expected_latency = latency_base + frozen_between(sb_time[sb_head % SCOREBOARD_DEPTH], core_cycle);
+    stalls = stalls_between(sb_time[sb_head % SCOREBOARD_DEPTH], core_cycle);
     sb_head++;
     row = index / width;
     column = index % width;
 
-    // Latency bound and fixed latency
-    assert (latency <= latency_bound)
-      else fail($sformatf("stripe %0d row %0d column %0d: latency %0d cycles exceeds 12W + 24 = %0d",
-                          stripe, row, column, latency, latency_bound));
+    // Latency by the frozen edges of the flight, and the bound where no stripe stalled
+    assert (latency == expected_latency)
+      else fail($sformatf("stripe %0d row %0d column %0d: latency %0d cycles, expected 10W + 81 + %0d frozen edges = %0d",
+                          stripe, row, column, latency, expected_latency - latency_base, expected_latency));
+    if (stalls == 0) begin
+      assert (latency <= latency_bound)
+        else fail($sformatf("stripe %0d row %0d column %0d: latency %0d cycles exceeds 12W + 24 = %0d",
+                            stripe, row, column, latency, latency_bound));
+      if (latency_bound - latency < slack_least)
+        slack_least = latency_bound - latency;
+    end
     if (latency_first < 0)
       latency_first = latency;
-    assert (latency == latency_first)
-      else fail($sformatf("stripe %0d row %0d column %0d: latency %0d cycles, earlier quads took %0d",
-                          stripe, row, column, latency, latency_first));
-    if (latency_bound - latency < slack_least)
-      slack_least = latency_bound - latency;
 
     // Markers
     assert (out_sol === (column == 0) && out_eol === (column == width - 1) &&
@@ -462,7 +609,11 @@ module bnr_tb;
     end
     last_out_cycle = core_cycle;
     last_out_ns = $realtime;
+    frozen_at_last_out = frozen_seen;
     outputs_seen++;
+
+    if (test_name == "overlap" && stripe < 2)
+      overlap_store[stripe * quads + index] = out_quad;
   endfunction
 
   always @(negedge core_clk) begin
@@ -471,18 +622,39 @@ module bnr_tb;
         else fail($sformatf("scan_out %02h in functional mode", scan_out));
       assert (!$isunknown(out_valid) && !$isunknown(ring_busy))
         else fail("out_valid or ring_busy unknown after reset");
+      // Nothing leaves in the cycle after a frozen edge
+      if (edge_frozen(core_cycle)) begin
+        assert (out_valid === 1'b0 && {out_sol, out_eol, out_sos, out_eos} === 4'b0000)
+          else fail($sformatf("out_valid %b, markers sol %b eol %b sos %b eos %b in the cycle after a frozen edge",
+                              out_valid, out_sol, out_eol, out_sos, out_eos));
+        if (first_out_cycle >= 0)
+          frozen_seen++;
+      end
       if (out_valid === 1'b1) begin
         assert (!$isunknown({out_quad, out_sol, out_eol, out_sos, out_eos}))
           else fail("output quad or markers unknown while out_valid");
         check_output();
       end
-      if (sb_head != sb_tail && sb_late_reported != sb_head &&
-          core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH] > latency_bound) begin
-        sb_late_reported = sb_head;
-        fail($sformatf("stripe %0d quad %0d not out within 12W + 24 = %0d cycles",
-                       sb_stripe[sb_head % SCOREBOARD_DEPTH], sb_index[sb_head % SCOREBOARD_DEPTH],
-                       latency_bound));
+
+      // The oldest quad in flight must leave in the cycle the latency rule gives
+      if (sb_head != sb_tail && sb_late_reported != sb_head) begin
+        if (core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH] >=
+            latency_base + frozen_between(sb_time[sb_head % SCOREBOARD_DEPTH], core_cycle)) begin
+          sb_late_reported = sb_head;
+          fail($sformatf("stripe %0d quad %0d not out %0d cycles after entering, 10W + 81 + %0d frozen edges",
+                         sb_stripe[sb_head % SCOREBOARD_DEPTH], sb_index[sb_head % SCOREBOARD_DEPTH],
+                         core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH],
+                         frozen_between(sb_time[sb_head % SCOREBOARD_DEPTH], core_cycle)));
+        end else if (core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH] > latency_bound &&
+                     stalls_between(sb_time[sb_head % SCOREBOARD_DEPTH], core_cycle) == 0) begin
+          sb_late_reported = sb_head;
+          fail($sformatf("stripe %0d quad %0d not out within 12W + 24 = %0d cycles",
+                         sb_stripe[sb_head % SCOREBOARD_DEPTH], sb_index[sb_head % SCOREBOARD_DEPTH],
+                         latency_bound));
+        end
       end
+      if (sb_head != sb_tail && core_cycle - sb_time[sb_head % SCOREBOARD_DEPTH] >= HISTORY - 2)
+        fatal("a quad in flight outlasts the bench's history of idle samples");
     end
     if (watchdog_cycles > 0 && core_cycle > watchdog_cycles)
       fatal($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
@@ -504,8 +676,8 @@ module bnr_tb;
     in_eol = (column == width - 1);
     in_sos = (index == 0);
     in_eos = (index == quads - 1);
-    if (stripe >= 0)
-      scoreboard_push(stripe, index);
+    beat_stripe = stripe;
+    beat_index = index;
     if (traffic_start_cycle < 0) begin
       traffic_start_cycle = core_cycle;
       traffic_start_ns = $realtime;
@@ -521,8 +693,44 @@ module bnr_tb;
       in_eol = 1'b0;
       in_sos = 1'b0;
       in_eos = 1'b0;
+      beat_stripe = -1;
       stream_stripe = -1;
     end
+  endtask
+
+  // A cycle without a beat, with random markers, which in_valid at 0 makes meaningless
+  task automatic drive_stall();
+    logic [63:0] value;
+    @(negedge core_clk);
+    value = noise();
+    in_valid = 1'b0;
+    in_quad = value[47:0];
+    {in_sol, in_eol, in_sos, in_eos} = value[51:48];
+    beat_stripe = -1;
+  endtask
+
+  // A beat that no stripe owns: random quad and markers, but no in_sos
+  task automatic drive_stray();
+    logic [63:0] value;
+    @(negedge core_clk);
+    value = noise();
+    in_valid = 1'b1;
+    in_quad = value[47:0];
+    {in_sol, in_eol, in_eos} = value[50:48];
+    in_sos = 1'b0;
+    beat_stripe = -1;
+    stream_stripe = -1;
+  endtask
+
+  // Gap between stripes, a mix of cycles without a beat and stray beats
+  task automatic drive_gap(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (noise() % 4 == 0)
+        drive_stray();
+      else
+        drive_stall();
+    end
+    stream_stripe = -1;
   endtask
 
   // Sends the first count beats of a new stripe, from the next falling edge on
@@ -537,6 +745,36 @@ module bnr_tb;
       stream_index = index;
       drive_beat(stripe_image[stripe], index, stripe);
     end
+  endtask
+
+  // A whole stripe with short stalls at random and one of long_cycles before quad long_index
+  task automatic send_stripe_stalled(input int long_index, input int long_cycles);
+    int stripe;
+    int stall;
+    @(negedge core_clk);
+    stripe = open_stripe();
+    stream_stripe = stripe;
+    for (int index = 0; index < quads; index++) begin
+      if (index > 0) begin
+        stall = (noise() % 32 == 0) ? 1 + noise() % 8 : 0;
+        if (index == long_index)
+          stall = long_cycles;
+        repeat (stall)
+          drive_stall();
+        @(negedge core_clk);
+      end
+      stream_index = index;
+      drive_beat(stripe_image[stripe], index, stripe);
+    end
+  endtask
+
+  // The first count beats of a stripe that the block must ignore
+  task automatic send_ignored(input int image, input int count);
+    for (int index = 0; index < count; index++) begin
+      @(negedge core_clk);
+      drive_beat(image, index, -1);
+    end
+    stream_stripe = -1;
   endtask
 
   task automatic send_stripes(input int count);
@@ -853,8 +1091,11 @@ module bnr_tb;
     join
   endtask
 
-  // Core reset alone in mid-traffic, twice, without and then with an update pending
+  // Core reset alone in mid-traffic three times: without an update pending, with one pending and
+  // the next in_sos 40 beats after the release, and with one pending and the next in_sos in the
+  // first cycle after the release
   bit reset_target_armed = 1'b0;
+  bit reset_first_armed = 1'b0;
 
   task automatic run_core_reset();
     load_and_commit_idle(uniform_state(1));
@@ -875,6 +1116,12 @@ module bnr_tb;
               @(negedge core_clk);
               drive_beat(stripe_image[stripes_opened - 1], index, -1);
             end
+          end else if (reset_first_armed && update_pending) begin
+            reset_first_armed = 1'b0;
+            send_stripe(4 * width + 9);
+            core_reset_in_traffic(stripe_image[stripes_opened - 1], 4 * width + 9, 25);
+            @(negedge core_clk);
+            drive_beat(stripe_image[stripes_opened - 1], 4 * width + 35, -1);
           end
           send_stripe(quads);
         end
@@ -889,6 +1136,12 @@ module bnr_tb;
         wait_mid_stripe();
         reset_target_armed = 1'b1;
         ring_request_update(uniform_state(2), ALL_NEW);
+        await_commit(1'b0);
+        wait_target_opened();
+        ring_load(uniform_state(1), CHECK_STATE, uniform_state(2));
+        wait_mid_stripe();
+        reset_first_armed = 1'b1;
+        ring_request_update(uniform_state(1), ALL_NEW);
         await_commit(1'b0);
         wait_target_opened();
         wait_stripes_opened(commit_target + 2);
@@ -1005,6 +1258,83 @@ module bnr_tb;
     send_stripes(1);
   endtask
 
+  // Stalls inside stripes and every kind of gap between them. A gap of n cycles puts the next
+  // in_sos n cycles after the previous in_eos.
+  task automatic gap_then_stripe(input int gap, input int long_index, input int long_cycles);
+    drive_gap(gap - 1);
+    send_stripe_stalled(long_index, long_cycles);
+  endtask
+
+  task automatic run_stall();
+    int hold_end;
+    int idle_start;
+    hold_end = GAP_HOLD + 1;
+    idle_start = 11 * width + GAP_HOLD + 1;
+    load_and_commit_idle(uniform_state(1));
+    ring_idle(2);
+
+    // Started when idle, stalls in row 0 before W is known, one of 300 cycles
+    send_stripe_stalled(width / 2, 300);
+
+    // Back to back, a stall right after in_sos
+    gap_then_stripe(1, 1, 40);
+
+    // Within the hold, with stray beats that count as idle
+    gap_then_stripe(2 + noise() % (GAP_HOLD - 1), quads - 1, 200);
+    gap_then_stripe(2, quads / 2, 9);
+
+    // The last cycle of the hold
+    gap_then_stripe(hold_end, -1, 0);
+
+    // Period boundaries of the drain
+    gap_then_stripe(hold_end + 3 * width, width, 128);
+    gap_then_stripe(hold_end + 10 * width, -1, 0);
+
+    // Off the grid in the first cycle after the hold. The whole stripe is ignored, it runs past
+    // the drain, and the next stripe follows its in_eos at once.
+    drive_gap(hold_end);
+    send_ignored(stripes_opened % image_count, quads);
+    send_stripe_stalled(3 * width - 1, 17);
+
+    // Off the grid in a drain period, ignored until an in_sos on a period boundary cuts it off
+    drive_gap(hold_end + 2 * width + 36);
+    send_ignored(stripes_opened % image_count, 3 * width - 37);
+    send_stripe_stalled(-1, 0);
+
+    // Off the grid one cycle before the block is idle, then in_sos when it is idle
+    drive_gap(idle_start - 2);
+    send_ignored(stripes_opened % image_count, 1);
+    send_stripe_stalled(quads - width, 300);
+    drive_idle(1);
+  endtask
+
+  // Output of the two stripes of one frame in their overlap, but for the margins
+  task automatic check_overlap();
+    int compared;
+    int differences;
+    compared = 0;
+    differences = 0;
+    if (stripes_opened < 2 || !stripe_resolved[0] || !stripe_resolved[1]) begin
+      fail("overlap: the two stripes did not both leave");
+      return;
+    end
+    for (int row = 0; row < height; row++)
+      for (int column = overlap_offset + overlap_left; column <= width - 1 - overlap_right; column++) begin
+        compared++;
+        if (overlap_store[row * width + column] !== overlap_store[quads + row * width + column - overlap_offset]) begin
+          differences++;
+          if (differences <= 5)
+            fail($sformatf("overlap: row %0d, frame column %0d gives %012h in stripe 0 and %012h in stripe 1",
+                           row, column, overlap_store[row * width + column],
+                           overlap_store[quads + row * width + column - overlap_offset]));
+        end
+      end
+    if (differences > 5)
+      fail($sformatf("overlap: %0d quads differ", differences));
+    $display("overlap: %0d quads compared, columns %0d to %0d of stripe 0", compared,
+             overlap_offset + overlap_left, width - 1 - overlap_right);
+  endtask
+
   // End of a run
   task automatic finish_run();
     real quads_per_cycle;
@@ -1016,13 +1346,20 @@ module bnr_tb;
     if (request_outstanding)
       fail("an update was never committed");
 
-    quads_per_cycle = (outputs_seen > 0) ? real'(outputs_seen) / real'(last_out_cycle - first_out_cycle + 1) : 0.0;
-    $display("%0d stripes, %0d output quads, latency %0d cycles, bound %0d", stripes_opened, outputs_seen,
-             latency_first, latency_bound);
+    if (test_name == "overlap")
+      check_overlap();
+
+    // Every cycle from the first to the last output quad counts, the hold after the last in_eos too
+    quads_per_cycle = (outputs_seen > 0) ?
+        real'(outputs_seen) / real'(last_out_cycle - first_out_cycle + 1) : 0.0;
+    $display("%0d stripes, %0d output quads, first latency %0d cycles, bound %0d, %0d frozen edges among the output",
+             stripes_opened, outputs_seen, latency_first, latency_bound, frozen_at_last_out);
+    $display("input: %0d idle samples, %0d of them inside stripes, %0d beats ignored", idle_total, stall_total,
+             ignored_total);
     if (test_name == "workload") begin
-      assert (outputs_seen == last_out_cycle - first_out_cycle + 1)
-        else fail($sformatf("output not gap-free: %0d quads in %0d cycles", outputs_seen,
-                            last_out_cycle - first_out_cycle + 1));
+      assert (outputs_seen == last_out_cycle - first_out_cycle + 1 - frozen_at_last_out)
+        else fail($sformatf("output not gap-free: %0d quads in %0d cycles, %0d of them after frozen edges",
+                            outputs_seen, last_out_cycle - first_out_cycle + 1, frozen_at_last_out));
       $display("FIGURE quads_per_cycle %0.4f", quads_per_cycle);
       $display("FIGURE latency_slack_cycles %0d", slack_least);
       $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
@@ -1044,12 +1381,14 @@ module bnr_tb;
       "workload": watchdog_cycles = 60000;
       "stripe_ends": watchdog_cycles = 45000;
       "narrow": watchdog_cycles = 30000;
-      "core_reset": watchdog_cycles = 70000;
+      "core_reset": watchdog_cycles = 90000;
       "ring_reset": watchdog_cycles = 60000;
       "ring_commit": watchdog_cycles = 60000;
       "ring_reset_sweep": watchdog_cycles = 240000;
       "identity": watchdog_cycles = 40000;
       "random_config": watchdog_cycles = 60000;
+      "stall": watchdog_cycles = 120000;
+      "overlap": watchdog_cycles = 40000;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     power_on_reset();
@@ -1063,6 +1402,8 @@ module bnr_tb;
       "ring_reset_sweep": run_ring_reset_sweep();
       "identity": run_identity();
       "random_config": run_random_config();
+      "stall": run_stall();
+      "overlap": run_stripes(2);
       default: ;
     endcase
     finish_run();
