@@ -785,6 +785,11 @@ mutants at their bars and every check passing but record, which waits for a
 run made with --record. From here on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
 
+One such change followed: the schedule clock gate and the hold after a
+stripe's last quad (commit 1c54afd), for the idle-cycle case V1 of the second
+plan review. It adds 105 synthesized cells (55,309), so the outline below
+is kept.
+
 The die outline for the frozen netlist follows from the same rule as the
 core: the 55,204 synthesized cells take 1,231,399 um2 at placement start with
 every flop counted as its scan twin, so the core is

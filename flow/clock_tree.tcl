@@ -57,7 +57,7 @@ read_mode_constraints
 set slew_margin 20
 set cap_margin 10
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_scan_free -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup at the slow corner and hold at both. The SRAM inputs need up to 1 ns of hold at
 # the slow corner; a hold margin of 0.1 ns leaves room for extraction.

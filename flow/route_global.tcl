@@ -20,7 +20,7 @@ set slew_margin 20
 set cap_margin 10
 set hold_margin 0.1
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_scan_free -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

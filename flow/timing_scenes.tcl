@@ -119,3 +119,16 @@ proc write_stage_report {stage {notes {}}} {
   close $out
   puts [exec cat $file]
 }
+
+# Case analysis holds scan_en and scan_mode constant in both modes, so their nets carry no
+# slew and repair_design passes over them. Sign-off still judges the slew at every scan
+# enable pin, so the design is repaired with both free and the constraints are read again.
+proc repair_design_scan_free {args} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  set_mode [lindex $::timing_modes 0]
+  repair_design {*}$args
+  read_mode_constraints
+}
