@@ -65,7 +65,9 @@ module bnr #(
     .schedule_clk (schedule_clk)
   );
 
-  // Settings ring and active settings
+  // Settings ring and active settings. The settings unit runs on the free clock, so that it
+  // sees a dropped request and withdraws its acknowledge while the schedule is frozen; its copies
+  // still come only at boundaries, which the schedule signals in cycles that advance.
   logic [RING_LENGTH-1:0]      shadow;
   logic                        request;
   logic                        acknowledge;
@@ -126,7 +128,7 @@ module bnr #(
   bnr_settings #(
     .NOISE_SEGMENTS (NOISE_SEGMENTS)
   ) u_settings (
-    .clk                (schedule_clk),
+    .clk                (core_clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .shadow             (shadow),
