@@ -43,6 +43,7 @@ module bnr_tb;
   localparam int CHECK_NONE = 0;
   localparam int CHECK_ZERO = 1;
   localparam int CHECK_STATE = 2;
+  localparam int CHECK_TAIL = 3;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -451,6 +452,10 @@ module bnr_tb;
     return idle_before[(finish - 1) % HISTORY] - idle_before[start % HISTORY];
   endfunction
 
+  function automatic int advancing_since(input int start);
+    return core_cycle - start - frozen_between(start, core_cycle);
+  endfunction
+
   function automatic int stalls_between(input int start, input int finish);
     return stall_before[(finish - 1) % HISTORY] - stall_before[start % HISTORY];
   endfunction
@@ -699,14 +704,18 @@ module bnr_tb;
   endtask
 
   // A cycle without a beat, with random markers, which in_valid at 0 makes meaningless
-  task automatic drive_stall();
+  function automatic void put_stall();
     logic [63:0] value;
-    @(negedge core_clk);
     value = noise();
     in_valid = 1'b0;
     in_quad = value[47:0];
     {in_sol, in_eol, in_sos, in_eos} = value[51:48];
     beat_stripe = -1;
+  endfunction
+
+  task automatic drive_stall();
+    @(negedge core_clk);
+    put_stall();
   endtask
 
   // A beat that no stripe owns: random quad and markers, but no in_sos
@@ -783,9 +792,49 @@ module bnr_tb;
     drive_idle(1);
   endtask
 
+  // Breaks that a ring task asks of the stream: a stall before quad pause_index of stripe
+  // pause_stripe that lasts until pause_release, and a gap of hold_gap cycles from the in_eos of
+  // stripe hold_stripe to the next in_sos
+  int pause_stripe = -1;
+  int pause_index = 0;
+  bit pause_on = 1'b0;
+  bit pause_release = 1'b0;
+  int hold_stripe = -1;
+  int hold_gap = 0;
+  bit hold_on = 1'b0;
+  int hold_eos_cycle = -1;
+
+  task automatic send_stripe_breaks();
+    int stripe;
+    @(negedge core_clk);
+    stripe = open_stripe();
+    stream_stripe = stripe;
+    for (int index = 0; index < quads; index++) begin
+      if (index > 0)
+        @(negedge core_clk);
+      if (stripe == pause_stripe && index == pause_index && index > 0) begin
+        pause_on = 1'b1;
+        put_stall();
+        while (!pause_release)
+          drive_stall();
+        @(negedge core_clk);
+        pause_on = 1'b0;
+        pause_release = 1'b0;
+      end
+      stream_index = index;
+      drive_beat(stripe_image[stripe], index, stripe);
+    end
+    if (stripe == hold_stripe) begin
+      hold_eos_cycle = core_cycle;
+      hold_on = 1'b1;
+      drive_gap(hold_gap - 1);
+      hold_on = 1'b0;
+    end
+  endtask
+
   task automatic stream_until_stop();
     while (!stream_stop)
-      send_stripe(quads);
+      send_stripe_breaks();
     drive_idle(1);
   endtask
 
@@ -836,6 +885,8 @@ module bnr_tb;
   endtask
 
   // Ring port, driven at the falling edge of ring_clk, where every ring task starts and ends
+  int shadow_tail_ones = 0;
+
   task automatic ring_load(input logic [11:0] state, input int check, input logic [11:0] check_state);
     for (int position = 0; position < ring_length; position++) begin
       if (position > 0)
@@ -845,6 +896,10 @@ module bnr_tb;
       if (check == CHECK_ZERO)
         assert (ring_out === 1'b0)
           else fail($sformatf("ring bit %0d reads %b after a ring reset, expected 0", position, ring_out));
+      if (check == CHECK_TAIL)
+        assert (ring_out === (position >= ring_length - shadow_tail_ones))
+          else fail($sformatf("ring bit %0d reads %b after a ring reset and %0d shifts of 1", position,
+                              ring_out, shadow_tail_ones));
       if (check == CHECK_STATE)
         assert (ring_out === ring_bit(check_state, position))
           else fail($sformatf("ring bit %0d reads %b, expected %b: the ring is not %0d bits long",
@@ -914,12 +969,13 @@ module bnr_tb;
       @(negedge ring_clk);
     end
     request_outstanding = 1'b0;
+    // Frozen edges do not advance the schedule, so they do not count towards the coring copy
     if (check_early) begin
       if (commit_target < 0)
         fail("ring_busy fell before the first stripe after the update started");
-      else if (core_cycle < stripe_start[commit_target] + 10 * width)
-        fail($sformatf("ring_busy fell %0d cycles after stripe %0d started, before its coring copy",
-                       core_cycle - stripe_start[commit_target], commit_target));
+      else if (advancing_since(stripe_start[commit_target]) < 10 * width)
+        fail($sformatf("ring_busy fell %0d advancing cycles after stripe %0d started, before its coring copy",
+                       advancing_since(stripe_start[commit_target]), commit_target));
     end
   endtask
 
@@ -1067,12 +1123,130 @@ module bnr_tb;
         ring_in = 1'b0;
         await_commit(1'b1);
         wait_stripes_opened(commit_target + 2);
+        update_during_stall(uniform_state(1), uniform_state(2));
         stream_stop = 1'b1;
       end
     join
   endtask
 
-  // Ring reset alone in mid-traffic, then a load from the first ring cycle after ring_busy falls
+  // Holds a stall that the stream has begun for some ring cycles with ring_busy at 1, then ends it
+  task automatic busy_through_pause(input int ring_cycles, input string what);
+    if (!pause_on)
+      fatal("bench: no stall to hold");
+    repeat (ring_cycles) begin
+      @(negedge ring_clk);
+      assert (ring_busy === 1'b1)
+        else fail($sformatf("ring_busy fell during a stall %s", what));
+    end
+    pause_release = 1'b1;
+    while (pause_on)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic wait_pause_on();
+    int guard;
+    guard = 0;
+    while (!pause_on) begin
+      @(negedge ring_clk);
+      guard++;
+      if (guard > 100000)
+        fatal("bench: the stream never stalled");
+    end
+  endtask
+
+  // Update raised while a stripe stalls, and a stall of the target between its bilateral and
+  // coring copies. No boundary passes in a stall, so ring_busy stays 1 through both.
+  task automatic update_during_stall(input logic [11:0] state, input logic [11:0] shadow_state);
+    int target;
+    ring_load(state, CHECK_STATE, shadow_state);
+    wait_mid_stripe();
+    pause_stripe = stream_stripe + 1;
+    pause_index = quads / 2;
+    wait_pause_on();
+    ring_request_update(state, ALL_NEW);
+    target = pause_stripe + 1;
+    busy_through_pause(24, "before the target stripe started");
+    pause_stripe = target;
+    pause_index = 9 * width;
+    wait_pause_on();
+    if (commit_target != target)
+      fatal("bench: the stall is not in the target stripe");
+    busy_through_pause(24, "between the target's bilateral and coring copies");
+    await_commit(1'b1);
+    wait_stripes_opened(commit_target + 2);
+  endtask
+
+  // Update in mid-stripe, ring reset a few cycles into the hold after that stripe's in_eos, and a
+  // few shifts before the target's in_sos, which comes within the hold. No copy was made before
+  // the request dropped, so the target and later stripes keep the old settings in every unit.
+  localparam int HOLD_RESET_GAP = 100;
+  localparam int HOLD_SHIFTS = 6;
+
+  task automatic ring_reset_in_hold(input logic [11:0] state, input logic [11:0] old_state);
+    int reset_cycle;
+    int guard;
+    ring_load(state, CHECK_STATE, old_state);
+    wait_mid_stripe();
+    hold_gap = HOLD_RESET_GAP;
+    hold_stripe = stream_stripe;
+    ring_request_update(state, ALL_NEW);
+    guard = 0;
+    while (!hold_on) begin
+      @(negedge ring_clk);
+      guard++;
+      if (guard > 100000)
+        fatal("bench: the stream never paused after in_eos");
+    end
+    reset_cycle = core_cycle;
+    ring_reset_pulse(3, 1'b0, -1, ALL_OLD);
+    for (int bit_index = 0; bit_index < HOLD_SHIFTS; bit_index++) begin
+      assert (ring_busy === 1'b0)
+        else fail("ring_busy 1 during shifts after a ring reset");
+      ring_shift = 1'b1;
+      ring_in = 1'b1;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    shadow_tail_ones = HOLD_SHIFTS;
+    if (core_cycle >= hold_eos_cycle + HOLD_RESET_GAP || stripes_opened != hold_stripe + 1)
+      fatal("bench: the shifts after the ring reset ran past the next in_sos");
+    $display("ring reset in the hold: asserted %0d cycles after in_eos of stripe %0d, %0d shifts done %0d cycles after it, in_sos after %0d",
+             reset_cycle - hold_eos_cycle, hold_stripe, HOLD_SHIFTS, core_cycle - hold_eos_cycle,
+             HOLD_RESET_GAP);
+    wait_stripes_opened(hold_stripe + 3);
+  endtask
+
+  // Ring reset in a stall right after the target's first output quad, while the handshake
+  // closes, then a new update during the same stall. The target keeps the new settings, and the
+  // next stripe takes the later update.
+  task automatic ring_reset_in_closing_stall(input logic [11:0] state, input logic [11:0] later_state);
+    int target;
+    ring_load(state, CHECK_TAIL, '0);
+    wait_mid_stripe();
+    pause_stripe = stream_stripe + 1;
+    pause_index = LATENCY_ROWS * width + LATENCY_CYCLES + 1;
+    ring_request_update(state, ALL_NEW);
+    wait_pause_on();
+    target = commit_target;
+    if (target != pause_stripe || stripe_first_out[target] < 0)
+      fatal("bench: the stall does not follow the target's first output quad");
+    if (ring_busy !== 1'b1)
+      fail("bench: ring_busy fell before the ring reset, so the reset is not in the handshake");
+    $display("ring reset in a stall: asserted %0d cycles after the first output quad of stripe %0d",
+             core_cycle - stripe_first_out[target], target);
+    ring_reset_pulse(3, 1'b0, target, ALL_NEW);
+    ring_load(later_state, CHECK_ZERO, '0);
+    ring_request_update(later_state, ALL_NEW);
+    busy_through_pause(8, "after an update that the next stripe serves");
+    await_commit(1'b1);
+    if (commit_target != target + 1)
+      fail("bench: the later update did not target the stripe after the stall");
+    wait_stripes_opened(commit_target + 2);
+  endtask
+
+  // Ring reset alone in mid-traffic, then a load from the first ring cycle after ring_busy falls.
+  // Then a ring reset in a hold and one in a stall.
   task automatic run_ring_reset();
     load_and_commit_idle(uniform_state(1));
     fork
@@ -1086,6 +1260,8 @@ module bnr_tb;
         ring_request_update(uniform_state(2), ALL_NEW);
         await_commit(1'b1);
         wait_stripes_opened(commit_target + 2);
+        ring_reset_in_hold(uniform_state(1), uniform_state(2));
+        ring_reset_in_closing_stall(uniform_state(1), uniform_state(2));
         stream_stop = 1'b1;
       end
     join
@@ -1382,8 +1558,8 @@ module bnr_tb;
       "stripe_ends": watchdog_cycles = 45000;
       "narrow": watchdog_cycles = 30000;
       "core_reset": watchdog_cycles = 90000;
-      "ring_reset": watchdog_cycles = 60000;
-      "ring_commit": watchdog_cycles = 60000;
+      "ring_reset": watchdog_cycles = 100000;
+      "ring_commit": watchdog_cycles = 80000;
       "ring_reset_sweep": watchdog_cycles = 240000;
       "identity": watchdog_cycles = 40000;
       "random_config": watchdog_cycles = 60000;
