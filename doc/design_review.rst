@@ -193,3 +193,77 @@ Each held for the plan as written. The fix and the test are in the table.
      - bench run overlap compares two output stripes of one frame with each
        other; the model's tests pass at offsets of 96, 100 and 104 quads and
        fail at 94, 95, 97 and 98
+
+The idle-cycle freeze changed the clocking, so the changed specification was
+reviewed in the same way by a reader with no part in it, who had only the
+requirements, the specification and the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - an update is seen in stripe s, the stream pauses after in_eos and
+       ring_rst_n pulses in the hold; the frozen core still sees the request
+       when the next in_sos comes, and the black levels copy the cleared
+       shadow. Likewise a stall right after the last copy freezes the
+       acknowledge at 1, and an update sent after a ring reset in that stall
+       is dropped at once
+     - high
+     - the settings unit with its handshake and active settings runs on the
+       free clock; copies still wait for the units' boundaries, which the
+       schedule signals only in cycles that advance
+     - bench run ring_reset (a ring reset in a hold, and one in a stall
+       after the last copy with an update sent during that stall) and
+       ring_commit (an update raised during stalls); both fail with the
+       handshake on the schedule clock
+   * - X2
+     - a core reset after the ring has seen the acknowledge but before
+       ring_busy falls finds no request, and the settings stay at the
+       defaults
+     - low
+     - the specification states that outcome and the window in which either
+       outcome may occur; the host sends the update again after a core reset
+     - not tested, since the window cannot be found from the ports
+   * - X3
+     - the clocking section did not say which flops run free or that the
+       core reset clears the hold count
+     - low
+     - stated in Clocking and Core reset alone
+     - bench run core_reset; the reset check
+   * - X4
+     - the level-0 bank's limit read E1_DELAY < W in one place and W + 6 in
+       another
+     - low
+     - E1_DELAY - 6 <= W, derived from the read lead of 6 cycles
+     - documents only
+   * - X5
+     - row p in macro p mod 12 with p counted per stripe puts the next
+       stripe's row 0 into a macro that the last stripe still reads
+     - low
+     - the specification names the running period count, which the RTL uses
+     - bench runs stripe_ends and stall
+   * - X6
+     - the end of a drain was given in two readings
+     - low
+     - the last quad and the idle start are given by period and cycle
+     - bench run stall, with in_sos exactly when the block becomes idle
+   * - X7
+     - "in_sos in the first cycle after the release" could mean the port or
+       the input register
+     - low
+     - the specification says on the port
+     - bench run core_reset
+   * - X8
+     - a pause of 130 to 128 + W cycles, or an in_sos one cycle off a drain
+       period boundary, drops a whole stripe with no sign at the ports
+     - low
+     - none: without backpressure the block cannot accept such a stripe, and
+       it has no status port; the read DMA's rule is in the interface
+       description
+     - bench run stall checks that such stripes are ignored

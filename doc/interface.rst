@@ -295,7 +295,8 @@ Where requests meet
      - the core's copies are lost and the active settings reset to zero; the
        request stays, is seen in the first cycle after the release and is
        served by the first stripe, even one whose in_sos comes in that cycle
-   * - in_sos in the first cycle after the core reset's synchronised release
+   * - in_sos on the port in the first cycle after the core reset's
+       synchronised release
      - the stripe is accepted whole
    * - in_valid at 0 inside a stripe
      - the block freezes for one cycle; out_valid shows a gap of one cycle,
@@ -307,7 +308,14 @@ Where requests meet
    * - in_sos while a stripe drains after the hold, not on a period boundary
      - ignored, with the beats that follow it until an accepted in_sos
    * - update request while a stripe stalls
-     - the settings handshake is frozen with the schedule, so ring_busy stays
-       1 until the stripe continues
+     - the core sees the request at once, but a unit copies only at its
+       boundary, which a stall delays, so ring_busy stays 1 until the stripe
+       has continued past the last unit's boundary
+   * - ring_rst_n during a stall or a hold
+     - the core sees the request drop two cycles later, as without a stall,
+       and cancels every copy not yet made
+   * - core_rst_n after the ring has seen the acknowledge
+     - the request is already withdrawn; the active settings reset to zero
+       and the host sends the update again
    * - scan_en at 1 in mode func
      - not allowed; clock gates open and flops shift

@@ -229,8 +229,9 @@ stripe s has ended.
 
 After the stripe's last input row and the hold that follows it (see Idle
 cycles), the block keeps the period count running on its own until the last
-output quad has left. The stripe ends (drains) ten
-periods plus E1_DELAY cycles after its last input row.
+output quad has left. Its last quad reaches the output register in cycle
+E1_DELAY + 7 of period H + 10, and the block is idle from the start of period
+H + 11 unless another stripe has started.
 
 G2(0) is made in window 0, together with B1(0), which reads only G2(0). A
 separate window for G2(0) in periods 6 and 7 would overlap the previous
@@ -272,10 +273,10 @@ idle in these cases:
   A beat in this time without in_sos is ignored and counts as idle.
 
 The edge after an idle sample is frozen: the core's gated clock does not
-pulse, so every register behind the input register keeps its value and no
-macro is accessed. The input register and the hold count run on the free
-clock. out_valid and the output markers are 0 in the cycle after a frozen
-edge. A gap-free stream freezes nothing.
+pulse, so the schedule and the data path keep their values and no macro is
+accessed. The input and output registers, the hold count and the settings
+unit run on the free clock (see Clocking). out_valid and the output markers
+are 0 in the cycle after a frozen edge. A gap-free stream freezes nothing.
 
 An in_sos up to GAP_HOLD + 1 cycles after in_eos therefore starts the next
 stripe exactly as if it had followed at once. Without it, the schedule runs
@@ -283,8 +284,10 @@ on after GAP_HOLD idle samples and the previous stripe drains. Its last quad
 leaves 10W + 209 cycles after its in_eos, and the block is idle from
 11W + 129 cycles after the in_eos. The next in_sos must then wait until the
 block is idle, or come at a period boundary of the draining schedule, as the
-rule above allows. An in_sos at any other time is ignored, with its stripe.
-Inside a stripe a stall may last any number of cycles, and the block waits
+rule above allows. An in_sos at any other time is ignored, together with the
+beats that follow it until an accepted in_sos. The block shows no sign of
+such a stripe other than its missing output, since it has no status
+port. Inside a stripe a stall may last any number of cycles, and the block waits
 for the next beat.
 
 The coarse windows are back to back, each 2W cycles long, so the bilateral is
@@ -310,9 +313,10 @@ constants below.
 
 The level-0 bank limits E1_DELAY. At period p the bank holds rows p
 (written), p-1 .. p-4 (reduce taps on even p), p-5 .. p-9 (waiting), p-10
-(output) and, for the first E1_DELAY cycles, the tail of p-11. Twelve
-macros hold exactly that when E1_DELAY < W, so E1_DELAY must stay
-below 128 less the read lead.
+(output) and, for the first E1_DELAY - 6 cycles, the tail of p-11, which is
+read 6 cycles ahead of the coring stage. Row p + 1 takes the macro of row
+p - 11 in the next period, so twelve macros hold all of that while
+E1_DELAY - 6 <= W, that is E1_DELAY <= W + 6.
 
 .. list-table:: Schedule constants (package bnr_pkg)
    :header-rows: 1
@@ -364,8 +368,11 @@ quad past 12W + 24, and those are contention at the input.
 Level-0 bank
 ------------
 
-Twelve macros hold one G0 row each, row p in macro p mod 12, quad x at address
-x. In one cycle a macro serves at most one access. In period p the accesses are
+Twelve macros hold one G0 row each, quad x at address x. The row of a period
+goes to macro n mod 12, where n is a running count of periods that goes on
+across stripes, holds and drains and is cleared only by the core reset. A
+count that restarted with each stripe would put the next stripe's row 0 into
+the macro of a row that the previous stripe still has to output. In one cycle a macro serves at most one access. In period p the accesses are
 one write (row p), four reduce reads on even p (rows p-4 .. p-1, each at the
 column being written), and one output read (row p-10, or p-11 during the first
 E1_DELAY cycles). These rows lie in different macros, so the bank never
@@ -538,22 +545,38 @@ Core reset alone
 
 core_rst_n clears the data path, the schedule and the active settings to their
 defaults (all zero, which makes the output equal to G0). out_valid is 0 during
-the reset and until the first output quad of the next stripe. In the first
-cycle after the synchronised release, and until the first in_sos, input beats
-are ignored. A stripe whose in_sos comes in the first cycle after the release
-is accepted whole. The shadow settings and a pending update request live in the
-ring domain and are kept. The core's request synchroniser has no reset, so it
-keeps following the request during the core reset. A pending request is
-therefore seen in the first cycle after the release, while the block is still
-idle, and every unit copies in that cycle. The first stripe after the release
-uses the new settings, even when its in_sos comes in that first cycle.
+the reset and until the first output quad of the next stripe. The reset also
+clears the hold count, so the schedule clock runs while the block is idle.
+Input beats are ignored until the first in_sos that is on the port in the
+first cycle after the synchronised release or later, and a stripe whose in_sos
+is on the port in that first cycle is accepted whole. The shadow settings and
+a pending update request live in the ring domain and are kept. The core's
+request synchroniser has no reset, so it keeps following the request during
+the core reset. A pending request is therefore seen in the first cycle after
+the release, while the block is still idle, and every unit copies in that
+cycle. The first stripe after the release uses the new settings, even when
+its in_sos is on the port in that first cycle.
+
+A request is pending from the update until the ring sees the acknowledge,
+and the ring withdraws it then. A core reset after that point, while
+ring_busy is still 1, finds no request: the units that had copied are reset
+to the defaults, and ring_busy falls once the acknowledge has dropped. The
+host must then send the update again. A core reset that comes while the
+acknowledge crosses to the ring may end either way. After a core reset the
+host should therefore send the update again once ring_busy is 0. A repeated
+update copies the same settings once more and does no harm.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-ring_rst_n drops a pending update request at once. ring_busy is 1 from the
-assertion until the release has passed the ring synchroniser, so the host knows
-when shifts count again; the first shift after ring_busy falls is taken. The
+ring_rst_n drops a pending update request at once. It must stay low across
+at least one rising edge of ring_clk, so that the shadow clear below samples
+it.
+ring_busy is 1 from the assertion until the release has passed the ring
+synchroniser, so the host knows when shifts count again; the first shift after
+ring_busy falls is taken. The core sees the request fall within two core
+cycles, even while the schedule is frozen, and withdraws its acknowledge, so
+the acknowledge is 0 again long before ring_busy can fall. The
 shadow chain is cleared synchronously two ring cycles after the assertion, so a
 core copy that has already begun finishes with the old shadow. The core sees
 the request drop two core cycles later and cancels the copies it has not made.
@@ -592,7 +615,13 @@ sees the request, so every stripe uses one set of settings in each unit, and
 stripes stay back to back. If no stripe is in flight when the core sees the
 request, every unit copies at once. The core acknowledges after the last copy,
 and ring_busy falls once the acknowledge has crossed back and been withdrawn,
-a four-phase handshake. Shifts are ignored while ring_busy is 1, so the shadow
+a four-phase handshake. The core's side of it (the request synchroniser, the
+copy state and the acknowledge) and the clock gates of the active settings
+run on the free core clock, not on the schedule clock. A dropped request is
+then seen two cycles later even while the schedule is frozen, and the copies
+still come at the units' boundaries, which the schedule signals only in
+cycles that advance. A stall before a unit's boundary delays its copy and
+with it the fall of ring_busy. Shifts are ignored while ring_busy is 1, so the shadow
 is stable while the core reads it.
 
 
@@ -712,9 +741,11 @@ Clocking
 ~~~~~~~~
 
 core_clk reaches about 12,000 flops, the clock gates of the active settings
-and the 16 macros. All of them but the input register, the hold count and the
-output's frozen-edge flag sit behind one schedule clock gate, which is closed
-at a frozen edge (see Idle cycles). Its enable comes from the input register
+and the 16 macros. All of them sit behind one schedule clock gate, which is
+closed at a frozen edge (see Idle cycles), except the core reset
+synchroniser, the input and output registers, the hold count and the
+settings unit with its handshake and active settings, which run on the free
+clock. Its enable comes from the input register
 and a few schedule flops through about five gates, so it has most of a cycle.
 Its tree is built with at most eight sinks a buffer, the kit's fanout limit,
 so it is about six levels deep. ring_clk reaches the
