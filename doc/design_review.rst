@@ -160,7 +160,8 @@ Each held for the plan as written. The fix and the test are in the table.
      - bench run stall (stalls inside stripes, gaps of 1 to 129 cycles,
        a start on a drain period boundary and at idle, an off-grid in_sos
        that must be ignored); every run checks each quad's latency against
-       10W + 81 plus its frozen edges
+       10W + 81 plus its frozen edges; the model's stream timing
+       (``model/stream.py``) gives the specification's figures
    * - V2
      - a horizontal edge from black to 2048 at row 4k + 7 gives E2 + B1 = -70,
        which stored in 12 bits reads 4026 and cores the black pixel with the
