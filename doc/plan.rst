@@ -684,12 +684,13 @@ north-south signals cross the macro rows only in the gaps.
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized netlist at NOISE_SEGMENTS = 8 (run 6
+The outline follows from the synthesized netlist at NOISE_SEGMENTS = 8 (run 8
 in runs/). Counting every flop as its scan twin, the standard cells take
-1,231,399 um2 at placement start, and the 16 macros 1,133,598 um2. At 53%
+1,232,747 um2 at placement start, and the 16 macros 1,133,598 um2. At 53%
 starting utilisation of the core less the macros, the core is
-1,133,598 + 1,231,399 / 0.53 = 3,456,992 um2, and at 1.6:1 it is
-2352.00 x 1470.42 um (3,458,428 um2, on the site and row grids). That is wider
+1,133,598 + 1,232,747 / 0.53 = 3,459,536 um2, and at 1.6:1 it is
+2352.96 x 1474.20 um (3,468,734 um2, rounded up to the site and row grids,
+which leaves 52.8%). That is wider
 than a row of three macros with two gaps (2049.4 um, 2069.4 um with the edge
 space), so the rows are centred and leave columns of logic at both edges.
 
@@ -708,13 +709,13 @@ so that every channel starts near the same utilisation:
      - 105.84
      - 61.5%
    * - spine
-     - 551,012
+     - 552,356
      - 355.32
-     - 60.7%
+     - 60.8%
    * - south
-     - 482,986
-     - 236.58
-     - 60.3%
+     - 482,990
+     - 240.36
+     - 59.6%
 
 The channels start above 53% because the gaps, the east slots of rows 5 and 6
 and the edge columns count as core but hold few cells. About 640 nets cross
@@ -818,15 +819,12 @@ report, a review or a failing test, and its commit names that reason.
 
 One such change followed: the schedule clock gate and the hold after a
 stripe's last quad (commit 1c54afd), for the idle-cycle case V1 of the second
-plan review. It adds 105 synthesized cells (55,309), so the outline below
-is kept.
-
-The die outline for the frozen netlist follows from the same rule as the
-core: the 55,204 synthesized cells take 1,231,399 um2 at placement start with
-every flop counted as its scan twin, so the core is
-1,133,598 + 1,231,399 / 0.53 = 3,456,992 um2, which at 1.6:1 and on the site
-and row grids is 2352.00 x 1470.42 um. With the core margins of 10.08 um
-(east and west) and 11.34 um (north and south) the die is
+plan review, with the settings unit on the free clock (commit 246530d) after
+the review of that change. The base has not been signed off yet, so its
+floorplan is not frozen, and the outline follows the rule above from the new
+netlist: 55,309 synthesized cells take 1,232,747 um2 at placement start with
+every flop counted as its scan twin. With the core margins of 10.08 um (east
+and west) and 11.34 um (north and south) the die is
 
 .. list-table::
    :header-rows: 1
@@ -836,10 +834,13 @@ and row grids is 2352.00 x 1470.42 um. With the core margins of 10.08 um
      - height (um)
      - area (um2)
    * - core
-     - 2352.00
-     - 1470.42
-     - 3,458,428
+     - 2352.96
+     - 1474.20
+     - 3,468,734
    * - die
-     - 2372.16
-     - 1493.10
-     - 3,541,872
+     - 2373.12
+     - 1496.88
+     - 3,552,276
+
+The netlist frozen at f613287 gave a core of 2352.00 x 1470.42 um and a die of
+2372.16 x 1493.10 um (3,541,872 um2), 0.3% less.

@@ -81,3 +81,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - 469 (global)
      - 0
      - 1,356,687
+   * - `8 idle cycles freeze the schedule <08_idle_freeze.rst>`_
+     - e7dde98
+     - routed GDS, whole sign-off
+     - +0.613 (+0.390 flow)
+     - 0
+     - +0.043 fast
+     - 117 (global)
+     - 0
+     - 1,359,470
