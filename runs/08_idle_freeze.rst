@@ -118,7 +118,20 @@ run read at its start, no longer had anything under it:
             hold_slack_ns=0.043194 frame_rate_fps=105.04
 
 The record was committed and the row removed (commit 895a19d).
-FINAL_RUN_PARAGRAPH
+The whole sign-off then ran again from the same build at commit 895a19d,
+which differs from e7dde98 only in the record, the emptied pending list, the
+model's stream timing and documents, and compared its figures with the
+record:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5129 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bnr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Coverage reached 100% of lines and 99.8% of branches, the static drop 0.20%
+(2.4 mV) on VDD, and power 107.0 mW, of which 21.6 mW is the clock tree.
 
 The outline grew by 0.3% with the new netlist (die 3,552,276 um2 against
 3,541,872), since the floorplan derives it from the synthesized cell area at

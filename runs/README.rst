@@ -82,8 +82,8 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - 0
      - 1,356,687
    * - `8 idle cycles freeze the schedule <08_idle_freeze.rst>`_
-     - e7dde98
-     - routed GDS, whole sign-off
+     - e7dde98, 895a19d
+     - routed GDS, SIGNOFF PASS at 895a19d
      - +0.613 (+0.390 flow)
      - 0
      - +0.043 fast
