@@ -20,8 +20,8 @@ and scan on the south edge.
 The base revision at 132 MHz is **signed off**. The whole sign-off run of
 commit 895a19d (run 8), on a build made from a clean checkout, in modes func
 and shift at the slow, typical and fast corners, ended in SIGNOFF PASS with
-all 30 checks passing, record included, and the own checks (scan flush, four-
-state reset check, equivalence of the routed netlist) passed on the same
+all 30 checks passing, record included, and the own checks (scan flush,
+four-state reset check, equivalence of the routed netlist) passed on the same
 build. `signoff/pending` is empty and therefore not kept.
 
 | target | specification | measured | run, commit |
