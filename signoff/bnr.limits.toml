@@ -81,3 +81,9 @@ min = 105
 [[goal]]
 figure = "bench_latency_slack_cycles"
 min = 0
+
+# Outline at 53% starting utilisation of the core less the macros, 1.6:1, frozen with the base.
+[[goal]]
+figure = "die_area_um2"
+min = 3540000
+max = 3560000
