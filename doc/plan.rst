@@ -684,8 +684,8 @@ north-south signals cross the macro rows only in the gaps.
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized netlist at NOISE_SEGMENTS = 8 (run 8
-in runs/). Counting every flop as its scan twin, the standard cells take
+The outline was derived from the synthesized netlist at NOISE_SEGMENTS = 8 of
+the signed-off base (run 8 in runs/) and is frozen with it. Counting every flop as its scan twin, the standard cells take
 1,232,747 um2 at placement start, and the 16 macros 1,133,598 um2. At 53%
 starting utilisation of the core less the macros, the core is
 1,133,598 + 1,232,747 / 0.53 = 3,459,536 um2, and at 1.6:1 it is
@@ -728,6 +728,42 @@ overflowed by 6,460 tracks, 5,355 of them on Metal2 in the gaps.
 The flops that drive a macro's inputs or capture its read data are kept in a
 strip along its pin edge, because the read access leaves about 1.1 ns at
 7.30 ns and a capture flop placed far away lost about 1 ns to the wire.
+
+Since the base was signed off, the outline, the channel heights, the macro
+places and orientations and the pin ranges are fixed figures of the layout
+settings, so the base's floorplan no longer moves when synthesis does. The
+floorplan stage still derives the outline and the channel heights from the
+netlist, prints both sets, and stops if a macro place or pin range that the
+rows imply differs from the frozen one. The floorplan check holds every
+placed and routed layout to these figures:
+
+.. list-table:: Frozen floorplan
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 2373.12 x 1496.88 um (3,552,276 um2), core inset 10.08 um west and east and 11.34 um south and north
+   * - core
+     - 2352.96 x 1474.20 um
+   * - macro rows, lower edge (um)
+     - row 1 1357.02, row 2 1134.00, row 3 994.14, row 4 517.86, row 5 381.78, row 6 22.68
+   * - macro columns, west edge (um)
+     - 161.76, 888.48 and 1614.72 (rows 5 and 6 use the first two)
+   * - orientations
+     - rows 1, 3 and 5 R0, rows 2, 4 and 6 MX
+   * - stream in and stream out pins
+     - west and east edges, 648.04 to 983.36 um
+   * - ring and reset pins
+     - south edge, 768.32 to 878.32 um (west gap of row 6)
+   * - core_clk and scan pins
+     - south edge, 1494.80 to 1604.80 um (east gap of row 6)
+
+The level-0 macros alternate between the north and spine channels in index
+order (even indices north), and the coarse macros 0 and 1 stand in row 5 and
+2 and 3 in row 6. The pin ranges lie within the spine's height and the gaps of
+row 6, less the 10 um halo. The die area is bounded by the specification's
+limits between 3,540,000 and 3,560,000 um2.
 
 Power grid
 ~~~~~~~~~~

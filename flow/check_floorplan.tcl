@@ -31,6 +31,19 @@ if {abs($ratio - $aspect_ratio) > 0.05} {
   miss [format "outline is %.3f:1, not %.1f:1" $ratio $aspect_ratio]
 }
 
+# The frozen outline of the base
+set size [format "%.2f %.2f" $core_width $core_height]
+if {$size ne [format "%.2f %.2f" {*}$frozen_core_size]} {
+  miss "core is $size um, not the frozen $frozen_core_size"
+}
+set die_box [$block getDieArea]
+set die_size [format "%.2f %.2f" [um [$die_box dx]] [um [$die_box dy]]]
+set frozen_die [format "%.2f %.2f" [expr {[lindex $frozen_core_size 0] + 2 * $core_margin_x}] \
+  [expr {[lindex $frozen_core_size 1] + 2 * $core_margin_y}]]
+if {$die_size ne $frozen_die} {
+  miss "die is $die_size um, not the frozen $frozen_die"
+}
+
 # Macros: sixteen of the kit's 256x48, level-0 in rows facing the north channel and the
 # spine, coarse ones facing the south channel
 set macros {}
@@ -53,6 +66,20 @@ foreach inst $macros {
   dict lappend rows [$box yMin] $inst
 }
 set row_keys [lsort -integer [dict keys $rows]]
+
+# Frozen macro places and orientations
+foreach inst $macros {
+  set name [plain_name [$inst getName]]
+  if {![dict exists $frozen_macro_places $name]} {
+    miss "macro $name has no frozen place"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set place [format "%.2f %.2f %s" [um $x] [um $y] [$inst getOrient]]
+  if {$place ne [format "%.2f %.2f %s" {*}[dict get $frozen_macro_places $name]]} {
+    miss "macro $name stands at $place, not at its frozen [dict get $frozen_macro_places $name]"
+  }
+}
 if {[llength $row_keys] != 6} {
   miss "macros stand in [llength $row_keys] rows, not 6"
 }
@@ -203,6 +230,30 @@ foreach bterm [$block getBTerms] {
     miss "port $name is on the $side edge, not the $want edge"
   } elseif {$side in {west east} && ([$box yMin] < $spine_low || [$box yMax] > $spine_high)} {
     miss [format "port %s at %.2f um lies outside the spine" $name [um [$box yMin]]]
+  }
+
+  # Frozen pin ranges along each edge
+  set range ""
+  foreach {patterns region} $frozen_pin_regions {
+    foreach pattern $patterns {
+      if {$range eq "" && [string match $pattern $name]} {
+        set range $region
+      }
+    }
+  }
+  if {$range eq ""} {
+    miss "port $name has no frozen range"
+    continue
+  }
+  lassign $range edge low high
+  set edge_side [dict get {left west right east bottom south top north} $edge]
+  if {$side in {west east}} {
+    set position [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set position [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  if {$side ne $edge_side || $position < $low || $position > $high} {
+    miss [format "port %s at %.2f um on the %s edge lies outside its frozen range %s" $name $position $side $range]
   }
 }
 

@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist, macro rows, channels, keep-outs and pins
+# Floorplan: the frozen outline, macro rows, channels, keep-outs and pins
 
 source flow/settings.tcl
 
@@ -152,6 +152,10 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+puts [format "outline: derived core %.2f x %.2f um" $core_width $core_height]
+
+# The frozen outline stands; a netlist of another size changes the utilisation only
+lassign $frozen_core_size core_width core_height
 set utilisation [expr {$total_cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "outline: core %.2f x %.2f um (%.3f:1), starting utilisation %.1f%%" \
   $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilisation}]]
@@ -204,6 +208,9 @@ foreach channel {north spine} {
   dict set channel_height $channel [expr {floor([dict get $channel_height $channel] / $row_height) * $row_height}]
 }
 dict set channel_height south [expr {$free_height - [dict get $channel_height north] - [dict get $channel_height spine]}]
+puts [format "channel heights: derived %s, frozen %s" \
+  [join [lmap {channel height} $channel_height {format "%s %.2f" $channel $height}]] $frozen_channel_heights]
+set channel_height $frozen_channel_heights
 foreach channel $channel_names {
   set area [expr {$core_width * [dict get $channel_height $channel] + [dict get $fixed_area $channel]}]
   puts [format "channel %-5s cells %8.0f um2  height %6.2f um  area %8.0f um2  utilisation %.1f%%" $channel \
@@ -247,7 +254,8 @@ set row_orientation {1 R0 2 MX 3 R0 4 MX 5 R0 6 MX}
 set row_channel {1 north 2 north 3 spine 4 spine 5 south 6 south}
 
 # Each channel's macros fill its north row west to east, then its south row; rows 5 and
-# 6 leave their east slot to logic
+# 6 leave their east slot to logic. The places are frozen, and each must stand where the
+# rows above put it, on the site and row grid.
 set placed 0
 set waiting {}
 foreach name [lsort -dictionary [dict keys $macro_channel]] {
@@ -260,15 +268,20 @@ foreach row {1 2 3 4 5 6} {
     set names [dict get $waiting $channel]
     set name [lindex $names 0]
     dict set waiting $channel [lrange $names 1 end]
-    incr placed
     set x [expr {round([lindex $slot_x $slot] / $site_width) * $site_width}]
     set y [expr {$core_margin_y + round(([dict get $row_y $row] - $core_margin_y) / $row_height) * $row_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $row_orientation $row] -exact
+    set place [format "%.2f %.2f %s" $x $y [dict get $row_orientation $row]]
+    set frozen [dict get $frozen_macro_places [plain_name $name]]
+    if {$place ne [format "%.2f %.2f %s" {*}$frozen]} {
+      error "macro [plain_name $name] falls at $place, not at its frozen place $frozen"
+    }
+    place_macro -macro_name $name -location [lrange $frozen 0 1] -orientation [lindex $frozen 2] -exact
     [$block findInst $name] setPlacementStatus FIRM
+    incr placed
   }
 }
-if {$placed != 16} {
-  error "placed $placed of 16 macros"
+if {$placed != 16 || [dict size $frozen_macro_places] != 16} {
+  error "placed $placed of 16 macros, [dict size $frozen_macro_places] frozen places"
 }
 
 # Keep-outs: no rows within the halo of a macro, which also clears the space between
@@ -387,10 +400,18 @@ set spine_pin_low [expr {[dict get $row_y 4] + $macro_height + $macro_halo}]
 set spine_pin_high [expr {[dict get $row_y 3] - $macro_halo}]
 set gap_west [list [expr {[lindex $slot_x 0] + $macro_width + $macro_halo}] [expr {[lindex $slot_x 1] - $macro_halo}]]
 set gap_east [list [expr {[lindex $slot_x 1] + $macro_width + $macro_halo}] [expr {[lindex $slot_x 2] - $macro_halo}]]
-set_io_pin_constraint -pin_names [port_names {in_*}] -region [format "left:%.2f-%.2f" $spine_pin_low $spine_pin_high]
-set_io_pin_constraint -pin_names [port_names {out_*}] -region [format "right:%.2f-%.2f" $spine_pin_low $spine_pin_high]
-set_io_pin_constraint -pin_names [port_names {ring_* core_rst_n}] -region [format "bottom:%.2f-%.2f" {*}$gap_west]
-set_io_pin_constraint -pin_names [port_names {core_clk scan_*}] -region [format "bottom:%.2f-%.2f" {*}$gap_east]
+set pin_regions [list \
+  {in_*} [list left $spine_pin_low $spine_pin_high] \
+  {out_*} [list right $spine_pin_low $spine_pin_high] \
+  {ring_* core_rst_n} [list bottom {*}$gap_west] \
+  {core_clk scan_*} [list bottom {*}$gap_east]]
+foreach {patterns region} $frozen_pin_regions {
+  set derived [format "%s %.2f %.2f" {*}[dict get $pin_regions $patterns]]
+  if {$derived ne [format "%s %.2f %.2f" {*}$region]} {
+    error "pins $patterns fall in $derived, not in their frozen range $region"
+  }
+  set_io_pin_constraint -pin_names [port_names $patterns] -region [format "%s:%.2f-%.2f" {*}$region]
+}
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
 # Channel outlines for the later stages and the check

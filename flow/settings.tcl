@@ -31,6 +31,36 @@ set back_to_back_space 20.0
 set edge_space 10.0
 set channel_names {north spine south}
 
+# Floorplan of the signed-off base, frozen after sign-off: the floorplan stage places
+# these figures whatever the netlist, and only reports the outline that its cell area
+# would give. The specification's section Floorplan derives them.
+set frozen_core_size {2352.96 1474.20}
+set frozen_channel_heights {north 105.84 spine 355.32 south 240.36}
+set frozen_macro_places {
+  u_level0.g_macro[0].u_macro.u_sram.macro  {161.76 1357.02 R0}
+  u_level0.g_macro[2].u_macro.u_sram.macro  {888.48 1357.02 R0}
+  u_level0.g_macro[4].u_macro.u_sram.macro  {1614.72 1357.02 R0}
+  u_level0.g_macro[6].u_macro.u_sram.macro  {161.76 1134.00 MX}
+  u_level0.g_macro[8].u_macro.u_sram.macro  {888.48 1134.00 MX}
+  u_level0.g_macro[10].u_macro.u_sram.macro {1614.72 1134.00 MX}
+  u_level0.g_macro[1].u_macro.u_sram.macro  {161.76 994.14 R0}
+  u_level0.g_macro[3].u_macro.u_sram.macro  {888.48 994.14 R0}
+  u_level0.g_macro[5].u_macro.u_sram.macro  {1614.72 994.14 R0}
+  u_level0.g_macro[7].u_macro.u_sram.macro  {161.76 517.86 MX}
+  u_level0.g_macro[9].u_macro.u_sram.macro  {888.48 517.86 MX}
+  u_level0.g_macro[11].u_macro.u_sram.macro {1614.72 517.86 MX}
+  u_coarse.u_bank.g_macro[0].u_macro.macro  {161.76 381.78 R0}
+  u_coarse.u_bank.g_macro[1].u_macro.macro  {888.48 381.78 R0}
+  u_coarse.u_bank.g_macro[2].u_macro.macro  {161.76 22.68 MX}
+  u_coarse.u_bank.g_macro[3].u_macro.macro  {888.48 22.68 MX}
+}
+set frozen_pin_regions {
+  {in_*}                {left 648.04 983.36}
+  {out_*}               {right 648.04 983.36}
+  {ring_* core_rst_n}   {bottom 768.32 878.32}
+  {core_clk scan_*}     {bottom 1494.80 1604.80}
+}
+
 # Pins
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
