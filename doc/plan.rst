@@ -807,6 +807,54 @@ hold is checked at both corners.
 Synthesis targets 7.30 ns, so that the base keeps margin for the ECO rounds;
 layout and sign-off of the base use 7.575 ns.
 
+Throughput
+~~~~~~~~~~
+
+A 2048x2048 frame is 1024 quad rows in five stripes of W = 244 (see Stripes of
+a frame), so at one quad a cycle it takes 5 x 244 x 1024 = 1,249,280 cycles.
+The workload run of the testbench reports the block's sustained rate as
+quads_per_cycle, the output quads over the cycles from the first output quad
+to the last output quad of the last stripe that the next stripe follows within
+the hold (its in_sos up to GAP_HOLD + 1 cycles after the in_eos, see Idle
+cycles). The stream runs on past the end of that window, so the window holds
+no end cost. The end of a stream costs a fixed number of cycles whatever H is,
+so we give it per frame and keep it out of the rate. Over the workload's three
+stripes of 32 rows the hold alone would take 128 of 23,552 cycles (0.54%),
+against 0.01% of a frame. A next stripe within the hold costs only the idle
+samples before it, at most 128. A frame that nothing follows ends when its
+last quad leaves, 10W + 209 cycles after its last in_eos (see Latency). That
+is the hold and the last stripe's latency of 10W + 81 cycles, 2,649 cycles at
+W = 244.
+
+.. list-table:: Frame rate of a 2048x2048 frame at W = 244
+   :header-rows: 1
+
+   * - end of the frame
+     - cycles
+     - end cost
+     - fps at 7.575 ns
+     - fps at 7.30 ns
+   * - next frame follows at once
+     - 1,249,280
+     - 0
+     - 105.67
+     - 109.65
+   * - next frame at the end of the hold
+     - 1,249,408
+     - 0.01%
+     - 105.66
+     - 109.64
+   * - no next frame, to the last output quad
+     - 1,251,929
+     - 0.21%
+     - 105.45
+     - 109.42
+
+Every case meets 105 fps at 7.575 ns and 109 fps at 7.30 ns. The sign-off
+goal frame_rate_fps rounds the frame to 1.25 million cycles, so it reads
+800 / period (ns) times quads_per_cycle, which gives 105.61 and 109.59 fps at
+one quad a cycle.
+
 
 RTL freeze
 ----------

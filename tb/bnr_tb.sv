@@ -317,6 +317,9 @@ module bnr_tb;
   int          stripe_outputs [STRIPES];
   int          stripe_first_out [STRIPES];
   int          stripe_first_out_ring [STRIPES];
+  int          stripe_last_out [STRIPES];
+  int          stripe_outputs_through [STRIPES];
+  bit          stripe_followed [STRIPES];
   int          candidate_offset [STRIPES][8];
 
   // Settings expected for the next stripe
@@ -345,6 +348,9 @@ module bnr_tb;
     stripe_outputs[stripe] = 0;
     stripe_first_out[stripe] = -1;
     stripe_first_out_ring[stripe] = -1;
+    stripe_last_out[stripe] = -1;
+    stripe_outputs_through[stripe] = 0;
+    stripe_followed[stripe] = 1'b0;
     if (update_pending) begin
       if (core_cycle + 1 - update_cycle <= REQUEST_SEEN_CYCLES)
         fail($sformatf("bench: stripe %0d starts too close to the update", stripe));
@@ -431,6 +437,7 @@ module bnr_tb;
   int model_count = 0;
   int model_after_eos = 0;
   int model_reset_tail = 0;
+  int model_stripe = -1;
 
   // Idle samples before each cycle's sample, all and those inside a stripe
   int idle_total = 0;
@@ -462,10 +469,12 @@ module bnr_tb;
 
   always @(posedge core_clk) begin : input_model
     bit accepted;
+    bit followed;
     bit idle;
     bit stall;
     int after;
     accepted = 1'b0;
+    followed = 1'b0;
     idle = 1'b0;
     stall = 1'b0;
     idle_before[core_cycle % HISTORY] = idle_total;
@@ -494,6 +503,7 @@ module bnr_tb;
       if (in_valid === 1'b1 && in_sos === 1'b1 &&
           (!model_in_flight || after <= GAP_HOLD + 1 || (after - GAP_HOLD - 1) % width == 0)) begin
         accepted = 1'b1;
+        followed = model_in_flight && after <= GAP_HOLD + 1;
         model_receiving = 1'b1;
         model_in_flight = 1'b1;
         model_count = 1;
@@ -510,6 +520,10 @@ module bnr_tb;
         fatal($sformatf("bench: the specification accepts this beat as quad %0d, the stimulus meant stripe %0d quad %0d",
                         model_count - 1, beat_stripe, beat_index));
       scoreboard_push(beat_stripe, beat_index);
+      if (followed && model_stripe >= 0)
+        stripe_followed[model_stripe] = 1'b1;
+      if (model_count == 1)
+        model_stripe = beat_stripe;
     end else if (in_valid === 1'b1) begin
       if (beat_stripe >= 0)
         fatal($sformatf("bench: the specification ignores stripe %0d quad %0d of the stimulus", beat_stripe,
@@ -616,6 +630,10 @@ module bnr_tb;
     last_out_ns = $realtime;
     frozen_at_last_out = frozen_seen;
     outputs_seen++;
+    if (index == quads - 1) begin
+      stripe_last_out[stripe] = core_cycle;
+      stripe_outputs_through[stripe] = outputs_seen;
+    end
 
     if (test_name == "overlap" && stripe < 2)
       overlap_store[stripe * quads + index] = out_quad;
@@ -1513,7 +1531,11 @@ module bnr_tb;
 
   // End of a run
   task automatic finish_run();
+    real whole_per_cycle;
     real quads_per_cycle;
+    int window_stripe;
+    int window_end;
+    int window_quads;
     wait_drained();
     drive_idle(2 * width);
     for (int stripe = 0; stripe < stripes_opened; stripe++)
@@ -1525,9 +1547,23 @@ module bnr_tb;
     if (test_name == "overlap")
       check_overlap();
 
-    // Every cycle from the first to the last output quad counts, the hold after the last in_eos too
-    quads_per_cycle = (outputs_seen > 0) ?
+    // Whole window, the hold after the last in_eos and the last drain too
+    whole_per_cycle = (outputs_seen > 0) ?
         real'(outputs_seen) / real'(last_out_cycle - first_out_cycle + 1) : 0.0;
+
+    // Sustained window, up to the last output quad of the last stripe that the next stripe
+    // followed within the hold, so the stream runs on past its end
+    window_stripe = -1;
+    window_end = -1;
+    window_quads = 0;
+    for (int stripe = 0; stripe < stripes_opened; stripe++)
+      if (stripe_followed[stripe] && stripe_last_out[stripe] >= 0) begin
+        window_stripe = stripe;
+        window_end = stripe_last_out[stripe];
+        window_quads = stripe_outputs_through[stripe];
+      end
+    quads_per_cycle = (window_end >= first_out_cycle && first_out_cycle >= 0) ?
+        real'(window_quads) / real'(window_end - first_out_cycle + 1) : 0.0;
     $display("%0d stripes, %0d output quads, first latency %0d cycles, bound %0d, %0d frozen edges among the output",
              stripes_opened, outputs_seen, latency_first, latency_bound, frozen_at_last_out);
     $display("input: %0d idle samples, %0d of them inside stripes, %0d beats ignored", idle_total, stall_total,
@@ -1536,7 +1572,14 @@ module bnr_tb;
       assert (outputs_seen == last_out_cycle - first_out_cycle + 1 - frozen_at_last_out)
         else fail($sformatf("output not gap-free: %0d quads in %0d cycles, %0d of them after frozen edges",
                             outputs_seen, last_out_cycle - first_out_cycle + 1, frozen_at_last_out));
+      if (window_end < 0)
+        fail("no stripe was followed within the hold, so the sustained window is empty");
       $display("FIGURE quads_per_cycle %0.4f", quads_per_cycle);
+      if (window_end >= 0)
+        $display("sustained window: %0d output quads in %0d cycles, up to the last quad of stripe %0d", window_quads,
+                 window_end - first_out_cycle + 1, window_stripe);
+      $display("whole window: %0d output quads in %0d cycles, %0.4f quads per cycle", outputs_seen,
+               last_out_cycle - first_out_cycle + 1, whole_per_cycle);
       $display("FIGURE latency_slack_cycles %0d", slack_least);
       $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
       $display("FIGURE traffic_end_ns %0.1f", last_out_ns);
