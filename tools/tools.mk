@@ -13,3 +13,14 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATIO
 
 # Delay-free cell models of a Liberty file, for gate-level benches
 cell_models = $(SYNTHESIS) models --lib $(1) -o $(2)
+
+# Commands the build needs on this machine
+TOOL_COMMANDS = signoff verilator yosys openroad klayout $(firstword $(SYNTHESIS)) $(firstword $(ROUTER)) \
+                $(SIMULATOR) $(EQUIVALENCE_CHECKER)
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: $(TOOL_COMMANDS)"
