@@ -23,9 +23,18 @@ if {$mode eq "shift"} {
   set core_period 40.0
 }
 
-# Core clock
+# Core clock. Setup uncertainty is 3% of the period; the ECO revision keeps the base's
+# 0.227 ns at its faster clock, since its other targets stay as they are.
+set core_setup_uncertainty [expr {0.03 * $core_period}]
+if {$mode ne "shift"} {
+  if {[info exists ::CORE_SETUP_UNCERTAINTY]} {
+    set core_setup_uncertainty $::CORE_SETUP_UNCERTAINTY
+  } elseif {[info exists ::env(CORE_SETUP_UNCERTAINTY)]} {
+    set core_setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY)
+  }
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # Ring clock
