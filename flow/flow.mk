@@ -17,7 +17,7 @@ export BUILD_DIR = $(FLOW_BUILD)
 export SYNTH_DIR
 export SDC_FILE
 
-.PHONY: synth floorplan place check-floorplan placed-def placed-netlist early placed-timing groute picture
+.PHONY: synth floorplan place check-floorplan placed-def placed-netlist early placed-timing groute picture picture-placed
 
 synth: $(SYNTH_DIR)/bnr.v
 
@@ -72,9 +72,10 @@ groute: $(FLOW_BUILD)/7_global_route.odb
 PICTURE_DIR ?= $(BUILD)/pictures
 PICTURE_VIEWER ?= openroad
 
-picture: $(FLOW_BUILD)/7_global_route.odb
+picture-placed: $(FLOW_BUILD)/7_global_route.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) $(PICTURE_VIEWER) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; exit 1)
 	ls -l $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png
+
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 
@@ -151,5 +152,16 @@ clock-report: $(FLOW_BUILD)/8_clock_tree.odb $(FINAL_DIR)/bnr.def flow/report_cl
 	CLOCK_REPORT_STAGE=8_clock_tree $(ROUTER) flow/report_clocks.tcl > $(LOG_DIR)/clocks_8_clock_tree.log 2>&1 || (tail -20 $(LOG_DIR)/clocks_8_clock_tree.log; exit 1)
 	CLOCK_REPORT_STAGE=final $(ROUTER) flow/report_clocks.tcl > $(LOG_DIR)/clocks_final.log 2>&1 || (tail -20 $(LOG_DIR)/clocks_final.log; exit 1)
 	cat $(FLOW_BUILD)/final_clocks.txt
+
+# The routed base and the ECO revision, each from its final DEF
+define routed_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) $(PICTURE_VIEWER) -exit flow/picture_routed.tcl > $(LOG_DIR)/$(notdir $(2)).log 2>&1 || (tail -20 $(LOG_DIR)/$(notdir $(2)).log; exit 1)
+	ls -l $(2)
+endef
+
+$(PICTURE_DIR)/base_routed.png: $(FINAL_DIR)/bnr.def flow/picture_routed.tcl
+	$(call routed_picture,$(FINAL_DIR)/bnr.def,$@)
+
+picture: $(PICTURE_DIR)/base_routed.png
 
 include tools/equivalence.mk
