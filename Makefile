@@ -13,6 +13,7 @@ all: signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include tests/checks.mk
 
 # Reference model and memory schedule
@@ -28,16 +29,22 @@ signoff-rtl:
 
 ci: model-check signoff-rtl place check-floorplan equivalence scan-flush reset-check early
 
-# Whole sign-off from a clean checkout: the flow to the GDS, the sign-off command, and the
-# project's own checks on the final netlist
+# Whole sign-off from a clean checkout: the base to its GDS, then the ECO revision on its
+# routed database, the project's own checks on both, and the sign-off command on both.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 
 own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_DIR)/bnr.v
 	$(MAKE) reset-check
+	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
-signoff: gds own-checks
-	signoff run signoff/bnr.toml -j $(SIGNOFF_CORES)
+signoff: gds own-checks eco eco-own-checks
+	status=0; \
+	signoff run signoff/bnr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
