@@ -11,6 +11,9 @@ Schedule).
 Ports
 -----
 
+The edge, layer and place of every pin on the die are listed in the pin order
+table (Serrana-BNR pin order), which is generated from the base's final DEF.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 8 8 12 56
@@ -225,6 +228,196 @@ after the core sees the request, or at once if no stripe is in flight then.
 
 The map is 608 + 128S bits long: 2656 at S = 16. Fields are packed LSB first.
 All-zero settings give an output equal to the black-level-subtracted input.
+
+Register map as built
+~~~~~~~~~~~~~~~~~~~~~
+
+The block is built with NOISE_SEGMENTS = 8, so its map is 608 + 128 x 8 = 1632
+bits long: 48 bits of black levels, 528 of bilateral settings (132 a plane) and
+1056 of coring settings (264 a plane, a gain and eight segments of 32 bits). The
+shadow chain holds exactly these 1632 flops, so 1632 shifts load the map, and
+1632 more bring it out at ring_out, bit 0 first.
+
+The table runs in ring order. Bit 0 is shifted in first at ring_in and, once
+the whole map is in, sits at the ring_out end of the chain. Bit 1631 is shifted
+in last and sits next to ring_in. Every field resets to 0, and slope is signed.
+
+.. csv-table:: Register map at NOISE_SEGMENTS = 8
+   :header: "bits", "field", "width"
+   :widths: 20 50 30
+
+   "11:0", "black(0)", 12
+   "23:12", "black(1)", 12
+   "35:24", "black(2)", 12
+   "47:36", "black(3)", 12
+   "51:48", "range_shift(0)", 4
+   "59:52", "range_table(0, 0)", 8
+   "67:60", "range_table(0, 1)", 8
+   "75:68", "range_table(0, 2)", 8
+   "83:76", "range_table(0, 3)", 8
+   "91:84", "range_table(0, 4)", 8
+   "99:92", "range_table(0, 5)", 8
+   "107:100", "range_table(0, 6)", 8
+   "115:108", "range_table(0, 7)", 8
+   "123:116", "range_table(0, 8)", 8
+   "131:124", "range_table(0, 9)", 8
+   "139:132", "range_table(0, 10)", 8
+   "147:140", "range_table(0, 11)", 8
+   "155:148", "range_table(0, 12)", 8
+   "163:156", "range_table(0, 13)", 8
+   "171:164", "range_table(0, 14)", 8
+   "179:172", "range_table(0, 15)", 8
+   "183:180", "range_shift(1)", 4
+   "191:184", "range_table(1, 0)", 8
+   "199:192", "range_table(1, 1)", 8
+   "207:200", "range_table(1, 2)", 8
+   "215:208", "range_table(1, 3)", 8
+   "223:216", "range_table(1, 4)", 8
+   "231:224", "range_table(1, 5)", 8
+   "239:232", "range_table(1, 6)", 8
+   "247:240", "range_table(1, 7)", 8
+   "255:248", "range_table(1, 8)", 8
+   "263:256", "range_table(1, 9)", 8
+   "271:264", "range_table(1, 10)", 8
+   "279:272", "range_table(1, 11)", 8
+   "287:280", "range_table(1, 12)", 8
+   "295:288", "range_table(1, 13)", 8
+   "303:296", "range_table(1, 14)", 8
+   "311:304", "range_table(1, 15)", 8
+   "315:312", "range_shift(2)", 4
+   "323:316", "range_table(2, 0)", 8
+   "331:324", "range_table(2, 1)", 8
+   "339:332", "range_table(2, 2)", 8
+   "347:340", "range_table(2, 3)", 8
+   "355:348", "range_table(2, 4)", 8
+   "363:356", "range_table(2, 5)", 8
+   "371:364", "range_table(2, 6)", 8
+   "379:372", "range_table(2, 7)", 8
+   "387:380", "range_table(2, 8)", 8
+   "395:388", "range_table(2, 9)", 8
+   "403:396", "range_table(2, 10)", 8
+   "411:404", "range_table(2, 11)", 8
+   "419:412", "range_table(2, 12)", 8
+   "427:420", "range_table(2, 13)", 8
+   "435:428", "range_table(2, 14)", 8
+   "443:436", "range_table(2, 15)", 8
+   "447:444", "range_shift(3)", 4
+   "455:448", "range_table(3, 0)", 8
+   "463:456", "range_table(3, 1)", 8
+   "471:464", "range_table(3, 2)", 8
+   "479:472", "range_table(3, 3)", 8
+   "487:480", "range_table(3, 4)", 8
+   "495:488", "range_table(3, 5)", 8
+   "503:496", "range_table(3, 6)", 8
+   "511:504", "range_table(3, 7)", 8
+   "519:512", "range_table(3, 8)", 8
+   "527:520", "range_table(3, 9)", 8
+   "535:528", "range_table(3, 10)", 8
+   "543:536", "range_table(3, 11)", 8
+   "551:544", "range_table(3, 12)", 8
+   "559:552", "range_table(3, 13)", 8
+   "567:560", "range_table(3, 14)", 8
+   "575:568", "range_table(3, 15)", 8
+   "583:576", "gain(0)", 8
+   "595:584", "breakpoint(0, 0)", 12
+   "607:596", "base(0, 0)", 12
+   "615:608", "slope(0, 0)", 8
+   "627:616", "breakpoint(0, 1)", 12
+   "639:628", "base(0, 1)", 12
+   "647:640", "slope(0, 1)", 8
+   "659:648", "breakpoint(0, 2)", 12
+   "671:660", "base(0, 2)", 12
+   "679:672", "slope(0, 2)", 8
+   "691:680", "breakpoint(0, 3)", 12
+   "703:692", "base(0, 3)", 12
+   "711:704", "slope(0, 3)", 8
+   "723:712", "breakpoint(0, 4)", 12
+   "735:724", "base(0, 4)", 12
+   "743:736", "slope(0, 4)", 8
+   "755:744", "breakpoint(0, 5)", 12
+   "767:756", "base(0, 5)", 12
+   "775:768", "slope(0, 5)", 8
+   "787:776", "breakpoint(0, 6)", 12
+   "799:788", "base(0, 6)", 12
+   "807:800", "slope(0, 6)", 8
+   "819:808", "breakpoint(0, 7)", 12
+   "831:820", "base(0, 7)", 12
+   "839:832", "slope(0, 7)", 8
+   "847:840", "gain(1)", 8
+   "859:848", "breakpoint(1, 0)", 12
+   "871:860", "base(1, 0)", 12
+   "879:872", "slope(1, 0)", 8
+   "891:880", "breakpoint(1, 1)", 12
+   "903:892", "base(1, 1)", 12
+   "911:904", "slope(1, 1)", 8
+   "923:912", "breakpoint(1, 2)", 12
+   "935:924", "base(1, 2)", 12
+   "943:936", "slope(1, 2)", 8
+   "955:944", "breakpoint(1, 3)", 12
+   "967:956", "base(1, 3)", 12
+   "975:968", "slope(1, 3)", 8
+   "987:976", "breakpoint(1, 4)", 12
+   "999:988", "base(1, 4)", 12
+   "1007:1000", "slope(1, 4)", 8
+   "1019:1008", "breakpoint(1, 5)", 12
+   "1031:1020", "base(1, 5)", 12
+   "1039:1032", "slope(1, 5)", 8
+   "1051:1040", "breakpoint(1, 6)", 12
+   "1063:1052", "base(1, 6)", 12
+   "1071:1064", "slope(1, 6)", 8
+   "1083:1072", "breakpoint(1, 7)", 12
+   "1095:1084", "base(1, 7)", 12
+   "1103:1096", "slope(1, 7)", 8
+   "1111:1104", "gain(2)", 8
+   "1123:1112", "breakpoint(2, 0)", 12
+   "1135:1124", "base(2, 0)", 12
+   "1143:1136", "slope(2, 0)", 8
+   "1155:1144", "breakpoint(2, 1)", 12
+   "1167:1156", "base(2, 1)", 12
+   "1175:1168", "slope(2, 1)", 8
+   "1187:1176", "breakpoint(2, 2)", 12
+   "1199:1188", "base(2, 2)", 12
+   "1207:1200", "slope(2, 2)", 8
+   "1219:1208", "breakpoint(2, 3)", 12
+   "1231:1220", "base(2, 3)", 12
+   "1239:1232", "slope(2, 3)", 8
+   "1251:1240", "breakpoint(2, 4)", 12
+   "1263:1252", "base(2, 4)", 12
+   "1271:1264", "slope(2, 4)", 8
+   "1283:1272", "breakpoint(2, 5)", 12
+   "1295:1284", "base(2, 5)", 12
+   "1303:1296", "slope(2, 5)", 8
+   "1315:1304", "breakpoint(2, 6)", 12
+   "1327:1316", "base(2, 6)", 12
+   "1335:1328", "slope(2, 6)", 8
+   "1347:1336", "breakpoint(2, 7)", 12
+   "1359:1348", "base(2, 7)", 12
+   "1367:1360", "slope(2, 7)", 8
+   "1375:1368", "gain(3)", 8
+   "1387:1376", "breakpoint(3, 0)", 12
+   "1399:1388", "base(3, 0)", 12
+   "1407:1400", "slope(3, 0)", 8
+   "1419:1408", "breakpoint(3, 1)", 12
+   "1431:1420", "base(3, 1)", 12
+   "1439:1432", "slope(3, 1)", 8
+   "1451:1440", "breakpoint(3, 2)", 12
+   "1463:1452", "base(3, 2)", 12
+   "1471:1464", "slope(3, 2)", 8
+   "1483:1472", "breakpoint(3, 3)", 12
+   "1495:1484", "base(3, 3)", 12
+   "1503:1496", "slope(3, 3)", 8
+   "1515:1504", "breakpoint(3, 4)", 12
+   "1527:1516", "base(3, 4)", 12
+   "1535:1528", "slope(3, 4)", 8
+   "1547:1536", "breakpoint(3, 5)", 12
+   "1559:1548", "base(3, 5)", 12
+   "1567:1560", "slope(3, 5)", 8
+   "1579:1568", "breakpoint(3, 6)", 12
+   "1591:1580", "base(3, 6)", 12
+   "1599:1592", "slope(3, 6)", 8
+   "1611:1600", "breakpoint(3, 7)", 12
+   "1623:1612", "base(3, 7)", 12
+   "1631:1624", "slope(3, 7)", 8
 
 Ports in reset
 --------------

@@ -807,6 +807,85 @@ hold is checked at both corners.
 Synthesis targets 7.30 ns, so that the base keeps margin for the ECO rounds;
 layout and sign-off of the base use 7.575 ns.
 
+Registers kept by the register policy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every register as the RTL writes it, so that the register
+and equivalence checks can pair the netlist's registers with the RTL's by
+name. Only registers that nothing reads are removed. The policy therefore
+also keeps registers that are constant or that repeat another register, which
+a synthesis free to remove and join registers would not build.
+
+We counted them by synthesizing the RTL at NOISE_SEGMENTS = 8 a second time
+with the same script and constraints, less the keep policy, and comparing the
+registers that each netlist keeps, by name. The netlist as built keeps 13,674
+registers and the free one 13,482. Each of the 192 that the free netlist lacks
+falls into one of four kinds: a register without a reset that can only ever
+load one value, a register equal to another one in every cycle, one that
+holds another's complement, and one that nothing needs once the constants are
+known.
+
+.. list-table:: Registers kept only by the policy
+   :header-rows: 1
+
+   * - unit and registers
+     - constant
+     - equal
+     - complement
+     - unread after
+     - all
+   * - coarse bank, the expand's and the window's read requests
+       (addresses, lanes, valid, read and release flags)
+     - 17
+     - 49
+     - 4
+     -
+     - 70
+   * - coarse schedule and window, the window's cycle flags, row parity and
+       the level-2 reduce's push address and history
+     - 3
+     - 10
+     -
+     -
+     - 13
+   * - bilateral, single bits of the weight, numerator, scaled and product
+       rows
+     - 32
+     -
+     -
+     - 3
+     - 35
+   * - coring, the E1 line stage that the four lookups copy, and the
+       boundary flag
+     -
+     - 49
+     -
+     -
+     - 49
+   * - level-0 bank, the reduce taps' lane registers and the output flag
+     -
+     - 25
+     -
+     -
+     - 25
+   * - all
+     - 52
+     - 133
+     - 4
+     - 3
+     - 192
+
+Every one of them is an sg13g2_dfrbpq_1 of 48.99 um2 in the synthesized
+netlist, 9,406 um2 in all, and becomes an sg13g2_sdfrbpq_1 of 63.50 um2 with
+scan, 12,193 um2 in all, or 0.9% of the final cell area of run 8. They also
+lengthen the scan chains by 192 flops. The free netlist as a whole has 1,726
+fewer cells and 24,519 um2 less cell area. Beyond the registers, that counts
+their next-state logic, the logic that the constants simplify and any other
+difference of mapping between the two runs.
+
+This is an open area item. The RTL is frozen and is not changed for it, and
+the base and the ECO revision keep these registers.
+
 
 RTL freeze
 ----------

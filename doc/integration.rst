@@ -1,0 +1,387 @@
+Serrana-BNR integration notes
+=============================
+
+Serrana-BNR is a multiscale Bayer noise reducer, delivered as one flat hard
+block (top module bnr) in IHP SG13G2. It sits between the stripe read DMA and
+demosaic, takes one 2x2 Bayer quad (48 bits) a cycle and gives one a cycle,
+with no backpressure on either side. Its die is 2373.12 x 1496.88 um and holds
+16 single-port 256x48 SRAM macros. What the block does is specified in the
+Serrana-BNR specification, and what is seen at its ports in the Serrana-BNR
+interface.
+
+Revisions
+---------
+
+The block ships in two revisions with the same function, ports, pins,
+outline, power grid and clock tree. The base runs the core at 132 MHz and is
+signed off. The ECO revision runs it at 137 MHz and is made from the routed
+base by timing ECO rounds alone, which resize cells, add buffers and move
+cells by at most 20 um. Every port budget is the same in ns at both clocks.
+At one quad a cycle a 2048x2048 frame takes about 1.25 million cycles, which
+gives 105 fps at 132 MHz and 109 fps at 137 MHz. The ECO revision serves the
+108 fps sensor mode.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - revision
+     - core clock
+     - status
+     - setup slack, slow (ns)
+     - hold slack, fast (ns)
+     - power (mW)
+     - static drop, VDD
+     - cells
+   * - base
+     - 132 MHz, 7.575 ns
+     - signed off (run 8 in runs/)
+     - +0.613
+     - +0.043
+     - 106.96
+     - 0.20%, 2.4 mV
+     - 66,840
+   * - ECO
+     - 137 MHz, 7.30 ns
+     - **to be measured**
+     - **to be measured**
+     - **to be measured**
+     - **to be measured**
+     - **to be measured**
+     - **to be measured**
+
+The ECO row is filled in once its rounds have passed sign-off. The base's
+figures come from the sign-off run on its routed layout with extracted
+parasitics, the power at the typical corner on the testbench's workload.
+
+Pins
+----
+
+The block has 133 signal pins and two supply pins. Stream in takes the west
+edge and stream out the east edge, both on Metal3 between 648 and 983 um from
+the south edge, level with the logic channel that carries the data path. The
+ring, clocks, resets and scan take two groups on the south edge on Metal2. The
+north edge has no pin.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - Metal3
+     - 53
+     - in_valid, in_quad[47:0], in_sol, in_eol, in_sos, in_eos
+   * - east
+     - Metal3
+     - 53
+     - out_valid, out_quad[47:0], out_sol, out_eol, out_sos, out_eos
+   * - south, 818 to 878 um
+     - Metal2
+     - 8
+     - ring_clk, ring_rst_n, ring_in, ring_shift, ring_update, ring_out,
+       ring_busy, core_rst_n
+   * - south, 1495 to 1575 um
+     - Metal2
+     - 19
+     - core_clk, scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
+
+The pins were placed for the block's own wiring, so the buses are not in bit
+order along the edges. The pin order table (Serrana-BNR pin order) gives every
+pin's edge, layer, place and order, generated from the base's final DEF. The
+ECO rounds move no pin, so it holds for both revisions.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+     - mean insertion delay, slow and fast
+   * - core_clk
+     - 7.575 ns base, 7.30 ns ECO
+     - 40 ns
+     - 3% of the period
+     - 50 ps
+     - 2.129 ns, 0.878 ns
+   * - ring_clk
+     - 40 ns
+     - 40 ns
+     - 3% of the period
+     - 50 ps
+     - 1.501 ns, 0.614 ns
+
+The insertion delays were measured on the routed base from each clock pin to
+its registers. The two clocks are asynchronous, and the top needs no phase
+relation between them. Every crossing is inside the block and is bounded by
+its own constraints: the update request and the acknowledge pass two-flop
+synchronizers, the shadow settings are held still by the handshake while the
+core copies them, and the core reset is released through the core's
+synchronizer (Serrana-BNR specification, sections Clocks and resets and
+Settings ring). Each port of mode func belongs to one clock, so the top times
+it against that clock alone.
+
+.. list-table:: Port budgets, the same in ns for both revisions
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+   * - in_*
+     - core_clk
+     - 2.9, 0.0
+     -
+   * - out_*
+     - core_clk
+     -
+     - 3.3, 0.0
+   * - ring_in, ring_shift, ring_update, ring_rst_n, core_rst_n
+     - ring_clk
+     - 16.0, 0.0
+     -
+   * - ring_out, ring_busy
+     - ring_clk
+     -
+     - 16.0, 0.0
+   * - scan_en, scan_mode, scan_in[7:0], mode shift only
+     - core_clk and ring_clk
+     - 16.0, 0.0
+     -
+   * - scan_out[7:0], mode shift only
+     - core_clk and ring_clk
+     -
+     - 16.0, 0.0
+
+A budget is the time that the logic outside the block may use. It counts from
+the mean clock arrival at the block's registers, not from the clock pin. Every
+port is timed with an sg13g2_buf_4 driving it and a load of 20 fF. Inside the
+block, a stream input then has 7.575 - 2.9 - 0.227 = 4.45 ns at the base and
+7.30 - 2.9 - 0.219 = 4.18 ns at the ECO's clock, and a stream output 4.05 and
+3.78 ns. The core reset is budgeted on the ring clock, like the other
+south-edge controls, and reaches the core's registers within 16 ns plus one
+core period.
+
+Resets
+------
+
+core_rst_n and ring_rst_n are active low. Each is asserted asynchronously and
+released through a two-flop synchronizer of its own clock, so its clock must
+run for the release to take effect, and the release takes two edges. ring_rst_n
+must stay low across at least one rising edge of ring_clk, so that the shadow
+chain is cleared. No port accepts a transfer while its domain is in reset
+(Serrana-BNR interface, section Ports in reset).
+
+The order of the two resets is free. At power-up we suggest:
+
+#. hold both resets low while both clocks start,
+#. release both, in either order,
+#. wait for ring_busy at 0, then load the settings ring and request the update,
+#. start the stream.
+
+A stripe may start in the first core cycle after the synchronized release.
+After a core reset the active settings are all zero, which gives an output
+equal to the input, so a stream started before the settings arrive passes
+through unchanged. Each reset may also come alone. A core reset keeps the
+shadow chain and a pending update, and a ring reset keeps the active settings
+and the stream. The cases in which the host must send the update again are
+given in the Serrana-BNR specification, sections Core reset alone and Ring
+reset alone.
+
+Stream ports
+------------
+
+The read DMA must follow the stripe rules of the specification. They are, in
+short:
+
+* A stripe is W quads wide and H rows high, W a multiple of 4 from 128 to 256
+  and H a multiple of 4 from 16 to 4096, in raster order. All stripes of a
+  run have the same W (Serrana-BNR specification, section Function).
+* Each stripe starts at a frame column that is a multiple of 4 quads. Two
+  overlapping stripes then agree in their overlap except in the first 10 and
+  the last 9 columns of each. At W = 244 five stripes of a 1024-quad frame
+  start at quads 0, 196, 392, 588 and 780 (section Stripes of a frame).
+* in_sos marks the first quad and in_eos the last. In row 0 of a stripe that
+  starts while the block is idle, in_eol marks column W - 1 and sets W.
+  in_sol is not read (section Stripe start).
+* Cycles with in_valid at 0 may come anywhere inside a stripe and freeze the
+  block, for any number of cycles. After in_eos the block holds for up to 128
+  idle cycles, so an in_sos up to 129 cycles after in_eos continues the stream
+  as if it had followed at once. After the hold, an in_sos is taken only on a
+  period boundary of the draining stripe (129 + kW cycles after in_eos, k = 1
+  to 10) or once the block is idle (11W + 129 cycles after in_eos). Any other
+  in_sos is ignored, with its stripe, and the block gives no sign of it
+  (section Idle cycles, and the Serrana-BNR interface, section Stream in).
+
+Each quad leaves 10W + 81 cycles after it entered, plus one cycle for each
+frozen edge in between, and the output shows the input's gaps, delayed. A
+gap-free stream therefore leaves within 12W + 24 cycles, the latency by which
+the write DMA schedules (Serrana-BNR specification, section Latency). The
+output has no backpressure, so demosaic must take every beat with out_valid
+at 1.
+
+Settings ring
+-------------
+
+The noise profiles, range tables and black levels load over the settings
+ring on ring_clk. The map is 1632 bits long as built, and the Serrana-BNR
+interface lists every field (section Register map as built). To load it the
+host
+
+#. waits for ring_busy at 0,
+#. shifts the 1632 bits in at ring_in, bit 0 first, with ring_shift at 1 for
+   one edge a bit and ring_update at 0,
+#. raises ring_update for one edge, which sets ring_busy,
+#. waits for ring_busy at 0.
+
+A load takes 1632 x 40 ns = 65.3 us. Each unit copies the new settings at its
+own boundary of the first stripe that starts after the request, or at once if
+no stripe is in flight, and ring_busy falls once all three have copied. Shifts
+and updates are ignored while ring_busy is 1. ring_out shows bit 0 of the
+chain, so the map can be read back by shifting.
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains, each within one clock domain. The
+chains are balanced within their domain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 6
+     - scan_in[0..6], scan_out[0..6]
+     - core_clk
+     - 1,719, or 1,720 in chains 3 and 6
+   * - 7
+     - scan_in[7], scan_out[7]
+     - ring_clk
+     - 1,639
+
+In mode shift scan_en and scan_mode are 1 and both clocks run at 40 ns
+(25 MHz) from the tester, so a load of the longest chain takes 1,720 cycles,
+68.8 us. scan_en enables shift and opens every clock gate. scan_mode makes
+both internal resets follow their ports directly, past the synchronizers, and
+enables scan_out, which is 0 while scan_mode is 0. The constraints time the
+modes func and shift, and capture is not constrained as a mode of its own.
+In shift, ring_rst_n reaches ring_busy through logic alone, past the ring's
+reset synchronizer, so this path uses both 16 ns budgets in one 40 ns cycle
+and had 5.8 ns of slack at sign-off. In function the top must hold scan_en,
+scan_mode and scan_in[7:0] at 0.
+
+Memory test
+-----------
+
+The SRAMs' test ports are tied off inside the block: each macro's BIST clock,
+enables, address, data and mask are held at 0, and no port of the block
+reaches them. Scan covers the flops but not the memory arrays, so memory test
+is left to the chip. The arrays can be reached only through the stream ports
+or by scan patterns that drive the macros' inputs from their flops and capture
+their read data in the flops beside them.
+
+Supply and power grid
+---------------------
+
+The block has one supply, VDD and VSS at 1.2 V nominal (1.08 V at the slow
+corner). The SRAMs' periphery and array supplies join it inside the block.
+Both pins are horizontal TopMetal2 straps across the core.
+
+.. list-table:: Supply pins (positions in um from the die's south-west corner)
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - centres (y)
+     - pitch
+     - width
+     - extent (x)
+   * - VSS
+     - TopMetal2
+     - 20
+     - 30.24 to 1466.64
+     - 75.6
+     - 2.2
+     - 10.08 to 2363.04
+   * - VDD
+     - TopMetal2
+     - 19
+     - 68.04 to 1428.84
+     - 75.6
+     - 2.2
+     - 10.08 to 2363.04
+
+The core starts at (10.08, 11.34). A VSS strap lies a quarter pitch (18.9 um)
+above the core's lower edge and VDD half a pitch (37.8 um) above each VSS
+strap. Below them, TopMetal1 straps of the same width and pitch run north to
+south (VSS at x = 28.98 + 75.6k, VDD at 66.78 + 75.6k) and reach the Metal1
+rails and, through Metal5 stripes at a 20 um pitch, the macros' supply pins.
+Those are not pins of the block.
+
+TopMetal2 is the kit's top metal, so the top joins the block on TopMetal2
+itself. The block is placed so that its straps fall on the top's TopMetal2
+grid at the same pitch and order, and the top's straps run into the 10.08 um
+margin at the west and east edges until they overlap the block's straps.
+
+The block's sign-off limits allow a static drop of 3% of the supply a rail, and
+the drops of the levels add. Sign-off feeds each rail over its whole TopMetal2
+straps and measured 0.20% (2.4 mV) on VDD for the block alone (run 8), so the
+levels above have 2.80% (33.6 mV at 1.2 V) up to those straps. That share
+includes the drop along the block's own straps when the top feeds them only
+from their ends. We estimate it by hand, not by a run: a strap has about 15.5
+ohm from end to end (TopMetal2 at 0.0145 ohm a square), and with 89 mA split
+evenly over the 19 VDD straps and fed from both ends it drops about 9 mV
+(0.76%) at its middle, and about four times that if fed from one end. The top
+should therefore feed every strap from both the west and the east end. At the
+ECO's clock the block's current rises by about 4%, and so does its drop (an
+estimate, about 0.21%).
+
+Routing over the block
+----------------------
+
+No signal layer is free over the block. Metal1 carries the rails, Metal2 to
+Metal5 the block's signals over the whole core, and Metal5 also the supply
+stripes over the macros. TopMetal1 and TopMetal2 carry only the block's
+straps. They are the supply layers, so the top uses them over the block only
+for its own supply, in line with those straps, and takes its signal wires
+round the block.
+
+Power
+-----
+
+On the testbench's workload, at the typical corner, the base takes 106.96 mW
+at 132 MHz (run 8), 21.6 mW of it in the clock tree. The ECO revision's power
+has not been measured. Scaled by frequency it would be about
+106.96 x 137 / 132 = 111 mW, an estimate that scales leakage too and leaves
+out the cells that the ECO rounds add.
+
+Timing models
+-------------
+
+Each revision has one Liberty view a corner: slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' fast view at -55 C).
+Each view is written in a session of its own with only its corner loaded,
+from the revision's routed layout with extracted parasitics and the block's
+constraints, which set the port budgets above on the ports.
+
+The views give setup and hold checks at each input and clock-to-output arcs
+at each output, counted from the clock pin. They therefore contain the
+block's insertion delay L, while the budgets count from the mean arrival at
+the registers. At the slow corner, with T the core period and u its setup
+uncertainty, sign-off holds a stream input's setup arc to at most
+T - u - 2.9 ns - L and a stream output's clock-to-output arc to at most
+L + T - u - 3.3 ns, before derates. With L = 2.129 ns (the clock tree is the
+same in both revisions) these bounds are 2.32 and 6.18 ns at the base, and
+2.05 and 5.91 ns at the ECO's clock. Each arc lies below its bound by the
+sign-off slack of its port path. A top whose stream registers are clocked at
+the block's core_clk pin arrival plus L sees the budgets as written.
