@@ -14,6 +14,7 @@ all: signoff
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include tools/equivalence.mk
 include flow/pin_order.mk
 include tests/checks.mk
 

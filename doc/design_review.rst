@@ -268,3 +268,71 @@ requirements, the specification and the interface description.
        it has no status port; the read DMA's rule is in the interface
        description
      - bench run stall checks that such stripes are ignored
+
+After the base was signed off, a reading of what had landed found seven more
+items, settled before the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - the workload's quads_per_cycle counted the 128-cycle hold after its
+       last stripe and read 0.9946, which at 7.30 ns gives 108.997 fps
+       against 109, though the block takes and gives a quad every cycle; a
+       shorter workload would fail the base too
+     - high
+     - the figure is the sustained rate up to the last output quad of the
+       last stripe that a further stripe follows within the hold; the
+       specification defines it and gives the end cost of a frame; the bench
+       prints the whole-window rate beside it
+     - bench run workload (1.0000 sustained, 0.9946 whole window); the frame
+       rate goals of both revisions (runs 9 and 10)
+   * - F2
+     - the floorplan derived the outline, channel heights, rows and pin
+       ranges from each new netlist, so the frozen base's floorplan moved
+       whenever synthesis did
+     - medium
+     - the outline, channel heights, macro places and orientations and pin
+       ranges are fixed settings; the floorplan stage stops if the rows imply
+       other places, and the floorplan check holds layouts to the figures
+     - run 9: a clean build of the base gives run 8's final DEF; the floorplan
+       check fails on a moved macro and a moved pin
+   * - F3
+     - no database is committed, so the ECO starts from a rebuilt base that
+       might differ from the signed-off one
+     - medium
+     - the ECO starts from the base database of the same make run; two clean
+       builds and run 8 give the same final DEF
+     - run 9 (SHA-256 of the final DEF in three builds)
+   * - F4
+     - hold at the fast corner is the base's thinnest margin (+0.043 ns at
+       SRAM inputs), and the SRAM inputs need up to 1.0 ns of hold at slow
+     - medium
+     - every round reports the hold slack of the SRAM inputs and of the
+       flops at slow and fast apart, and may reduce neither; round 1 repairs
+       hold to 0.06 ns at both corners
+     - the ECO round log (runs/ECO rounds); run 10
+   * - F5
+     - the run records gave slacks but not the paths behind them
+     - low
+     - each signed-off revision's record has the three worst setup paths at
+       slow, the worst hold paths at fast and the worst electrical items
+     - runs 9 and 10
+   * - F6
+     - the README showed the placed layout of run 6
+     - low
+     - make picture draws the routed base and the ECO revision from their
+       final DEFs, and the README shows them
+     - runs 9 and 10
+   * - F7
+     - the CI script named the tools in its tool check
+     - low
+     - the check is a make target in the tools folder, which CI reaches
+       through make
+     - CI

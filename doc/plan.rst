@@ -983,27 +983,65 @@ report, a review or a failing test, and its commit names that reason.
 One such change followed: the schedule clock gate and the hold after a
 stripe's last quad (commit 1c54afd), for the idle-cycle case V1 of the second
 plan review, with the settings unit on the free clock (commit 246530d) after
-the review of that change. The base has not been signed off yet, so its
-floorplan is not frozen, and the outline follows the rule above from the new
-netlist: 55,309 synthesized cells take 1,232,747 um2 at placement start with
-every flop counted as its scan twin. With the core margins of 10.08 um (east
-and west) and 11.34 um (north and south) the die is
+the review of that change. The outline then followed from the new netlist,
+whose 55,152 synthesized standard cells take 1,232,747 um2 at placement start
+with every flop counted as its scan twin. The netlist frozen at f613287 had
+given a die of 2372.16 x 1493.10 um (3,541,872 um2), 0.3% less. The base was
+signed off on that outline (run 8 at commit 895a19d), and its floorplan has
+been frozen since (see Outline).
 
-.. list-table::
-   :header-rows: 1
 
-   * - outline
-     - width (um)
-     - height (um)
-     - area (um2)
-   * - core
-     - 2352.96
-     - 1474.20
-     - 3,468,734
-   * - die
-     - 2373.12
-     - 1496.88
-     - 3,552,276
+ECO revision
+------------
 
-The netlist frozen at f613287 gave a core of 2352.00 x 1470.42 um and a die of
-2372.16 x 1493.10 um (3,541,872 um2), 0.3% less.
+The ECO revision runs the core at 137 MHz (7.30 ns). It is made from the
+routed base by timing ECO rounds alone, so its function, floorplan, macros,
+pins, power grid and clock tree are the base's. Its constraints are the
+base's with the core period set to 7.30 ns. Port delays keep their values in
+ns. The setup uncertainty stays at the base's 0.227 ns, which is 3.1% of
+7.30 ns, because every target other than the clock stays as it is.
+
+Start database
+~~~~~~~~~~~~~~
+
+No database is committed, so make rebuilds the base from its RTL and scripts,
+and the first round reads the routed base of the same make run (build/final)
+with the wires that its final stage extracted by the sign-off's rules. The
+rebuild is exact: the final DEF of run 8 and those of two later clean builds
+at eight threads have the same SHA-256 (432b4b89...), the frozen floorplan
+included.
+
+Limits of a round
+~~~~~~~~~~~~~~~~~
+
+A round may resize, add or move standard cells only. The base holds 66,856
+standard cells besides fill, so a round may touch (add, resize, move or
+remove) at most 3% of them, 2,005 cells, and may move none more than 20 um.
+No macro, pin, supply wire or clock tree cell may change, and the netlist
+must stay equivalent to the base's. Fill is taken out before the repairs and
+placed again after routing, so it is not counted.
+
+Each round is one script in eco/. It reads the database before it (round 1
+the routed base) with its extracted wires at the slow and fast corners,
+repairs setup at the slow corner by sizing, buffering and swaps of like pins,
+and hold at both corners. Every unchanged cell is then put back where it
+stood and locked, so that legalisation moves only new and resized cells. The
+nets whose pins changed lose their wires and are routed again, first
+globally and then in detail, with antenna repair until clean. The round ends
+with fill and its own database, netlist, SPEF and GDS.
+
+Margins at 7.30 ns
+~~~~~~~~~~~~~~~~~~
+
+The RTL was synthesized for 7.30 ns, so the routed base already meets the
+ECO's clock: the flow reads +0.38 ns of setup at 7.30 ns and the slow corner
+on its extracted wires. Its thinnest margin is hold at the fast corner, +0.035
+ns at the SRAM inputs by the same reading and +0.043 ns by sign-off, with the
+50 ps uncertainty in. Round 1 therefore repairs hold at both corners to
+0.06 ns, which takes 42 SRAM inputs and stays well inside the 3%. Raising
+every end to the base flow's 0.1 ns would take 350 ends and 1,865 delay
+cells, more than a round may add. No round may reduce the hold slack at the
+SRAM inputs or at the flops at either corner.
+
+The rounds are logged in runs/ (ECO rounds) with their setup and hold
+figures and the cells they touched.

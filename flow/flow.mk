@@ -163,5 +163,3 @@ $(PICTURE_DIR)/base_routed.png: $(FINAL_DIR)/bnr.def flow/picture_routed.tcl
 	$(call routed_picture,$(FINAL_DIR)/bnr.def,$@)
 
 picture: $(PICTURE_DIR)/base_routed.png
-
-include tools/equivalence.mk
