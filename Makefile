@@ -13,6 +13,7 @@ all: signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/checks.mk
 
 # Reference model and memory schedule
