@@ -16,6 +16,7 @@ include flow/flow.mk
 include eco/eco.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
+include flow/handoff.mk
 include tests/checks.mk
 
 # Reference model and memory schedule
