@@ -107,13 +107,13 @@ Clocks and port budgets
    * - core_clk
      - 7.575 ns base, 7.30 ns ECO
      - 40 ns
-     - 3% of the period
+     - 0.227 ns in func at both revisions (3% of 7.575 ns), 1.2 ns in shift
      - 50 ps
      - 2.129 ns, 0.878 ns
    * - ring_clk
      - 40 ns
      - 40 ns
-     - 3% of the period
+     - 1.2 ns (3% of the period)
      - 50 ps
      - 1.501 ns, 0.614 ns
 
@@ -163,8 +163,8 @@ A budget is the time that the logic outside the block may use. It counts from
 the mean clock arrival at the block's registers, not from the clock pin. Every
 port is timed with an sg13g2_buf_4 driving it and a load of 20 fF. Inside the
 block, a stream input then has 7.575 - 2.9 - 0.227 = 4.45 ns at the base and
-7.30 - 2.9 - 0.219 = 4.18 ns at the ECO's clock, and a stream output 4.05 and
-3.78 ns. The core reset is budgeted on the ring clock, like the other
+7.30 - 2.9 - 0.227 = 4.17 ns at the ECO's clock, and a stream output 4.05 and
+3.77 ns. The core reset is budgeted on the ring clock, like the other
 south-edge controls, and reaches the core's registers within 16 ns plus one
 core period.
 
@@ -382,6 +382,6 @@ uncertainty, sign-off holds a stream input's setup arc to at most
 T - u - 2.9 ns - L and a stream output's clock-to-output arc to at most
 L + T - u - 3.3 ns, before derates. With L = 2.129 ns (the clock tree is the
 same in both revisions) these bounds are 2.32 and 6.18 ns at the base, and
-2.05 and 5.91 ns at the ECO's clock. Each arc lies below its bound by the
+2.04 and 5.90 ns at the ECO's clock. Each arc lies below its bound by the
 sign-off slack of its port path. A top whose stream registers are clocked at
 the block's core_clk pin arrival plus L sees the budgets as written.
