@@ -44,12 +44,13 @@ proc flop_data_pins {} {
   return $pins
 }
 
+# The worst path of each path group comes back, so the least of them is taken
 proc worst_slack {delay scene args} {
   set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 {*}$args]
   if {[llength $paths] == 0} {
-    return ""
+    error "no $delay path in $scene to the ends asked for"
   }
-  format %.3f [get_property [lindex $paths 0] slack]
+  format %.3f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
 }
 
 proc scene_named {name} {
