@@ -25,11 +25,7 @@ $(ECO_FINAL_DIR)/bnr.def: $(ECO_LAST_ROUND)/bnr.odb
 	cp $(ECO_LAST_ROUND)/bnr.def $@
 
 $(ECO_FINAL_DIR)/bnr.gds: $(ECO_FINAL_DIR)/bnr.def flow/stream_gds.py
-	$(KLAYOUT) -b -r flow/stream_gds.py -rd def_file=$(ECO_FINAL_DIR)/bnr.def -rd out_file=$@ -rd top=bnr \
-	  -rd technology_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lef_files="$(STREAM_LEF_FILES)" -rd gds_files="$(STREAM_GDS_FILES)" \
-	  -rd allow_empty='$(STREAM_ALLOW_EMPTY)' > $(ECO_LOG_DIR)/stream_gds.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/stream_gds.log; exit 1)
-	grep '^stream:' $(ECO_LOG_DIR)/stream_gds.log
+	$(call stream_gds,$(ECO_FINAL_DIR)/bnr.def,$@,$(ECO_LOG_DIR)/stream_gds.log)
 
 $(ECO_FINAL_DIR)/bnr.function.v: $(ECO_FINAL_DIR)/bnr.def flow/placed_netlist.tcl
 	NETLIST_OF_FINAL=1 FINAL_DIR=$(ECO_FINAL_DIR) $(ROUTER) flow/placed_netlist.tcl > $(ECO_LOG_DIR)/final_netlist.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/final_netlist.log; exit 1)

@@ -129,12 +129,17 @@ $(FINAL_DIR)/bnr.def: $(FLOW_BUILD)/10_route_detailed.odb flow/final.tcl $(TIMIN
 	$(call layout_stage,final)
 	cat $(FLOW_BUILD)/final_report.txt
 
-$(FINAL_DIR)/bnr.gds: $(FINAL_DIR)/bnr.def flow/stream_gds.py
-	$(KLAYOUT) -b -r flow/stream_gds.py -rd def_file=$(FINAL_DIR)/bnr.def -rd out_file=$@ -rd top=bnr \
+# Stream of a final DEF merged with the kit's layouts: $(1) the DEF, $(2) the GDS, $(3) the log
+define stream_gds
+	$(KLAYOUT) -b -r flow/stream_gds.py -rd def_file=$(1) -rd out_file=$(2) -rd top=bnr \
 	  -rd technology_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lef_files="$(STREAM_LEF_FILES)" -rd gds_files="$(STREAM_GDS_FILES)" \
-	  -rd allow_empty='$(STREAM_ALLOW_EMPTY)' > $(LOG_DIR)/stream_gds.log 2>&1 || (tail -20 $(LOG_DIR)/stream_gds.log; exit 1)
-	grep '^stream:' $(LOG_DIR)/stream_gds.log
+	  -rd allow_empty='$(STREAM_ALLOW_EMPTY)' > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	grep '^stream:' $(3)
+endef
+
+$(FINAL_DIR)/bnr.gds: $(FINAL_DIR)/bnr.def flow/stream_gds.py
+	$(call stream_gds,$(FINAL_DIR)/bnr.def,$@,$(LOG_DIR)/stream_gds.log)
 
 cts: $(FLOW_BUILD)/8_clock_tree.odb
 
