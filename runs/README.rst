@@ -90,3 +90,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - 117 (global)
      - 0
      - 1,359,470
+   * - `9 the frozen base signed off again <09_frozen_base.rst>`_
+     - 79e1843
+     - routed GDS, SIGNOFF PASS, recorded
+     - +0.613 (+0.382 flow)
+     - 0
+     - +0.043 fast
+     - 117 (global)
+     - 0
+     - 1,359,470
