@@ -1005,8 +1005,11 @@ Start database
 ~~~~~~~~~~~~~~
 
 No database is committed, so make rebuilds the base from its RTL and scripts,
-and the first round reads the routed base of the same make run (build/final)
-with the wires that its final stage extracted by the sign-off's rules. The
+and the first round reads the routed base of the same make run (build/final).
+Each round extracts the wires of the database it reads as sign-off does: with
+the kit's extraction rules and the technology LEF's via resistances, which
+are ten times those that the platform's RC settings leave in the database and
+cost about 40 ps on the worst setup path. The
 rebuild is exact: the final DEF of run 8 and those of two later clean builds
 at eight threads have the same SHA-256 (432b4b89...), the frozen floorplan
 included.
@@ -1034,14 +1037,14 @@ Margins at 7.30 ns
 ~~~~~~~~~~~~~~~~~~
 
 The RTL was synthesized for 7.30 ns, so the routed base already meets the
-ECO's clock: the flow reads +0.38 ns of setup at 7.30 ns and the slow corner
-on its extracted wires. Its thinnest margin is hold at the fast corner, +0.035
-ns at the SRAM inputs by the same reading and +0.043 ns by sign-off, with the
-50 ps uncertainty in. Round 1 therefore repairs hold at both corners to
-0.06 ns, which takes 42 SRAM inputs and stays well inside the 3%. Raising
-every end to the base flow's 0.1 ns would take 350 ends and 1,865 delay
-cells, more than a round may add. No round may reduce the hold slack at the
-SRAM inputs or at the flops at either corner.
+ECO's clock: on sign-off's wires it has +0.331 ns of setup at 7.30 ns and the
+slow corner. Its thinnest margin is hold at the fast corner, +0.047 ns at an
+SRAM input with the 50 ps uncertainty in, and +0.064 ns at the flops. Round 1
+therefore repairs hold at both corners to 0.06 ns. The repair also pads ends
+that already meet that margin, so it raised the worst fast-corner end to
++0.102 ns with about 1,000 cells touched, half the 3% that a round may touch.
+No round may reduce the hold slack at the SRAM inputs or at the flops at
+either corner.
 
 The rounds are logged in runs/ (ECO rounds) with their setup and hold
 figures and the cells they touched.

@@ -4,16 +4,15 @@
 ECO_DIR ?= $(BUILD)/eco
 ECO_FINAL_DIR ?= $(ECO_DIR)/final
 ECO_LOG_DIR = $(ECO_DIR)/logs
-ECO_COMMON = eco/eco_common.tcl $(FLOW_SETTINGS) $(TIMING_SCENES) $(SDC_FILE)
+ECO_COMMON = eco/eco_common.tcl flow/signoff_parasitics.tcl $(FLOW_SETTINGS) $(TIMING_SCENES) $(SDC_FILE)
 export ECO_DIR
 
 .PHONY: eco eco-check eco-check-broken eco-own-checks
 
-# Round 1 reads the routed base and its extracted wires
+# Round 1 reads the routed base
 $(ECO_DIR)/round1/bnr.odb: $(FINAL_DIR)/bnr.def eco/round1.tcl $(ECO_COMMON)
 	mkdir -p $(ECO_LOG_DIR)
-	ECO_START_ODB=$(FINAL_DIR)/bnr.odb ECO_START_SPEF=$(FLOW_BUILD)/final.spef \
-	  $(ROUTER) eco/round1.tcl > $(ECO_LOG_DIR)/round1.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/round1.log; exit 1)
+	ECO_START_ODB=$(FINAL_DIR)/bnr.odb $(ROUTER) eco/round1.tcl > $(ECO_LOG_DIR)/round1.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/round1.log; exit 1)
 	grep -E '^eco: ' $(ECO_LOG_DIR)/round1.log
 
 ECO_LAST_ROUND = $(ECO_DIR)/round1

@@ -3,6 +3,7 @@
 
 source flow/settings.tcl
 source flow/timing_scenes.tcl
+source flow/signoff_parasitics.tcl
 
 # The ECO's clock: 7.30 ns, with the base's setup uncertainty of 0.227 ns kept
 set ::CORE_PERIOD 7.30
@@ -10,13 +11,14 @@ set ::CORE_SETUP_UNCERTAINTY 0.227
 set report_periods {7.30}
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco"}]
 
-proc read_routed {odb spef} {
+# A routed database with its wires extracted as sign-off extracts them
+proc read_routed {odb} {
   set ::clock_tree_built 1
   read_timing_setup $odb
   file mkdir $::eco_dir/parasitics
-  set copy $::eco_dir/parasitics/[file tail $spef]
-  file copy -force $spef $copy
-  read_corner_parasitics $copy
+  set spef $::eco_dir/parasitics/[file rootname [file tail $odb]].spef
+  extract_as_signoff $spef
+  read_corner_parasitics $spef
 }
 
 # Worst hold slack to the macros' inputs, to the flops' data pins and to every endpoint,

@@ -4,7 +4,7 @@ source eco/eco_common.tcl
 set round round1
 set round_dir $eco_dir/$round
 file mkdir $round_dir
-read_routed $::env(ECO_START_ODB) $::env(ECO_START_SPEF)
+read_routed $::env(ECO_START_ODB)
 set block [ord::get_db_block]
 set before [timing_summary before]
 set start_cells [cell_table]
@@ -23,10 +23,10 @@ global_route -start_incremental
 set setup_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -sequence {size buffer swap} -skip_last_gasp
 
-# Hold at both corners. The base reads +0.035 ns at the fast corner here, at SRAM
-# inputs, its thinnest margin. Raising every end to 0.06 ns takes 42 SRAM inputs; the
-# base's 0.1 ns would take 350 ends and 1,865 delay cells, over the 3% that a round may
-# touch.
+# Hold at both corners. On sign-off's wires the base reads +0.047 ns at the fast corner,
+# at an SRAM input, its thinnest margin. The repair aims at 0.06 ns and also pads the ends
+# that meet it, which keeps the round near 1.5% of the base; a margin of 0.1 ns took 3.3%
+# and a move of 21 um on the flow's lighter via resistance.
 set hold_margin 0.06
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 
@@ -114,8 +114,7 @@ check_placement -verbose
 write_db $round_dir/$design.odb
 write_def $round_dir/$design.def
 write_verilog $round_dir/$design.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $round_dir/$design.spef
+extract_as_signoff $round_dir/$design.spef
 read_corner_parasitics $round_dir/$design.spef
 set after [timing_summary after]
 

@@ -7,7 +7,8 @@ HANDOFF_ECO_FINAL ?= $(BUILD)/eco/final
 HANDOFF_BASE_REPORT ?= $(FLOW_BUILD)/final_report.txt
 HANDOFF_ECO_REPORT ?=
 HANDOFF_SCRIPTS = flow/handoff_views.tcl flow/handoff_model.tcl flow/handoff_readback_abstract.tcl \
-  flow/handoff_readback_netlist.tcl flow/handoff_readback_timing.tcl $(FLOW_SETTINGS) $(TIMING_SCENES) $(SDC_FILE)
+  flow/handoff_readback_netlist.tcl flow/handoff_readback_timing.tcl flow/signoff_parasitics.tcl $(FLOW_SETTINGS) \
+  $(TIMING_SCENES) $(SDC_FILE)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v $(HANDOFF_CORNERS:%=bnr_%.lib) $(HANDOFF_CORNERS:%=bnr_%.spef) \
   bnr_func.sdc bnr_shift.sdc readback.txt

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/timing_scenes.tcl
+source flow/signoff_parasitics.tcl
 set source_dir $::env(HANDOFF_SOURCE)
 set out_dir $::env(HANDOFF_OUT)
 set ::CORE_PERIOD $::env(CORE_PERIOD)
@@ -20,9 +21,7 @@ write_verilog -include_pwr_gnd $out_dir/${design}_pwr.v
 
 # Parasitics as sign-off extracts them. The nominal file is the typical view, and the slow
 # and fast views scale its capacitance to the maximum and minimum RC corners.
-set rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules_file
-write_spef $out_dir/$design.spef
+extract_as_signoff $out_dir/$design.spef
 read_corner_parasitics $out_dir/$design.spef
 file rename -force $out_dir/$design.spef $out_dir/${design}_typ.spef
 
