@@ -34,7 +34,7 @@ gives 105 fps at 132 MHz and 109 fps at 137 MHz. The ECO revision serves the
      - cells
    * - base
      - 132 MHz, 7.575 ns
-     - signed off (run 8 in runs/)
+     - signed off (runs 8 and 9 in runs/)
      - +0.613
      - +0.043
      - 106.96
@@ -42,15 +42,14 @@ gives 105 fps at 132 MHz and 109 fps at 137 MHz. The ECO revision serves the
      - 66,840
    * - ECO
      - 137 MHz, 7.30 ns
-     - **to be measured**
-     - **to be measured**
-     - **to be measured**
-     - **to be measured**
-     - **to be measured**
-     - **to be measured**
+     - signed off (run 10)
+     - +0.339
+     - +0.102
+     - 110.75
+     - 0.21%, 2.5 mV
+     - 67,771
 
-The ECO row is filled in once its rounds have passed sign-off. The base's
-figures come from the sign-off run on its routed layout with extracted
+The figures come from the sign-off run on its routed layout with extracted
 parasitics, the power at the typical corner on the testbench's workload.
 
 Pins
@@ -335,16 +334,15 @@ margin at the west and east edges until they overlap the block's straps.
 
 The block's sign-off limits allow a static drop of 3% of the supply a rail, and
 the drops of the levels add. Sign-off feeds each rail over its whole TopMetal2
-straps and measured 0.20% (2.4 mV) on VDD for the block alone (run 8), so the
-levels above have 2.80% (33.6 mV at 1.2 V) up to those straps. That share
+straps and measured 0.20% (2.4 mV) on VDD for the base alone (run 9) and 0.21%
+(2.5 mV) for the ECO revision (run 10), so the levels above have 2.79%
+(33.5 mV at 1.2 V) up to those straps. That share
 includes the drop along the block's own straps when the top feeds them only
 from their ends. We estimate it by hand, not by a run: a strap has about 15.5
 ohm from end to end (TopMetal2 at 0.0145 ohm a square), and with 89 mA split
 evenly over the 19 VDD straps and fed from both ends it drops about 9 mV
 (0.76%) at its middle, and about four times that if fed from one end. The top
-should therefore feed every strap from both the west and the east end. At the
-ECO's clock the block's current rises by about 4%, and so does its drop (an
-estimate, about 0.21%).
+should therefore feed every strap from both the west and the east end.
 
 Routing over the block
 ----------------------
@@ -356,14 +354,20 @@ straps. They are the supply layers, so the top uses them over the block only
 for its own supply, in line with those straps, and takes its signal wires
 round the block.
 
+The LEF abstract of each revision (make handoff) gives the outline, the 133
+signal pins with their layers and shapes, VDD and VSS as the 19 and 20
+TopMetal2 straps, and obstructions on Metal1 to Metal5 over 99.9% of the core
+with only the wires to the pins open in the margin. TopMetal2 is obstructed
+only where the straps run. TopMetal1 is obstructed over the whole core rather
+than strap by strap, because the abstract writer closes a layer that is that
+busy; its straps stand 37.8 um apart, so the top loses little by it.
+
 Power
 -----
 
 On the testbench's workload, at the typical corner, the base takes 106.96 mW
-at 132 MHz (run 8), 21.6 mW of it in the clock tree. The ECO revision's power
-has not been measured. Scaled by frequency it would be about
-106.96 x 137 / 132 = 111 mW, an estimate that scales leakage too and leaves
-out the cells that the ECO rounds add.
+at 132 MHz (run 9), 21.6 mW of it in the clock tree, and the ECO revision
+110.75 mW at 137 MHz (run 10), 22.4 mW of it in the clock tree.
 
 Timing models
 -------------

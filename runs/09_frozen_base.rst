@@ -102,3 +102,6 @@ Electrical, mode func, worst item of each kind (limit, value, slack):
    capacitance, slow   rebuffer11196/Y                                300.0  249.4  +50.6 fF
    fanout, slow        _042321_/Y                                         8      8      0
    slew, fast          u_level0.g_macro[6].u_macro.u_sram.macro/A_DIN[5]  0.380  0.120  +0.260 ns
+
+Not checked, as in run 8: metal density (the DRC check's note), and the inside
+of the SRAM macros, which DRC and LVS take as the kit's black boxes.

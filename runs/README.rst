@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something has a record here. Figures are at the slow
+Every run that decided something has a record here, and the ECO rounds have a
+log of their own (`ECO rounds <eco_rounds.rst>`_). Figures are at the slow
 corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty unless a
 record says otherwise. WNS and TNS are setup figures in ns at 7.575 ns, with
 the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
@@ -99,3 +100,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - 117 (global)
      - 0
      - 1,359,470
+   * - `10 ECO round 1 at 7.30 ns <10_eco_round1.rst>`_
+     - aed7d18
+     - ECO database, SIGNOFF PASS at 7.30 ns, recorded
+     - (+0.339)
+     - 0
+     - +0.102 fast
+     - n/a (incremental)
+     - 0
+     - 1,366,272

@@ -18,3 +18,23 @@ bnr,setup_slack_ns,0.612687
 bnr,synth_cells,55152
 bnr,timed_endpoints,62018
 bnr,wire_length_um,4.78146e+06
+bnr_eco,bench_cycles,35592
+bnr_eco,bench_latency_slack_cycles,303
+bnr_eco,bench_quads_per_cycle,1
+bnr_eco,bench_traffic_end_ns,256252
+bnr_eco,bench_traffic_start_ns,65926.3
+bnr_eco,cell_area_um2,1.36627e+06
+bnr_eco,core_area_um2,3.46873e+06
+bnr_eco,die_area_um2,3.55228e+06
+bnr_eco,eco_frame_rate_fps,109.589
+bnr_eco,excepted_endpoints,11920
+bnr_eco,exceptions,13
+bnr_eco,frame_rate_fps,109.589
+bnr_eco,hold_slack_ns,0.101893
+bnr_eco,max_delays_ns,126.6
+bnr_eco,period_ns,7.3
+bnr_eco,power_mw,110.749
+bnr_eco,setup_slack_ns,0.338688
+bnr_eco,synth_cells,55152
+bnr_eco,timed_endpoints,62018
+bnr_eco,wire_length_um,4.7908e+06

@@ -6,62 +6,98 @@ stripe of 12-bit Bayer quads at one quad per cycle, builds a three-level pyramid
 for each of the four colour planes, denoises the two detail levels (a 3x3
 bilateral at level 1, coring by a per-plane noise profile at level 0) and
 rebuilds the image, with a fixed latency and no backpressure. Sixteen 256x48
-single-port SRAMs hold the rows. The base revision targets 132 MHz at the slow
-corner, and the routed base is to reach 137 MHz by timing ECO rounds.
+single-port SRAMs hold the rows. The block ships in two revisions: the base at
+132 MHz, and an ECO revision at 137 MHz made from the routed base by timing ECO
+rounds alone.
 
-![Placed layout, run 6](runs/06_placed.png)
+![Routed base, run 9](runs/09_base_routed.png)
 
-Placed layout of run 6: six macro rows in facing pairs around three channels,
-stream in on the west edge, stream out on the east edge, ring, clocks, resets
-and scan on the south edge.
+Routed base of run 9, supply straps and fill left out: six macro rows in facing
+pairs around three channels, stream in on the west edge, stream out on the east
+edge, ring, clocks, resets and scan on the south edge. The ECO revision looks
+the same at this scale (`runs/10_eco_routed.png`).
+
+## Revisions
+
+The frozen base is commit 895a19d, signed off in run 8. Its RTL and layout
+scripts are unchanged since, except that the floorplan's outline, channel
+heights, macro places and pin ranges became fixed settings (commit d40b7d5),
+which give the same final DEF. make rebuilds it exactly: run 8 and three later
+clean builds gave the same final DEF (SHA-256 432b4b89...). The ECO revision is
+the routed base of the same make run after the scripted rounds in `eco/`,
+signed off by `signoff/bnr_eco.toml`; the rounds are logged in
+`runs/eco_rounds.rst`.
+
+Both revisions are **signed off**. The whole sign-off run of the base from a
+clean checkout of commit 79e1843 (run 9) and that of the ECO revision from a
+clean checkout of commit aed7d18 (run 10) ended in SIGNOFF PASS, in modes func
+and shift at the slow, typical and fast corners, and both were recorded in
+`runs/signoff.csv`. The own checks passed on both builds: the floorplan
+check, equivalence of the routed netlists (the ECO's also with the base's),
+the scan flush and the four-state reset check on the routed netlists, and the
+ECO's comparison with the base (cells touched, moves, macros, pins, supply
+wires and clock tree). `signoff/pending` is empty and therefore not kept.
 
 ## Targets and results
 
-The base revision at 132 MHz is **signed off**. The whole sign-off run of
-commit 895a19d (run 8), on a build made from a clean checkout, in modes func
-and shift at the slow, typical and fast corners, ended in SIGNOFF PASS with
-all 30 checks passing, record included, and the own checks (scan flush,
-four-state reset check, equivalence of the routed netlist) passed on the same
-build. `signoff/pending` is empty and therefore not kept.
+Setup is at the slow corner with 5% derates and extracted parasitics, hold at
+the slow and fast corners; every figure is from the sign-off run named unless
+the row says otherwise.
 
-| target | specification | measured | run, commit |
+| target | specification | base, 7.575 ns | ECO revision, 7.30 ns |
 |---|---|---|---|
-| core clock, base | 7.575 ns at slow, 5% OCV, 3% uncertainty | setup slack +0.613 ns (sign-off, extracted) | run 8, e7dde98 |
-| core clock, ECO | 7.30 ns | setup slack +0.390 ns on the routed base (flow report) | run 8, e7dde98 |
-| hold | 50 ps uncertainty, slow and fast | +0.113 ns slow, +0.043 ns fast | run 8, e7dde98 |
-| scan shift | 40 ns on both clocks | setup +5.775 ns (ring_rst_n to ring_busy through the scan bypass), hold +0.043 ns | run 8, e7dde98 |
-| throughput | one quad a cycle, 105 fps at 132 MHz | 0.9946 quads a cycle over the workload, 105.04 fps; the 0.54% is the 128-cycle hold after its last stripe, about 0.01% of a frame | bench workload, e7dde98 |
-| latency | 12W + 24 cycles | 10W + 81 cycles gap-free; with the hold after a stripe that no stripe follows, slack 303 at W = 244 and 71 at W = 128 | bench, e7dde98 |
-| idle cycles | not specified | a cycle without a beat freezes the schedule; gaps of up to 128 cycles between stripes are seamless | bench stall, e7dde98 |
-| size | about 32,000 placed cells | 66,840 final, 55,309 synthesized (planned size corrected) | run 8, e7dde98 |
-| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | run 8, e7dde98 |
-| outline | 1.6:1 at 53% starting utilisation | core 2352.96 x 1474.20 um, 52.8%; die 2373.12 x 1496.88 um | run 8, e7dde98 |
-| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | run 8, e7dde98 |
-| routing | no violation | 0 router violations, 0 antenna violations; global route 117 tracks over the adjusted capacity | run 8, e7dde98 |
-| static IR drop | 3% a rail | 0.20% (2.4 mV) on VDD | run 8, 895a19d |
-| clock tree | fanout 8, registers at ports near the mean | skew 0.212 ns core_clk, 0.108 ns ring_clk; port registers within 0.078 ns | run 8, e7dde98 |
-| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,719 or 1,720 flops), 1 on ring_clk (1,639); flush passes on the routed netlist | run 8, e7dde98 |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 8, 895a19d |
-| mutants | 26 of 30, 14 of 20 in control | passed; two control survivors | run 8, e7dde98 |
-| equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | run 8, e7dde98 |
-| DRC | no marker | 0 markers, main and extra rules | run 8, e7dde98 |
-| LVS | every pin on its net | passed | run 8, e7dde98 |
-| power | not bounded | 107.0 mW on the workload | run 8, e7dde98 |
+| core clock | 132 MHz base, 137 MHz ECO, at slow with OCV; setup uncertainty 3% (0.227 ns kept at 7.30 ns) | setup slack +0.613 ns (run 9, 79e1843) | setup slack +0.339 ns (run 10, aed7d18) |
+| hold | 50 ps uncertainty, slow and fast | +0.113 ns slow, +0.043 ns fast (run 9) | +0.225 ns slow, +0.102 ns fast (run 10) |
+| hold apart at SRAM inputs and flops | no round may reduce either | SRAM inputs +0.126 slow, +0.047 fast; flops +0.235, +0.064 (round 1's reading before) | SRAM inputs +0.241, +0.106; flops +0.304, +0.102 (round 1's reading after) |
+| scan shift | 40 ns on both clocks | setup +5.775 ns (ring_rst_n to ring_busy through the scan bypass), hold +0.043 ns (run 9) | setup +5.775 ns, hold +0.102 ns (run 10) |
+| throughput | one quad a cycle: 105 fps at 132 MHz, 109 fps at 137 MHz | 1.0000 quads a cycle sustained, 105.61 fps; whole workload window 0.9946 (bench, run 9) | 109.59 fps from the same figure (run 10) |
+| latency | 12W + 24 cycles | 10W + 81 cycles gap-free; slack 303 at W = 244 with the hold after the last stripe (bench, run 9) | same RTL and bench |
+| ECO limits | at most 3% of instances touched, no move over 20 um | | 1,023 cells (1.53%): 931 added, 92 resized; none moved or removed (run 10) |
+| equivalence | netlists equal to the RTL, ECO to the frozen netlist | synthesized, placed and routed netlists proved (run 9) | routed netlist proved equal to the base's routed netlist and to the RTL (run 10) |
+| size | about 32,000 placed cells | 66,840 final, 55,152 synthesized (planned size corrected) | 67,771 final |
+| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | unchanged |
+| outline | 1.6:1, 53% starting utilisation; die 3,540,000 to 3,560,000 um2 | core 2352.96 x 1474.20 um, 52.8%; die 2373.12 x 1496.88 um, 3,552,276 um2 (run 9) | unchanged (frozen) |
+| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | unchanged |
+| routing | no violation | 0 router violations, 0 antenna violations (run 9) | 0 and 0 after the round's reroute of 2,063 nets (run 10) |
+| static IR drop | 3% a rail | 0.20% (2.4 mV) on VDD (run 9) | 0.21% (2.49 mV) on VDD (run 10) |
+| clock tree | fanout 8, registers at ports near the mean | skew 0.249 ns core_clk at sign-off; port registers within 0.067 ns (run 9) | unchanged tree; port registers within 0.066 ns (run 10) |
+| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,719 or 1,720 flops), 1 on ring_clk (1,639); flush passes on the routed netlist | flush passes on the routed netlist |
+| coverage, mutants | 90% of lines and branches; mutant bars | 100% lines, 99.8% branches; mutants pass with two control survivors (run 9) | same RTL and bench |
+| DRC | no marker | 0 markers, main and extra rules (run 9) | 0 markers, main and extra rules (run 10) |
+| LVS | every pin on its net | passed (run 9) | passed (run 10) |
+| power | not bounded | 106.96 mW on the workload (run 9) | 110.75 mW on the workload (run 10) |
 
-The RTL was frozen at f613287 and changed once since, for the idle-cycle
-case of the second plan review (see the specification's section RTL freeze
-and run 8 in `runs/`). Open: the ECO rounds at 137 MHz, which start from
-+0.390 ns of setup slack on the routed base by the flow's report.
+The hand-off views (`make handoff`) were read back into a timing session.
+Their setup and hold lie within 13 ps of sign-off's for the base (+0.606 ns,
++0.126 and +0.047 ns) and within 16 ps for the ECO revision (+0.332 ns, +0.241
+and +0.104 ns).
+
+## Open items
+
+- The ECO round touched 1,023 cells, more than its one SRAM input under
+  0.06 ns needed, because the hold repair also pads ends that meet its
+  margin. The round stays at half of the 3% that a round may touch.
+- 192 registers stay only because of the register policy (12,193 um2 as scan
+  flops, 0.9% of the cell area); the RTL is frozen, so this area item stays
+  open (specification, section Registers kept by the register policy).
+- Two control mutants survive (run 5); X2 of the review table, a core reset
+  in the handshake's closing window, is covered by the specification alone.
+- The abstract closes TopMetal1 over the whole core instead of drawing its
+  straps, since the writer treats it as a busy layer (integration notes).
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the function, the schedule, the
-  memory maps, clocks and resets, the floorplan and the derived budgets.
-- `doc/interface.rst`: ports, the settings ring's register map, and what
-  happens where requests meet.
+  memory maps, clocks and resets, the frozen floorplan, the derived budgets and
+  the ECO revision's limits.
+- `doc/interface.rst`: ports, the settings ring's register map (general and as
+  built), and what happens where requests meet.
+- `doc/integration.rst`: notes for placing the block in the chip.
+- `doc/pin_order.rst`: every pin's edge, layer and place, generated from the
+  base's final DEF by `flow/pin_order.py`.
 - `doc/design_review.rst`: the plan reviews' findings and what covers each.
 - `tb/README.rst`: the testbench's runs.
-- `runs/`: one record for each run that decided something.
+- `runs/`: one record for each run that decided something, and the ECO rounds.
 - `tools/README.rst`: which tool runs each step, and their versions.
 
 ## Building and testing
@@ -75,13 +111,18 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model checks (pytest, including the stream timing of
-`model/stream.py`), the testbench, coverage and mutants through
+It runs the model checks (pytest), the testbench, coverage and mutants through
 the sign-off command, synthesis and the layout flow through detailed placement
 with the floorplan check, the equivalence of the synthesized and placed
-netlists with the RTL, and the early sign-off on the placed DEF. Other targets:
-`make synth`, `make place`, `make placed-timing`, `make groute`, `make picture`,
-`make equivalence`, `make gds`, `make clock-report`, `make scan-flush`,
-`make reset-check`, `make cases` (regenerates the testbench's vectors from the
-model), and `make signoff`, which rebuilds everything from a clean checkout to
-the GDS, runs the own checks on the final netlist and then the whole sign-off.
+netlists with the RTL, the scan flush, the reset check and the early sign-off
+on the placed DEF. Other targets:
+
+| target | what it builds |
+|---|---|
+| `make gds` | the base to its routed database and GDS |
+| `make eco` | the ECO revision, round by round on the routed base |
+| `make own-checks`, `make eco-own-checks` | floorplan check, equivalence, scan flush and reset checks of each revision; the ECO's comparison with the base |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of both revisions in `build/handoff/`, each read back |
+| `make picture` | pictures of both routed layouts |
+| `make pin-order` | the pin order table from the base's final DEF |
+| `make signoff` | from a clean checkout: both revisions, their own checks and their whole sign-off runs (`SIGNOFF_FLAGS=--record` or `--release`) |
