@@ -109,3 +109,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - n/a (incremental)
      - 0
      - 1,366,272
+   * - `11 release 1.0 <11_release.rst>`_
+     - 3f0a96c
+     - both revisions, SIGNOFF PASS with --release
+     - +0.613 (+0.339)
+     - 0
+     - +0.043 fast (+0.102)
+     - n/a
+     - 0
+     - 1,359,470 (1,366,272)

@@ -85,6 +85,18 @@ and +0.104 ns).
 - The abstract closes TopMetal1 over the whole core instead of drawing its
   straps, since the writer treats it as a busy layer (integration notes).
 
+## Release 1.0
+
+Release 1.0 is commit 3f0a96c. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions, passed the own
+checks of both, and ran `signoff run signoff/bnr.toml --release` and
+`signoff run signoff/bnr_eco.toml --release`: both ended in **SIGNOFF PASS**
+(run 11). At a release the sign-off command leaves the kit's extra DRC rules
+out for a design of this size; they passed in runs 9 and 10 on the same
+layouts. `make handoff` on the same build wrote and read back the views of
+both revisions. The repository keeps no tags, so the release is named by its
+commit.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the function, the schedule, the
