@@ -14,6 +14,7 @@ all: signoff
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/grade150/grade150.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
 include flow/handoff.mk
@@ -32,9 +33,9 @@ signoff-rtl:
 
 ci: model-check signoff-rtl place check-floorplan equivalence scan-flush reset-check early
 
-# Whole sign-off from a clean checkout: the base to its GDS, then the ECO revision on its
-# routed database, the project's own checks on both, and the sign-off command on both.
-# SIGNOFF_FLAGS takes --record or --release.
+# Whole sign-off from a clean checkout: the base to its GDS, then the 137 MHz revision and
+# the 150 MHz grade on its routed database, the project's own checks on all three, and the
+# sign-off command on each. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
@@ -43,10 +44,11 @@ own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) reset-check
 	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
-signoff: gds own-checks eco eco-own-checks
+signoff: gds own-checks eco eco-own-checks grade150 grade150-own-checks
 	status=0; \
 	signoff run signoff/bnr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_150.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

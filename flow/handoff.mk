@@ -1,4 +1,4 @@
-# Hand-off views of the base and the ECO revision, each made from its final database and read
+# Hand-off views of the base, the 137 MHz revision and the 150 MHz grade, each made from its final database and read
 # back once by the tool that would take it. The database folders may point at another build.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -6,6 +6,7 @@ HANDOFF_BASE_FINAL ?= $(FINAL_DIR)
 HANDOFF_ECO_FINAL ?= $(BUILD)/eco/final
 HANDOFF_BASE_REPORT ?= $(FLOW_BUILD)/final_report.txt
 HANDOFF_ECO_REPORT ?=
+HANDOFF_GRADE_FINAL ?= $(BUILD)/grade150/final
 HANDOFF_SCRIPTS = flow/handoff_views.tcl flow/handoff_model.tcl flow/handoff_readback_abstract.tcl \
   flow/handoff_readback_netlist.tcl flow/handoff_readback_timing.tcl flow/signoff_parasitics.tcl $(FLOW_SETTINGS) \
   $(TIMING_SCENES) $(SDC_FILE)
@@ -15,9 +16,9 @@ HANDOFF_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v $(HANDOFF_CORNERS:%=bnr_%.lib) $
 HANDOFF_TIMINGS = func_slow func_fast shift_slow shift_fast
 HANDOFF_LOGS = views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
 
-.PHONY: handoff handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-grade150
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-grade150
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)
@@ -27,12 +28,19 @@ handoff-eco: $(HANDOFF_DIR)/bnr_eco/readback.txt
 	$(call handoff_check,bnr_eco)
 	cat $<
 
+handoff-grade150: $(HANDOFF_DIR)/bnr_150/readback.txt
+	$(call handoff_check,bnr_150)
+	cat $<
+
 $(HANDOFF_DIR)/bnr/readback.txt: $(HANDOFF_BASE_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
 	$(call handoff_revision,bnr,$(HANDOFF_BASE_FINAL),7.575,,$(HANDOFF_BASE_REPORT))
 
 # The ECO keeps the base's setup uncertainty at its faster clock
 $(HANDOFF_DIR)/bnr_eco/readback.txt: $(HANDOFF_ECO_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
 	$(call handoff_revision,bnr_eco,$(HANDOFF_ECO_FINAL),7.30,0.227,$(HANDOFF_ECO_REPORT))
+
+$(HANDOFF_DIR)/bnr_150/readback.txt: $(HANDOFF_GRADE_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_150,$(HANDOFF_GRADE_FINAL),6.66,0.227,)
 
 # Every view there and not empty, and no error in any session's log
 define handoff_check
