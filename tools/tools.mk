@@ -7,6 +7,10 @@ ROUTER ?= laypnr -threads $(NUM_THREADS) -exit
 SIMULATOR ?= poppy
 EQUIVALENCE_CHECKER ?= eqcheck
 
+# Options of the router's own beyond OpenROAD's: the grade's hold repair pads only the
+# ends that miss its margin
+HOLD_REPAIR_OPTIONS ?= -hold_missed_only
+
 # Four-state run of a file list, a top and a seed, with plusargs after it
 SIMULATION_THREADS ?= 2
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
