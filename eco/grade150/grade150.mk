@@ -12,7 +12,7 @@ GRADE_ROUNDS = round1
 # One round: its name and the database it starts from
 define grade_round
 	mkdir -p $(GRADE_LOG_DIR)
-	ECO_DIR=$(GRADE_DIR) ECO_START_ODB=$(2) ECO_BASE_DEF=$(FINAL_DIR)/bnr.def \
+	ECO_DIR=$(GRADE_DIR) ECO_START_ODB=$(2) ECO_BASE_DEF=$(FINAL_DIR)/bnr.def HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
 	  $(ROUTER) eco/grade150/$(1).tcl > $(GRADE_LOG_DIR)/$(1).log 2>&1 || (tail -20 $(GRADE_LOG_DIR)/$(1).log; exit 1)
 	grep -E '^eco: ' $(GRADE_LOG_DIR)/$(1).log
 	$(call stream_gds,$(GRADE_DIR)/$(1)/bnr.def,$(GRADE_DIR)/$(1)/bnr.gds,$(GRADE_LOG_DIR)/$(1)_stream_gds.log)
@@ -21,7 +21,7 @@ endef
 # Round 1 reads the routed base, not the 137 MHz revision: every cell that the grade
 # touches is then counted against the base, and the 137 MHz round's hold padding, which
 # the grade does not need, takes none of its share
-$(GRADE_DIR)/round1/bnr.odb: $(FINAL_DIR)/bnr.def eco/grade150/round1.tcl $(GRADE_COMMON) flow/stream_gds.py
+$(GRADE_DIR)/round1/bnr.odb: $(FINAL_DIR)/bnr.def eco/grade150/round1.tcl $(GRADE_COMMON) flow/stream_gds.py tools/tools.mk
 	$(call grade_round,round1,$(FINAL_DIR)/bnr.odb)
 
 GRADE_LAST_ROUND = $(GRADE_DIR)/$(lastword $(GRADE_ROUNDS))

@@ -94,11 +94,12 @@ puts "eco: after the drivers setup_wns [slack_ns [sta::worst_slack_scene $scene 
 set setup_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -sequence {size buffer swap} -skip_last_gasp
 
-# Hold at both corners. Only ends under the margin are padded, so that the round's
-# change goes to setup. On the base one SRAM data input lies under 0.06 ns at the fast
-# corner.
+# Hold at both corners. On the base one SRAM data input lies under 0.06 ns at the fast
+# corner. The router's own option that pads only the ends under the margin, so that the
+# round's change goes to setup, comes from the tool settings.
 set hold_margin 0.06
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_last_gasp
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}$hold_options
 
 # The stronger drivers also speed some short paths to the lane and delay registers, whose
 # hold at the slow corner would fall under the base's. Those ends get a buffer. The
