@@ -336,3 +336,60 @@ items, settled before the ECO revision.
      - the check is a make target in the tools folder, which CI reaches
        through make
      - CI
+
+A reading of release 1.0 found four more items, settled in the 150 MHz grade
+and release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - the worst setup path of both revisions runs from capture_hit of
+       coarse macro 1 through its fan-out tree of 1x buffers into a read
+       data mux gate (sg13g2_a22oi_1) that drives 113 fF with a 1.47 ns
+       slew and takes 1.23 ns, then into the lane registers of the window;
+       at 6.66 ns it misses by 0.309 ns, and the next worst paths share the
+       same fan-out or drive a long wire from a 1x cell
+     - medium
+     - the grade's first round sizes the four capture_hit trees up in place
+       and gives every cell on a path with under 0.5 ns of slack whose
+       output slew exceeds 0.5 ns a stronger size, or a 4x buffer where
+       its family has no larger size or it is a register
+     - run 12: the round's worst paths before and after (the lane path from
+       -0.309 to +1.741 ns)
+   * - G2
+     - the ECO revision's record said that one SRAM input lay under the
+       0.06 ns hold margin and that the repair also padded ends that met
+       it, with no listing behind either
+     - medium
+     - a listing of the base's ends under 0.06 ns per corner and kind, and
+       of the ends that the 931 added cells delay; both statements hold,
+       and the record cites the listing; the grade's hold repair pads only
+       ends under its margin
+     - run 12: the listing (make grade150-hold-listing) and the grade's
+       round, which added 2 cells for hold and 26 to keep the base's hold
+       figures
+   * - G3
+     - the README called every equivalence proved, though sign-off's rtl
+       check rests 141 of 44,566 compare points (the coring lookup's scaled
+       products) on 20,000 random cycles
+     - low
+     - the README says which check proved what: the equivalence checker's
+       full proofs of every netlist against the RTL and of each ECO netlist
+       against the base's, and sign-off's rtl check with its note
+     - run 12's equivalence lines
+   * - G4
+     - a clean make signoff of release 1.0 left three control mutants of
+       the ECO revision's draw alive where the README said two, and the
+       README gave no run time
+     - low
+     - the README lists the survivors of each revision's draw with the
+       reason that no input sequence reaches them, and the time of make
+       signoff
+     - run 13: the whole sign-off of each revision

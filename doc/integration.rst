@@ -12,14 +12,15 @@ interface.
 Revisions
 ---------
 
-The block ships in two revisions with the same function, ports, pins,
-outline, power grid and clock tree. The base runs the core at 132 MHz and is
-signed off. The ECO revision runs it at 137 MHz and is made from the routed
-base by timing ECO rounds alone, which resize cells, add buffers and move
-cells by at most 20 um. Every port budget is the same in ns at both clocks.
-At one quad a cycle a 2048x2048 frame takes about 1.25 million cycles, which
-gives 105 fps at 132 MHz and 109 fps at 137 MHz. The ECO revision serves the
-108 fps sensor mode.
+The block ships in three revisions with the same function, ports, pins,
+outline, power grid and clock tree. The base runs the core at 132 MHz. The
+ECO revision runs it at 137 MHz and the 150 MHz grade at 150.2 MHz (6.66 ns),
+both made from the routed base by timing ECO rounds alone, which resize
+cells, add buffers and move cells by at most 20 um. All three are signed off.
+Every port budget is the same in ns at every clock. At one quad a cycle a
+2048x2048 frame takes about 1.25 million cycles, which gives 105 fps at
+132 MHz, 109 fps at 137 MHz and 120 fps at 150 MHz. The ECO revision serves
+the 108 fps sensor mode, and the grade a 120 fps part.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -48,6 +49,14 @@ gives 105 fps at 132 MHz and 109 fps at 137 MHz. The ECO revision serves the
      - 110.75
      - 0.21%, 2.5 mV
      - 67,771
+   * - 150 MHz grade
+     - 150.2 MHz, 6.66 ns
+     - signed off (run 12)
+     - +0.117
+     - +0.065
+     - 120.35
+     - 0.23%, 2.7 mV
+     - 66,950
 
 The figures come from the sign-off run on its routed layout with extracted
 parasitics, the power at the typical corner on the testbench's workload.
@@ -104,9 +113,9 @@ Clocks and port budgets
      - hold uncertainty
      - mean insertion delay, slow and fast
    * - core_clk
-     - 7.575 ns base, 7.30 ns ECO
+     - 7.575 ns base, 7.30 ns ECO, 6.66 ns grade
      - 40 ns
-     - 0.227 ns in func at both revisions (3% of 7.575 ns), 1.2 ns in shift
+     - 0.227 ns in func at every revision (3% of 7.575 ns), 1.2 ns in shift
      - 50 ps
      - 2.129 ns, 0.878 ns
    * - ring_clk
@@ -162,8 +171,8 @@ A budget is the time that the logic outside the block may use. It counts from
 the mean clock arrival at the block's registers, not from the clock pin. Every
 port is timed with an sg13g2_buf_4 driving it and a load of 20 fF. Inside the
 block, a stream input then has 7.575 - 2.9 - 0.227 = 4.45 ns at the base and
-7.30 - 2.9 - 0.227 = 4.17 ns at the ECO's clock, and a stream output 4.05 and
-3.77 ns. The core reset is budgeted on the ring clock, like the other
+7.30 - 2.9 - 0.227 = 4.17 ns at the ECO's clock and 3.53 ns at the grade's,
+and a stream output 4.05, 3.77 and 3.13 ns. The core reset is budgeted on the ring clock, like the other
 south-edge controls, and reaches the core's registers within 16 ns plus one
 core period.
 
@@ -335,8 +344,9 @@ margin at the west and east edges until they overlap the block's straps.
 The block's sign-off limits allow a static drop of 3% of the supply a rail, and
 the drops of the levels add. Sign-off feeds each rail over its whole TopMetal2
 straps and measured 0.20% (2.4 mV) on VDD for the base alone (run 9) and 0.21%
-(2.5 mV) for the ECO revision (run 10), so the levels above have 2.79%
-(33.5 mV at 1.2 V) up to those straps. That share
+(2.5 mV) for the ECO revision (run 10) and 0.23% (2.7 mV) for the 150 MHz
+grade (run 12), so the levels above have 2.77% (33.3 mV at 1.2 V) up to those
+straps. That share
 includes the drop along the block's own straps when the top feeds them only
 from their ends. We estimate it by hand, not by a run: a strap has about 15.5
 ohm from end to end (TopMetal2 at 0.0145 ohm a square), and with 89 mA split
@@ -366,8 +376,11 @@ Power
 -----
 
 On the testbench's workload, at the typical corner, the base takes 106.96 mW
-at 132 MHz (run 9), 21.6 mW of it in the clock tree, and the ECO revision
-110.75 mW at 137 MHz (run 10), 22.4 mW of it in the clock tree.
+at 132 MHz (run 9), 21.6 mW of it in the clock tree, the ECO revision
+110.75 mW at 137 MHz (run 10), 22.4 mW of it in the clock tree, and the
+150 MHz grade 120.35 mW at 150.2 MHz (run 12), 24.6 mW of it in the clock
+tree. The grade's power grows with the clock and its 110 added cells; the
+supply grid is the base's, and its static drop stays at 0.23%.
 
 Timing models
 -------------
@@ -385,7 +398,16 @@ the registers. At the slow corner, with T the core period and u its setup
 uncertainty, sign-off holds a stream input's setup arc to at most
 T - u - 2.9 ns - L and a stream output's clock-to-output arc to at most
 L + T - u - 3.3 ns, before derates. With L = 2.129 ns (the clock tree is the
-same in both revisions) these bounds are 2.32 and 6.18 ns at the base, and
-2.04 and 5.90 ns at the ECO's clock. Each arc lies below its bound by the
+same in both revisions) these bounds are 2.32 and 6.18 ns at the base,
+2.04 and 5.90 ns at the ECO's clock, and 1.40 and 5.26 ns at the grade's. Each arc lies below its bound by the
 sign-off slack of its port path. A top whose stream registers are clocked at
 the block's core_clk pin arrival plus L sees the budgets as written.
+
+The three revisions have views of their own (make handoff writes them to
+build/handoff/bnr, bnr_eco and bnr_150), each from its own routed layout at
+its own core period. The timing models therefore differ by revision: the
+grade's slow view gives clock-to-output arcs of 1.459 to 2.056 ns on the
+stream outputs and a minimum core period of 6.589 ns, against 1.458 to
+2.450 ns and 6.969 ns for the base. A top built for the grade must
+take the grade's views, not the base's, because the added buffers change the
+arcs of the ports that they touch.

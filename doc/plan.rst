@@ -870,26 +870,33 @@ W = 244.
      - end cost
      - fps at 7.575 ns
      - fps at 7.30 ns
+     - fps at 6.66 ns
    * - next frame follows at once
      - 1,249,280
      - 0
      - 105.67
      - 109.65
+     - 120.19
    * - next frame at the end of the hold
      - 1,249,408
      - 0.01%
      - 105.66
      - 109.64
+     - 120.18
    * - no next frame, to the last output quad
      - 1,251,929
      - 0.21%
      - 105.45
      - 109.42
+     - 119.94
 
 Every case meets 105 fps at 7.575 ns and 109 fps at 7.30 ns. The sign-off
 goal frame_rate_fps rounds the frame to 1.25 million cycles, so it reads
 800 / period (ns) times quads_per_cycle, which gives 105.61 and 109.59 fps at
-one quad a cycle.
+one quad a cycle. The 150 MHz grade's goal reads 120.12 fps the same way. A
+streamed frame meets 120 fps at 6.66 ns, but a lone frame counted up to its
+last output quad reaches 119.94 fps, because its end cost of 0.21% is more
+than the grade's margin of 0.16%.
 
 Registers kept by the register policy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1048,3 +1055,40 @@ either corner.
 
 The rounds are logged in runs/ (ECO rounds) with their setup and hold
 figures and the cells they touched.
+
+150 MHz grade
+-------------
+
+The grade runs the core at 150.2 MHz (6.66 ns), which at one quad a cycle
+gives 120.1 fps for a 2048x2048 frame (see Throughput). It is a third
+revision, made from the frozen base by timing ECO rounds under the limits of
+the ECO revision, and signed off by its own configuration. Port delays keep
+their values in ns, and the setup uncertainty stays at 0.227 ns, 3.4% of
+6.66 ns. A stream input then has 6.66 - 2.9 - 0.227 = 3.53 ns inside the
+block and a stream output 3.13 ns.
+
+The first round reads the routed base, not the ECO revision. Every cell that
+the grade touches is then counted against the base, whose routed DEF is the
+start of the grade's frozen checks, and none of its share goes to the ECO
+revision's hold padding, which the grade does not need.
+
+On sign-off's wires the routed base misses 6.66 ns by 0.309 ns on 8 ends,
+with a TNS of 1.09 ns. Every failing end lies behind the coarse bank's read
+data: capture_hit of a coarse macro drives the 96 select inputs of its read
+data mux through a tree of 1x buffers about four deep, and the mux gates and
+the lane muxes behind them drive wires of 60 to 190 fF from 1x cells. The
+base's repair left them, as they met 7.575 ns. The first round therefore
+sizes up the four trees and gives every cell on a path with under 0.5 ns of
+slack whose output slew exceeds 0.5 ns a stronger size, or a 4x buffer where
+its family has no larger size or the cell is a register. A base cell keeps
+its place, so a size is taken only where it fits the free sites beside the
+cell.
+
+Hold is independent of the period. The base has one end under the ECO
+revision's margin of 0.06 ns (an SRAM data input at +0.047 ns, fast corner),
+and the grade's hold repair pads only ends under that margin. The stronger
+drivers also speed some short paths, and no round may leave the hold at the
+SRAM inputs or at the flops under the base's figures at either corner
+(SRAM inputs +0.126 ns slow and +0.047 ns fast, flops +0.235 and +0.064 ns),
+so ends that come within 20 ps of those figures get a buffer. The grade's
+rounds are logged in runs/ (ECO rounds).

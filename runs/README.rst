@@ -5,7 +5,7 @@ Every run that decided something has a record here, and the ECO rounds have a
 log of their own (`ECO rounds <eco_rounds.rst>`_). Figures are at the slow
 corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty unless a
 record says otherwise. WNS and TNS are setup figures in ns at 7.575 ns, with
-the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
+the 7.30 ns figure in brackets; the 150 MHz grade's are at 6.66 ns. Hold is not judged before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +118,12 @@ the 7.30 ns figure in brackets. Hold is not judged before the clock tree.
      - n/a
      - 0
      - 1,359,470 (1,366,272)
+   * - `12 150 MHz grade, round 1 <12_grade150_round1.rst>`_
+     - f85ce5a
+     - grade database, SIGNOFF PASS at 6.66 ns, recorded
+     - +0.117 at 6.66
+     - 0
+     - +0.065 fast
+     - n/a (incremental)
+     - 0
+     - 1,361,056

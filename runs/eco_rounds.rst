@@ -1,5 +1,8 @@
-ECO rounds at 7.30 ns
-=====================
+ECO rounds
+==========
+
+ECO revision at 7.30 ns
+-----------------------
 
 Each round is a script in eco/ that works on the routed database before it,
 round 1 on the routed base of the same make run. The round's own figures are
@@ -46,11 +49,71 @@ revision. Cells are counted against the base's 66,856 instances besides fill
 The base already met 7.30 ns, so round 1's setup repair found nothing under
 its margin of 0.05 ns and changed nothing. The round spent its change on the
 base's thinnest margin, hold at the fast corner. Hold repair to 0.06 ns found
-one SRAM input under that margin, and as it also pads the ends that already
-meet the margin, it added 931 buffers and delay cells and resized 92 cells
-before the worst end at the fast corner stood at +0.102 ns. No cell of the
-base moved. Setup moved by 1 ps.
+one SRAM input under that margin, the only end under it at either corner and
+in either mode (the listing in `run 12 <12_grade150_round1.rst>`_). As the
+repair also pads ends that already meet its margin, it added 931 buffers and
+delay cells before 777 ends whose hold at the fast corner was 0.047 to
+0.150 ns, and resized 92 cells, before the worst end at the fast corner stood
+at +0.102 ns. No cell of the base moved. Setup moved by 1 ps.
 
 Hold rose at both corners for the SRAM inputs (slow +0.126 to +0.241 ns, fast
 +0.047 to +0.106 ns) and for the flops (slow +0.235 to +0.304 ns, fast +0.064
 to +0.102 ns), so the round reduced neither.
+
+150 MHz grade at 6.66 ns
+------------------------
+
+The grade's rounds are scripts in eco/grade150/, round 1 on the routed base
+of the same make run, not on the ECO revision. Their figures are read as
+above at 6.66 ns with the same setup uncertainty of 0.227 ns. Cells are
+counted against the base both for the round and in total. No round may leave
+the hold at the SRAM inputs or at the flops under the base's figures at
+either corner (SRAM inputs +0.126 ns slow and +0.047 ns fast, flops +0.235
+and +0.064 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - commit
+     - setup WNS, TNS (ns)
+     - hold slow, SRAM inputs and flops (ns)
+     - hold fast, SRAM inputs and flops (ns)
+     - added, resized, moved, removed
+     - share of the base, round and total
+     - largest move
+     - equivalence
+     - sign-off
+   * - base (start)
+     - 895a19d
+     - -0.309, -1.090
+     - +0.126, +0.235
+     - +0.047, +0.064
+     -
+     -
+     -
+     -
+     - fails at 6.66 ns
+   * - `1 <12_grade150_round1.rst>`_
+     - f85ce5a (437d2f1 gives the same DEF)
+     - +0.071, 0
+     - +0.147, +0.245
+     - +0.070, +0.085
+     - 110, 43, 0, 0
+     - 0.23%, 0.23%
+     - 0 um
+     - proved equal to the base's routed netlist and to the RTL
+     - PASS at 6.66 ns (run 12): setup +0.117 ns, hold +0.132 ns slow and +0.065 ns fast
+
+Round 1 fixed the cause of the worst paths rather than their ends. The eight
+failing ends all lay behind the coarse bank's read data, where capture_hit
+reaches the read data mux through a tree of 1x buffers and the mux and lane
+gates drive long wires from 1x cells. Sizing 12 tree cells up and giving 113
+weak drivers a stronger size (31) or a 4x buffer (82) raised setup from
+-0.309 to +0.060 ns before any repair, so the setup repair found nothing
+under its margin. Hold repair added 2 cells for the one end under 0.06 ns,
+and 26 buffers kept the ends that the stronger drivers had sped up at or
+above the base's hold figures. The worst end after the round is the core
+reset's recovery at the address registers of level-0 macro 3 (+0.071 ns),
+whose path is a chain of about 40 buffers that the round did not touch; the
+worst data path is the expand's carry chain (+0.096 ns).

@@ -18,6 +18,26 @@ bnr,setup_slack_ns,0.612687
 bnr,synth_cells,55152
 bnr,timed_endpoints,62018
 bnr,wire_length_um,4.78146e+06
+bnr_150,bench_cycles,36460
+bnr_150,bench_latency_slack_cycles,303
+bnr_150,bench_quads_per_cycle,1
+bnr_150,bench_traffic_end_ns,239567
+bnr_150,bench_traffic_start_ns,65927.3
+bnr_150,cell_area_um2,1.36106e+06
+bnr_150,core_area_um2,3.46873e+06
+bnr_150,die_area_um2,3.55228e+06
+bnr_150,excepted_endpoints,11920
+bnr_150,exceptions,13
+bnr_150,frame_rate_fps,120.12
+bnr_150,grade150_frame_rate_fps,120.12
+bnr_150,hold_slack_ns,0.065431
+bnr_150,max_delays_ns,125.32
+bnr_150,period_ns,6.66
+bnr_150,power_mw,120.352
+bnr_150,setup_slack_ns,0.116638
+bnr_150,synth_cells,55152
+bnr_150,timed_endpoints,62018
+bnr_150,wire_length_um,4.77632e+06
 bnr_eco,bench_cycles,35592
 bnr_eco,bench_latency_slack_cycles,303
 bnr_eco,bench_quads_per_cycle,1
