@@ -127,3 +127,12 @@ the 7.30 ns figure in brackets; the 150 MHz grade's are at 6.66 ns. Hold is not 
      - n/a (incremental)
      - 0
      - 1,361,056
+   * - `13 release 1.1 <13_release.rst>`_
+     - b909c64
+     - three revisions, SIGNOFF PASS with --release
+     - +0.613 (+0.339), +0.117 at 6.66
+     - 0
+     - +0.043 fast (+0.102), +0.065
+     - n/a
+     - 0
+     - 1,359,470 (1,366,272), 1,361,056

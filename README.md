@@ -98,21 +98,24 @@ lookup, rest on 64 random runs of 20,000 cycles rather than on a proof (run
 
 ## Mutants
 
-Each revision's sign-off draws its own mutants, and a clean rebuild can draw
-again. The survivors are control mutants that change logic whose value the
-schedule never lets differ, so no input sequence tells them apart (run 5):
+Each revision's sign-off draws its mutants, and a clean rebuild can draw
+again. In run 13 the three revisions drew the same 30 general and 20 control
+mutants: all general ones and 18 control ones were caught. The survivors are
+control mutants that change logic whose value the schedule never lets
+differ, so no input sequence tells them apart (run 5):
 
-| mutant | why no input sequence reaches it | drawn and survived in |
+| mutant | why no input sequence reaches it | outcome |
 |---|---|---|
-| bnr_detail1: feed_start inverted as the load condition of feed_first (97) | the registers then copy the window descriptor in every cycle but the start, and the descriptor is held for the whole window | base (runs 9, 11), ECO revision (runs 10, 11), grade (run 12) |
-| bnr_expand1: frame_tick stuck at 1 in the load of request_valid (102) | request_active and the pair select change only at frame starts, so loading in every cycle gives the same value | base (runs 9, 11), ECO revision (runs 10, 11), grade (run 12) |
-| bnr_detail1: feed_active stuck at 1 in sample_first | the bilateral gates its boundary pulse with the sample's valid bit, so the pulse never leaves the unit while no sample flows | ECO revision in a clean make signoff of release 1.0 |
+| bnr_detail1: feed_start inverted as the load condition of feed_first (97) | the registers then copy the window descriptor in every cycle but the start, and the descriptor is held for the whole window | survived in every revision (runs 9 to 13) |
+| bnr_expand1: frame_tick stuck at 1 in the load of request_valid (102) | request_active and the pair select change only at frame starts, so loading in every cycle gives the same value | survived in every revision (runs 9 to 13) |
+| bnr_detail1: feed_active stuck at 1 in sample_first (108) | the bilateral gates its boundary pulse with the sample's valid bit, so the pulse never leaves the unit while no sample flows | proved equivalent in every revision in run 13; a survivor of the ECO revision in a clean make signoff of release 1.0 (review item G4) |
 
 ## Open items
 
-- The ECO revision's round touched 1,023 cells where its one SRAM input
-  under 0.06 ns needed two, because its hold repair also padded 777 ends up
-  to 0.09 ns past the margin (listing in run 12). The revision stays as
+- The ECO revision's round touched 1,023 cells for one SRAM input under
+  0.06 ns, which the grade's repair mends with two cells, because its hold
+  repair also padded 777 ends up to 0.09 ns past the margin (listing in
+  run 12). The revision stays as
   released, at half of the 3% that a round may touch; the 150 MHz grade's
   repair pads only ends under its margin.
 - 192 registers stay only because of the register policy (12,193 um2 as scan
@@ -129,17 +132,24 @@ schedule never lets differ, so no input sequence tells them apart (run 5):
 - The abstract closes TopMetal1 over the whole core instead of drawing its
   straps, since the writer treats it as a busy layer (integration notes).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3f0a96c. From a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions, passed the own
-checks of both, and ran `signoff run signoff/bnr.toml --release` and
-`signoff run signoff/bnr_eco.toml --release`: both ended in **SIGNOFF PASS**
-(run 11). At a release the sign-off command leaves the kit's extra DRC rules
-out for a design of this size; they passed in runs 9 and 10 on the same
-layouts. `make handoff` on the same build wrote and read back the views of
-both revisions. The repository keeps no tags, so the release is named by its
-commit.
+Release 1.1 is commit b909c64. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt all three revisions, passed
+their own checks, and ran `signoff run` with `--release` on
+`signoff/bnr.toml`, `signoff/bnr_eco.toml` and `signoff/bnr_150.toml`: all
+three ended in **SIGNOFF PASS** (run 13), with the base's and the ECO
+revision's final DEFs as in runs 9 to 11. The whole make took 47 minutes on
+15 cores. At a release the sign-off command leaves the kit's extra DRC rules
+out for a design of this size; they passed in runs 9, 10 and 12 on the same
+layouts, where they took 45 to 50 minutes a revision, so `make signoff`
+without `--release` takes about three hours. `make handoff` on the same build
+wrote and read back the views of all three revisions.
+
+Release 1.0 is commit 3f0a96c, with the base and the ECO revision, both
+**SIGNOFF PASS** with `--release` from a clean checkout (run 11).
+
+The repository keeps no tags, so a release is named by its commit.
 
 ## Documents
 
