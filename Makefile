@@ -7,7 +7,7 @@ BUILD ?= build
 NOISE_SEGMENTS ?= 8
 NUM_THREADS ?= 4
 
-.PHONY: all model-check cases signoff-rtl ci signoff own-checks clean
+.PHONY: all model-check cases signoff-rtl signoff-rtl-revb ci signoff signoff-released own-checks clean
 
 all: signoff
 
@@ -15,6 +15,8 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/grade150/grade150.mk
+include eco/revb/revb.mk
+include eco/revb/bench.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
 include flow/handoff.mk
@@ -31,11 +33,18 @@ cases:
 signoff-rtl:
 	signoff run signoff/bnr.toml --only lock,design,bench,mutants,coverage
 
-ci: model-check signoff-rtl place check-floorplan equivalence scan-flush reset-check early
+# Revision B's sources and bench: the patched RTL must pass every run, and the released RTL
+# must fail the boundary sweep
+signoff-rtl-revb: revb-sources
+	signoff run signoff/bnr_b.toml --only lock,design,bench
 
-# Whole sign-off from a clean checkout: the base to its GDS, then the 137 MHz revision and
-# the 150 MHz grade on its routed database, the project's own checks on all three, and the
-# sign-off command on each. SIGNOFF_FLAGS takes --record or --release.
+ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-floorplan equivalence scan-flush reset-check early
+
+# Whole sign-off from a clean checkout: the released databases (the base to its GDS, the
+# 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each,
+# the project's own checks on the three and the sign-off command on each. SIGNOFF_FLAGS
+# takes --record or --release. signoff-released signs off the released revisions as
+# releases 1.0 and 1.1 shipped them.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
@@ -44,7 +53,14 @@ own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) reset-check
 	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
-signoff: gds own-checks eco eco-own-checks grade150 grade150-own-checks
+signoff: revb revb-own-checks
+	status=0; \
+	signoff run signoff/bnr_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_eco_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_150_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff-released: gds own-checks eco eco-own-checks grade150 grade150-own-checks
 	status=0; \
 	signoff run signoff/bnr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes a broken copy of a final DEF for the ECO check's failure run: one macro, one
-pin and one ordinary cell moved, one clock buffer resized and one supply wire dropped."""
+pin and one ordinary cell moved, one clock buffer resized, one supply wire dropped and one
+load moved from one signal net to the next."""
 
 import re
 import sys
@@ -39,7 +40,17 @@ def main():
         elif section == "SPECIALNETS" and "supply" not in done and line.strip().startswith("NEW Metal5"):
             lines[index] = line.replace("NEW Metal5", "NEW Metal4", 1)
             done.add("supply")
-    wanted = {"macro", "cell", "clock", "pin", "supply"}
+        elif section == "NETS" and "net" not in done and line.strip().startswith("- ") and "+ USE SIGNAL" in line:
+            # The last load of one net moves to the next signal net
+            pins = re.findall(r" \( \S+ \S+ \)", line.split(" + ")[0])
+            following = next(other for other in range(index + 1, len(lines))
+                             if lines[other].strip().startswith("- "))
+            if len(pins) > 2 and "+ USE SIGNAL" in lines[following]:
+                lines[index] = line.replace(pins[-1], "", 1)
+                name = lines[following].split()[1]
+                lines[following] = lines[following].replace(f"- {name}", f"- {name}{pins[-1]}", 1)
+                done.add("net")
+    wanted = {"macro", "cell", "clock", "pin", "supply", "net"}
     if done != wanted:
         print(f"break_def: found no place for {sorted(wanted - done)}")
         return 1

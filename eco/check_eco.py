@@ -90,6 +90,9 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--touch-percent", type=float, required=True)
     parser.add_argument("--move-um", type=float, required=True)
+    parser.add_argument("--new-cells", help="pattern that every added cell must match; nets may then "
+                        "change their connections only where they reach an added cell")
+    parser.add_argument("--listing", action="store_true", help="print every cell touched and net changed")
     args = parser.parse_args()
 
     try:
@@ -122,11 +125,36 @@ def main():
     print(f"eco check: base {len(counted)} cells; added {len(added)}, removed {len(removed)}, "
           f"resized {len(resized)}, moved {len(moves)}; touched {len(touched)} ({share:.2f}%), "
           f"largest move {largest:.2f} um")
+    if args.listing:
+        for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moves)):
+            for name in sorted(names):
+                was = base_cells.get(name, ("",))[0]
+                now = eco_cells.get(name, ("",))[0]
+                print(f"cell {kind}: {name} {was} {now}".rstrip())
     if share > args.touch_percent:
         misses.append(f"{len(touched)} cells touched, {share:.2f}% of the base, over {args.touch_percent}%")
     for name, distance in sorted(moves.items(), key=lambda item: -item[1]):
         if distance > args.move_um:
             misses.append(f"cell {name} moved {distance:.2f} um, over {args.move_um} um")
+
+    # Connections: a functional change names its new cells, and only the nets that reach
+    # them may gain or lose pins
+    if args.new_cells:
+        pattern = re.compile(args.new_cells)
+        for name in sorted(added):
+            if not pattern.fullmatch(name):
+                misses.append(f"added cell {name} is not one of the change's cells")
+        new = set(added)
+        changed = sorted(name for name in base_nets.keys() | eco_nets.keys()
+                         if base_nets.get(name, (frozenset(),))[0] != eco_nets.get(name, (frozenset(),))[0])
+        for name in changed:
+            pins = base_nets.get(name, (frozenset(),))[0] | eco_nets.get(name, (frozenset(),))[0]
+            reaches = any(instance in new for instance, _ in pins)
+            if args.listing:
+                print(f"net changed: {name}{'' if reaches else ' (reaches no added cell)'}")
+            if not reaches:
+                misses.append(f"net {name} changed its connections but reaches no added cell")
+        print(f"eco check: {len(changed)} nets changed their connections")
 
     # Macros
     for name, cell in base_cells.items():

@@ -141,7 +141,8 @@ foreach starts $gap_starts {
   }
 }
 
-# Keep-outs: no cell and no row within the halo of a macro
+# Keep-outs: no cell and no row within the halo of a macro. Fill of a final layout counts
+# for the keep-outs but not for the cell area.
 set halo [expr {round($macro_halo * $dbu) - 1}]
 set cell_area 0.0
 set intruders 0
@@ -149,7 +150,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set box [$inst getBBox]
-  set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
+  if {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
+  }
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
@@ -263,11 +266,14 @@ set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 if {[lsearch $order $low] < 0 || [lsearch $order $high] < 0 || [lsearch $order $high] > 4} {
   miss "signal layers $signal_layers reach beyond Metal1 to Metal5"
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [[$decoder getLayer] getName]
     if {[lsearch $order $layer] > 4} {
       miss "net [$net getName] is routed on $layer"
       break

@@ -86,8 +86,9 @@ placed-def: place
 
 placed-netlist: $(FLOW_BUILD)/6_detailed_place.function.v
 
+CHECK_LOG ?= $(LOG_DIR)/check_floorplan.log
 check-floorplan: place
-	$(ROUTER) flow/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log | grep -E '^(MISS|floorplan check|scan chain|channel|utilisation|core)'; exit $${PIPESTATUS[0]}
+	$(ROUTER) flow/check_floorplan.tcl 2>&1 | tee $(CHECK_LOG) | grep -E '^(MISS|floorplan check|scan chain|channel|utilisation|core)'; exit $${PIPESTATUS[0]}
 
 early: place
 	signoff run signoff/bnr.toml --early $(FLOW_BUILD)/6_detailed_place.def

@@ -1,5 +1,6 @@
-# Hand-off views of the base, the 137 MHz revision and the 150 MHz grade, each made from its final database and read
-# back once by the tool that would take it. The database folders may point at another build.
+# Hand-off views of revision B of the base, the 137 MHz revision and the 150 MHz grade, and
+# of the released revisions, each made from its final database and read back once by the
+# tool that would take it. The database folders may point at another build.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_BASE_FINAL ?= $(FINAL_DIR)
@@ -16,9 +17,32 @@ HANDOFF_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v $(HANDOFF_CORNERS:%=bnr_%.lib) $
 HANDOFF_TIMINGS = func_slow func_fast shift_slow shift_fast
 HANDOFF_LOGS = views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade150
+.PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b
 
-handoff: handoff-base handoff-eco handoff-grade150
+handoff: handoff-b handoff-eco-b handoff-150-b
+
+handoff-released: handoff-base handoff-eco handoff-grade150
+
+handoff-b: $(HANDOFF_DIR)/bnr_b/readback.txt
+	$(call handoff_check,bnr_b)
+	cat $<
+
+handoff-eco-b: $(HANDOFF_DIR)/bnr_eco_b/readback.txt
+	$(call handoff_check,bnr_eco_b)
+	cat $<
+
+handoff-150-b: $(HANDOFF_DIR)/bnr_150_b/readback.txt
+	$(call handoff_check,bnr_150_b)
+	cat $<
+
+$(HANDOFF_DIR)/bnr_b/readback.txt: $(REVB_DIR)/base/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_b,$(REVB_DIR)/base,7.575,0.227,)
+
+$(HANDOFF_DIR)/bnr_eco_b/readback.txt: $(REVB_DIR)/eco/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_eco_b,$(REVB_DIR)/eco,7.30,0.227,)
+
+$(HANDOFF_DIR)/bnr_150_b/readback.txt: $(REVB_DIR)/grade150/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_150_b,$(REVB_DIR)/grade150,6.66,0.227,)
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)
