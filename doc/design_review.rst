@@ -393,3 +393,50 @@ and release 1.1.
        reason that no input sequence reaches them, and the time of make
        signoff
      - run 13: the whole sign-off of each revision
+
+A reading of release 1.1 found two more items, settled in revision B and
+release 1.2. The plan of a detail retention revision that the same reading
+covered is held back, so its third item is not listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - W = 128, stripes s and s + 1 back to back, an update pending whose
+       target is s + 1; the first quad of s + 1 enters the coring line and
+       its boundary flag (schedule clock) rises while the last quad of s
+       stands where the lookups read the settings; the input pauses so that
+       the next edge is frozen, and the settings unit (free clock) copies
+       there, so the last quad of s takes the new gains and profiles; the
+       bilateral's boundary has the same form and lets the last bilateral
+       sample of s take the new range table; every released revision
+       carries it
+     - high
+     - revision B: the bilateral and coring boundaries into the settings
+       unit are gated with the schedule clock gate's enable, so a unit
+       copies only at an edge that advances or while the block is idle; by
+       functional ECO on the three released databases (three cells each)
+     - run 14: the boundary sweep in runs core_reset and ring_reset fails on
+       the released RTL (coring after a stall before quad (10, 73), bilateral
+       after a stall before quad (8, 40)) and passes on revision B's RTL;
+       run 16: sign-off's gate-level runs of each revision B
+   * - H2
+     - sign-off's equivalence check fails on an undecided point, and a fresh
+       synthesis of the patched RTL would differ in structure from the
+       layout everywhere; the checkers already leave the coring lookup's
+       products to random runs across different structures (141 points in
+       run 12's rtl check)
+     - medium
+     - the fix is made by script on the base's synthesized netlist, the
+       golden netlist of revision B, which the equivalence checker proves
+       equal to the patched RTL; it is files.synth of all three revision B
+       configurations
+     - the equivalence checker's proofs of the golden netlist and of each
+       revision B against it and against the patched RTL (run 15); sign-off's
+       equiv and rtl checks of each revision B (run 16)

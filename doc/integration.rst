@@ -254,6 +254,14 @@ no stripe is in flight, and ring_busy falls once all three have copied. Shifts
 and updates are ignored while ring_busy is 1. ring_out shows bit 0 of the
 chain, so the map can be read back by shifting.
 
+Revision B copies only at edges that advance, so a pause of the read DMA
+anywhere around a boundary leaves the previous stripe on the old settings.
+Releases 1.0 and 1.1 may copy the bilateral's or the coring's settings one
+edge early when a pause freezes the edge right after that unit's boundary.
+A top that keeps one of those releases should raise updates only while the
+block is idle, or keep the read DMA from pausing near the start of the first
+bilateral window and the first output quad of a stripe.
+
 Scan
 ----
 

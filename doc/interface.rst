@@ -188,6 +188,13 @@ so shifting N more bits reads the chain back. Raising ring_update for one edge
 requests a copy: ring_busy rises at that edge and falls once every unit has
 copied. Each unit copies at its own boundary of the first stripe that starts
 after the core sees the request, or at once if no stripe is in flight then.
+A unit copies only at an edge that advances the schedule, never at a frozen
+edge, so the stripe before the target finishes on the old settings however
+the input pauses. Releases 1.0 and 1.1 break this rule: a pause that freezes
+the edge right after the bilateral's or the coring's boundary lets that unit
+copy one edge early, and the last bilateral sample or the last quad of the
+previous stripe then takes the new settings. Revision B of each speed grade,
+shipped from release 1.2, keeps the rule.
 
 .. list-table:: Register map (NOISE_SEGMENTS = S, ring order from bit 0)
    :header-rows: 1
@@ -504,6 +511,11 @@ Where requests meet
      - the core sees the request at once, but a unit copies only at its
        boundary, which a stall delays, so ring_busy stays 1 until the stripe
        has continued past the last unit's boundary
+   * - a pause whose first frozen edge comes right after a unit's boundary
+       of the target stripe
+     - the unit copies at the next edge that advances, and the previous
+       stripe keeps the old settings (releases 1.0 and 1.1: the bilateral
+       or the coring copies at the frozen edge)
    * - ring_rst_n during a stall or a hold
      - the core sees the request drop two cycles later, as without a stall,
        and cancels every copy not yet made

@@ -618,11 +618,18 @@ and ring_busy falls once the acknowledge has crossed back and been withdrawn,
 a four-phase handshake. The core's side of it (the request synchroniser, the
 copy state and the acknowledge) and the clock gates of the active settings
 run on the free core clock, not on the schedule clock. A dropped request is
-then seen two cycles later even while the schedule is frozen, and the copies
-still come at the units' boundaries, which the schedule signals only in
-cycles that advance. A stall before a unit's boundary delays its copy and
-with it the fall of ring_busy. Shifts are ignored while ring_busy is 1, so the shadow
-is stable while the core reads it.
+then seen two cycles later even while the schedule is frozen.
+
+A unit copies only at an edge that advances the schedule, or while the block
+is idle. Its boundary comes from the schedule clock and holds through a
+frozen edge, so a copy at that edge would be seen one edge early, by the
+previous stripe's last quad in the coring or its last sample in the
+bilateral. A stripe start is always an advancing edge, so the black levels
+need no extra term. A stall before a unit's boundary delays its copy and
+with it the fall of ring_busy. Shifts are ignored while ring_busy is 1, so
+the shadow is stable while the core reads it. Releases 1.0 and 1.1 miss this
+rule for the bilateral and the coring (see Revision B), and revision B of
+each speed grade keeps it.
 
 
 Scan
@@ -1092,3 +1099,71 @@ SRAM inputs or at the flops under the base's figures at either corner
 (SRAM inputs +0.126 ns slow and +0.047 ns fast, flops +0.235 and +0.064 ns),
 so ends that come within 20 ps of those figures get a buffer. The grade's
 rounds are logged in runs/ (ECO rounds).
+
+Revision B
+----------
+
+Revision B corrects the settings copies of every released revision, and
+release 1.2 ships it for each speed grade: bnr_b at 132 MHz, bnr_eco_b at
+137 MHz and bnr_150_b at 150 MHz. Ports, pins, latency (10W + 81), throughput,
+port budgets, floorplan and clock tree are those of the released revisions.
+
+The defect
+~~~~~~~~~~
+
+The settings unit runs on the free clock, but the coring's boundary flag is
+a schedule-clock flop and the bilateral's boundary (its first sample's valid
+and first flags) comes from schedule-clock flops too. Both stay at 1 through
+a frozen edge, and the bilateral and coring copies of releases 1.0 and 1.1
+have no advance term. Take W = 128, stripes s and s + 1 back to back, and an
+update pending whose target is s + 1. The first quad of s + 1 enters the
+coring's line at edge E0 and the boundary flag rises, while the last quad of
+s stands in the stage whose lookups read the settings. If the input pauses
+so that E1 is frozen, the coring copies at E1, and at the next advancing edge
+the lookups take the last quad of s with the new gains and profiles. The
+bilateral's boundary has the same form, with the last sample of s in the
+stage before the one that reads the range tables. The black levels copy at a
+stripe start, which always advances, and are not affected.
+
+Fix
+~~~
+
+The bilateral and coring boundaries into the settings unit are each gated
+with advance, the schedule clock gate's enable, so a copy comes only at an
+edge that advances or while the block is idle. In the netlist this is one
+AND gate on each boundary flop's output, and no flop. The layout adds a 4x
+buffer that drives the advance branch (see Layout), so each revision B
+touches three cells.
+
+The fix is made first by a script on the base's synthesized netlist, which
+gives revision B's golden netlist. The equivalence checker proves it equal to
+the patched RTL, and it is files.synth of all three revision B
+configurations, so sign-off's equivalence check compares two netlists that
+differ only by the layout's buffers and sizes. A fresh synthesis of the
+patched RTL would differ in structure everywhere.
+
+Layout
+~~~~~~
+
+The same script applies the change to each released final database. It
+reads the database with its wires extracted as sign-off extracts them, adds
+the three cells beside their fan-in, reconnects the nets, and places the new
+cells with every existing cell locked. Only the six nets whose pins changed
+are routed again, globally and then in detail, with antenna repair, before
+fill and extraction.
+
+The advance driver (an a22oi_1 beside the line scheduler) already drives two
+long wires at a slew of 0.85 ns, and the boundary flops sit about 400 um away
+at the west end of the spine. With a 2x buffer on a third branch the new path
+to the coring's clock gate missed 6.66 ns by 0.128 ns. The 4x buffer that now
+takes over every load of the driver brings its output slew to 0.15 ns, and
+the worst new path has +0.551 ns at 6.66 ns. Sizing up the inverters at the
+far end of that path instead rerouted two wires of 2 mm and lowered the fast
+corner's hold at two SRAM inputs by 1 ps, under the released figures.
+
+Each revision B must keep the limits of an ECO round against its start: at
+most 3% of the base's 66,856 cells (2,005) touched, no cell moved more than
+20 um, and no macro, pin, supply wire or clock tree cell changed. Hold at the
+SRAM inputs and at the flops may not fall below the released revision's
+figures at either corner, and every net whose connections change must reach
+one of the new cells.

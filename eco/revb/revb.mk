@@ -114,3 +114,8 @@ released-hashes: $(FINAL_DIR)/bnr.def $(ECO_FINAL_DIR)/bnr.def $(GRADE_FINAL_DIR
 	for entry in $(RELEASED_DEF_HASHES); do \
 	  echo "$${entry%%:*}  $${entry#*:}"; \
 	done | sha256sum --check
+
+$(PICTURE_DIR)/revb_routed.png: $(REVB_DIR)/base/bnr.def flow/picture_routed.tcl
+	$(call routed_picture,$(REVB_DIR)/base/bnr.def,$@)
+
+picture: $(PICTURE_DIR)/revb_routed.png
