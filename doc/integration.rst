@@ -12,17 +12,25 @@ interface.
 Revisions
 ---------
 
-The block ships in three revisions with the same function, ports, pins,
-outline, power grid and clock tree. The base runs the core at 132 MHz. The
-ECO revision runs it at 137 MHz and the 150 MHz grade at 150.2 MHz (6.66 ns),
-both made from the routed base by timing ECO rounds alone, which resize
-cells, add buffers and move cells by at most 20 um. All three are signed off.
-Every port budget is the same in ns at every clock. At one quad a cycle a
-2048x2048 frame takes about 1.25 million cycles, which gives 105 fps at
-132 MHz, 109 fps at 137 MHz and 120 fps at 150 MHz. The ECO revision serves
-the 108 fps sensor mode, and the grade a 120 fps part.
+Release 1.2 ships revision B in three speed grades with the same function,
+ports, pins, outline, power grid and clock tree: bnr_b runs the core at
+132 MHz, bnr_eco_b at 137 MHz and bnr_150_b at 150.2 MHz (6.66 ns). Each is
+the released database of its grade with one functional ECO of three cells,
+which makes the settings copies wait for an edge that advances the schedule
+(specification, section Revision B). Every port budget is the same in ns at
+every clock. At one quad a cycle a 2048x2048 frame takes about 1.25 million
+cycles, which gives 105 fps at 132 MHz, 109 fps at 137 MHz and 120 fps at
+150 MHz. The 137 MHz grade serves the 108 fps sensor mode, and the 150 MHz
+grade a 120 fps part.
 
-.. list-table:: Revisions
+For a top that used release 1.0 or 1.1, nothing changes at the ports: pins,
+pin order, port budgets, latency and throughput are the same. The timing
+views are new, since three cells were added and six nets routed again, so
+the top takes the Liberty, SPEF, netlist and GDS of revision B (make
+handoff). The released revisions stay buildable (make handoff-released), and
+all three carry the defect of review item H1 (see Settings ring below).
+
+.. list-table:: Revisions of release 1.2
    :header-rows: 1
 
    * - revision
@@ -33,30 +41,30 @@ the 108 fps sensor mode, and the grade a 120 fps part.
      - power (mW)
      - static drop, VDD
      - cells
-   * - base
+   * - bnr_b
      - 132 MHz, 7.575 ns
-     - signed off (runs 8 and 9 in runs/)
+     - signed off (run 16 in runs/)
      - +0.613
      - +0.043
      - 106.96
      - 0.20%, 2.4 mV
-     - 66,840
-   * - ECO
+     - 66,843
+   * - bnr_eco_b
      - 137 MHz, 7.30 ns
-     - signed off (run 10)
+     - signed off (run 16)
      - +0.339
      - +0.102
      - 110.75
      - 0.21%, 2.5 mV
-     - 67,771
-   * - 150 MHz grade
+     - 67,774
+   * - bnr_150_b
      - 150.2 MHz, 6.66 ns
-     - signed off (run 12)
+     - signed off (run 16)
      - +0.117
      - +0.065
      - 120.35
      - 0.23%, 2.7 mV
-     - 66,950
+     - 66,953
 
 The figures come from the sign-off run on its routed layout with extracted
 parasitics, the power at the typical corner on the testbench's workload.
@@ -98,7 +106,7 @@ north edge has no pin.
 The pins were placed for the block's own wiring, so the buses are not in bit
 order along the edges. The pin order table (Serrana-BNR pin order) gives every
 pin's edge, layer, place and order, generated from the base's final DEF. The
-ECO rounds move no pin, so it holds for both revisions.
+ECO rounds and revision B move no pin, so it holds for every revision.
 
 Clocks and port budgets
 -----------------------
@@ -135,7 +143,7 @@ synchronizer (Serrana-BNR specification, sections Clocks and resets and
 Settings ring). Each port of mode func belongs to one clock, so the top times
 it against that clock alone.
 
-.. list-table:: Port budgets, the same in ns for both revisions
+.. list-table:: Port budgets, the same in ns for every revision
    :header-rows: 1
 
    * - ports
@@ -351,9 +359,9 @@ margin at the west and east edges until they overlap the block's straps.
 
 The block's sign-off limits allow a static drop of 3% of the supply a rail, and
 the drops of the levels add. Sign-off feeds each rail over its whole TopMetal2
-straps and measured 0.20% (2.4 mV) on VDD for the base alone (run 9) and 0.21%
-(2.5 mV) for the ECO revision (run 10) and 0.23% (2.7 mV) for the 150 MHz
-grade (run 12), so the levels above have 2.77% (33.3 mV at 1.2 V) up to those
+straps and measured 0.20% (2.4 mV) on VDD for bnr_b, 0.21% (2.5 mV) for
+bnr_eco_b and 0.23% (2.7 mV) for bnr_150_b (run 16), as for the released
+revisions, so the levels above have 2.77% (33.3 mV at 1.2 V) up to those
 straps. That share
 includes the drop along the block's own straps when the top feeds them only
 from their ends. We estimate it by hand, not by a run: a strap has about 15.5
@@ -383,12 +391,13 @@ busy; its straps stand 37.8 um apart, so the top loses little by it.
 Power
 -----
 
-On the testbench's workload, at the typical corner, the base takes 106.96 mW
-at 132 MHz (run 9), 21.6 mW of it in the clock tree, the ECO revision
-110.75 mW at 137 MHz (run 10), 22.4 mW of it in the clock tree, and the
-150 MHz grade 120.35 mW at 150.2 MHz (run 12), 24.6 mW of it in the clock
-tree. The grade's power grows with the clock and its 110 added cells; the
-supply grid is the base's, and its static drop stays at 0.23%.
+On the testbench's workload, at the typical corner, bnr_b takes 106.96 mW
+at 132 MHz, bnr_eco_b 110.75 mW at 137 MHz and bnr_150_b 120.35 mW at
+150.2 MHz (run 16), as their released revisions did to within 0.01 mW (runs
+9, 10 and 12). Of that, the clock tree takes 21.6, 22.4 and 24.6 mW (runs 9,
+10 and 12; the tree is the same). The grade's power grows with the clock and
+the 110 cells that its round added; the supply grid is the base's, and its
+static drop stays at 0.23%.
 
 Timing models
 -------------
@@ -412,8 +421,9 @@ sign-off slack of its port path. A top whose stream registers are clocked at
 the block's core_clk pin arrival plus L sees the budgets as written.
 
 The three revisions have views of their own (make handoff writes them to
-build/handoff/bnr, bnr_eco and bnr_150), each from its own routed layout at
-its own core period. The timing models therefore differ by revision: the
+build/handoff/bnr_b, bnr_eco_b and bnr_150_b, and make handoff-released those
+of releases 1.0 and 1.1 to bnr, bnr_eco and bnr_150), each from its own
+routed layout at its own core period. The timing models therefore differ by revision: the
 grade's slow view gives clock-to-output arcs of 1.459 to 2.056 ns on the
 stream outputs and a minimum core period of 6.589 ns, against 1.458 to
 2.450 ns and 6.969 ns for the base. A top built for the grade must

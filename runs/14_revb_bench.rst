@@ -166,6 +166,53 @@ design and bench groups of revision B at 132 MHz passed:
      - 1,696,893
      - 12.6 (3.4 before)
 
+Free-clock logic at a frozen edge
+---------------------------------
+
+We read every place where logic on the free core clock samples a signal of
+the schedule clock, for the same fault. A frozen edge is one at which advance
+is 0, so the schedule's registers hold while the free-clock registers take
+what they see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic (free clock)
+     - samples
+     - at a frozen edge
+   * - black-level copy
+     - stripe_start, idle
+     - no copy: stripe_start needs q_valid and q_sos, and advance is 1 in
+       every state where both are, so a stripe start always advances; idle
+       means no stripe is received or draining, where advance is 1 too
+   * - bilateral and coring copies
+     - their boundaries and parities, idle
+     - released: a copy while a boundary holds at 1, the fault above;
+       revision B: no copy, since both boundaries are gated with advance
+   * - target stripe (target_set, target_parity)
+     - stripe_start and its parity
+     - unchanged, as it is set only at a stripe start
+   * - acknowledge and the pending copies
+     - the copies
+     - follow the copies, so the acknowledge rises only after the last one
+       has been made at an advancing edge (revision B)
+   * - hold count
+     - hold_wait, advance
+     - counts the frozen edges of the hold after in_eos, which is its job;
+       it stops at 128 and is cleared when the hold ends
+   * - output registers
+     - the coring's last marker stage and result
+     - out_valid and the markers are gated with advance, so a frozen edge
+       gives a cycle with out_valid at 0 and no quad twice; out_quad is not
+       read while out_valid is 0
+   * - input register
+     - the stream ports only
+     - takes the port as in every cycle; the schedule decides at the next
+       advancing edge what the sample was
+
+Only the bilateral and coring copies show the fault, and the sweep fails on
+exactly those two.
+
 Unchecked
 ---------
 

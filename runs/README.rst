@@ -136,3 +136,30 @@ the 7.30 ns figure in brackets; the 150 MHz grade's are at 6.66 ns. Hold is not 
      - n/a
      - 0
      - 1,359,470 (1,366,272), 1,361,056
+   * - `14 revision B's boundary sweep <14_revb_bench.rst>`_
+     - ae21ff6
+     - bench on the released RTL (fails, as H1 predicts) and on revision B's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `15 revision B on the three released databases <15_revb_layout.rst>`_
+     - ae21ff6
+     - three routed revision B databases, own checks pass
+     - +0.606 (+0.332), +0.071 at 6.66 (own reading)
+     - 0
+     - +0.047 fast (+0.102), +0.070
+     - n/a (incremental)
+     - 0
+     - 1,359,503 (1,366,305), 1,361,088
+   * - `16 revision B signed off <16_revb_signoff.rst>`_
+     - ae21ff6
+     - three revisions B, SIGNOFF PASS, recorded
+     - +0.613 (+0.339), +0.117 at 6.66
+     - 0
+     - +0.043 fast (+0.102), +0.065
+     - n/a
+     - 0
+     - 1,359,503 (1,366,305), 1,361,088

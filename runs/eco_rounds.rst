@@ -117,3 +117,61 @@ above the base's hold figures. The worst end after the round is the core
 reset's recovery at the address registers of level-0 macro 3 (+0.071 ns),
 whose path is a chain of about 40 buffers that the round did not touch; the
 worst data path is the expand's carry chain (+0.096 ns).
+
+Revision B
+----------
+
+Revision B is one functional change, the same script on each released final
+database (``eco/revb/layout.tcl``, run 15): two AND gates that gate the
+bilateral's and the coring's boundaries with advance, and a 4x buffer that
+drives the advance branch. Its figures are read as above, each at its
+revision's period with the setup uncertainty of 0.227 ns, and the cells are
+counted against the released database that the change starts from. No
+revision B may leave the hold at the SRAM inputs or at the flops under its
+released revision's figures at either corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - start, period
+     - setup WNS, TNS (ns)
+     - hold slow, SRAM inputs and flops (ns)
+     - hold fast, SRAM inputs and flops (ns)
+     - added, resized, moved, removed
+     - nets rerouted
+     - equivalence
+     - sign-off
+   * - bnr_b
+     - base, 7.575 ns
+     - +0.606, 0
+     - +0.126, +0.235
+     - +0.047, +0.064
+     - 3, 0, 0, 0
+     - 6
+     - proved equal to the golden netlist and to the patched RTL
+     - PASS at 7.575 ns (run 16): setup +0.613 ns, hold +0.113 ns slow and +0.043 ns fast
+   * - bnr_eco_b
+     - ECO revision, 7.30 ns
+     - +0.332, 0
+     - +0.241, +0.304
+     - +0.106, +0.102
+     - 3, 0, 0, 0
+     - 6
+     - proved equal to the golden netlist and to the patched RTL
+     - PASS at 7.30 ns (run 16): setup +0.339 ns, hold +0.225 ns slow and +0.102 ns fast
+   * - bnr_150_b
+     - 150 MHz grade, 6.66 ns
+     - +0.071, 0
+     - +0.147, +0.245
+     - +0.070, +0.085
+     - 3, 0, 0, 0
+     - 6
+     - proved equal to the golden netlist and to the patched RTL
+     - PASS at 6.66 ns (run 16): setup +0.117 ns, hold +0.132 ns slow and +0.065 ns fast
+
+Every figure equals the released revision's, since the new paths (from
+advance through the settings unit's copy logic to the clock gates of the
+active settings) have +0.551 ns or more at 6.66 ns and no hold end lies near
+them. The three cells are 0.0045% of the base's 66,856 instances, against the
+3% (2,005) that the change may touch, and none of the existing cells moved.

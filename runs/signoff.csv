@@ -38,6 +38,45 @@ bnr_150,setup_slack_ns,0.116638
 bnr_150,synth_cells,55152
 bnr_150,timed_endpoints,62018
 bnr_150,wire_length_um,4.77632e+06
+bnr_150_b,bench_cycles,36460
+bnr_150_b,bench_latency_slack_cycles,303
+bnr_150_b,bench_quads_per_cycle,1
+bnr_150_b,bench_traffic_end_ns,239567
+bnr_150_b,bench_traffic_start_ns,65927.3
+bnr_150_b,cell_area_um2,1.36109e+06
+bnr_150_b,core_area_um2,3.46873e+06
+bnr_150_b,die_area_um2,3.55228e+06
+bnr_150_b,excepted_endpoints,11920
+bnr_150_b,exceptions,13
+bnr_150_b,frame_rate_fps,120.12
+bnr_150_b,grade150_frame_rate_fps,120.12
+bnr_150_b,hold_slack_ns,0.06543
+bnr_150_b,max_delays_ns,125.32
+bnr_150_b,period_ns,6.66
+bnr_150_b,power_mw,120.352
+bnr_150_b,setup_slack_ns,0.116634
+bnr_150_b,synth_cells,55154
+bnr_150_b,timed_endpoints,62018
+bnr_150_b,wire_length_um,4.77679e+06
+bnr_b,bench_cycles,35263
+bnr_b,bench_latency_slack_cycles,303
+bnr_b,bench_quads_per_cycle,1
+bnr_b,bench_traffic_end_ns,263448
+bnr_b,bench_traffic_start_ns,65926.4
+bnr_b,cell_area_um2,1.3595e+06
+bnr_b,core_area_um2,3.46873e+06
+bnr_b,die_area_um2,3.55228e+06
+bnr_b,excepted_endpoints,11920
+bnr_b,exceptions,13
+bnr_b,frame_rate_fps,105.611
+bnr_b,hold_slack_ns,0.043194
+bnr_b,max_delays_ns,127.15
+bnr_b,period_ns,7.575
+bnr_b,power_mw,106.959
+bnr_b,setup_slack_ns,0.612937
+bnr_b,synth_cells,55154
+bnr_b,timed_endpoints,62018
+bnr_b,wire_length_um,4.78193e+06
 bnr_eco,bench_cycles,35592
 bnr_eco,bench_latency_slack_cycles,303
 bnr_eco,bench_quads_per_cycle,1
@@ -58,3 +97,23 @@ bnr_eco,setup_slack_ns,0.338688
 bnr_eco,synth_cells,55152
 bnr_eco,timed_endpoints,62018
 bnr_eco,wire_length_um,4.7908e+06
+bnr_eco_b,bench_cycles,35592
+bnr_eco_b,bench_latency_slack_cycles,303
+bnr_eco_b,bench_quads_per_cycle,1
+bnr_eco_b,bench_traffic_end_ns,256252
+bnr_eco_b,bench_traffic_start_ns,65926.3
+bnr_eco_b,cell_area_um2,1.3663e+06
+bnr_eco_b,core_area_um2,3.46873e+06
+bnr_eco_b,die_area_um2,3.55228e+06
+bnr_eco_b,eco_frame_rate_fps,109.589
+bnr_eco_b,excepted_endpoints,11920
+bnr_eco_b,exceptions,13
+bnr_eco_b,frame_rate_fps,109.589
+bnr_eco_b,hold_slack_ns,0.101893
+bnr_eco_b,max_delays_ns,126.6
+bnr_eco_b,period_ns,7.3
+bnr_eco_b,power_mw,110.749
+bnr_eco_b,setup_slack_ns,0.338688
+bnr_eco_b,synth_cells,55154
+bnr_eco_b,timed_endpoints,62018
+bnr_eco_b,wire_length_um,4.79127e+06
