@@ -425,7 +425,7 @@ covered is held back, so its third item is not listed here.
      - run 14: the boundary sweep in runs core_reset and ring_reset fails on
        the released RTL (coring after a stall before quad (10, 73), bilateral
        after a stall before quad (8, 40)) and passes on revision B's RTL;
-       run 16: sign-off's gate-level runs of each revision B
+       runs 16 and 17: sign-off's gate-level runs of each revision B
    * - H2
      - sign-off's equivalence check fails on an undecided point, and a fresh
        synthesis of the patched RTL would differ in structure from the

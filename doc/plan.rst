@@ -12,6 +12,8 @@ either side.
 The base revision runs at 132 MHz (7.575 ns). The routed base is later raised to
 137 MHz (7.30 ns) by timing ECO rounds alone, so the RTL is pipelined for
 7.30 ns from the start.
+A 150 MHz grade is made the same way. Release 1.2 ships revision B of each,
+which corrects when the units copy their settings (section Revision B).
 
 This document is the specification. The ports and the ring register map are
 listed in the interface description, and doc/design_review.rst keeps the plan

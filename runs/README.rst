@@ -163,3 +163,12 @@ the 7.30 ns figure in brackets; the 150 MHz grade's are at 6.66 ns. Hold is not 
      - n/a
      - 0
      - 1,359,503 (1,366,305), 1,361,088
+   * - `17 release 1.2 <17_release.rst>`_
+     - 0a25474
+     - three revisions B, SIGNOFF PASS with --release
+     - +0.613 (+0.339), +0.117 at 6.66
+     - 0
+     - +0.043 fast (+0.102), +0.065
+     - n/a
+     - 0
+     - 1,359,503 (1,366,305), 1,361,088

@@ -27,7 +27,7 @@ Revision B adds three cells, so it looks the same as the released layouts
 ## Defect in releases 1.0 and 1.1
 
 The base, the ECO revision and the 150 MHz grade as released in 1.0 and 1.1
-can apply new settings one quad early. With an update pending across a
+can apply an update one edge early. With an update pending across a
 stripe change, a pause of the read DMA whose frozen edge comes right after
 the coring's boundary of the new stripe makes the coring copy at that frozen
 edge, and the last quad of the previous stripe is cored with the new gains
@@ -200,20 +200,23 @@ input sequence tells them apart (run 5):
 
 ## Releases
 
-Release 1.1 is commit b909c64. From a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt all three revisions, passed
-their own checks, and ran `signoff run` with `--release` on
-`signoff/bnr.toml`, `signoff/bnr_eco.toml` and `signoff/bnr_150.toml`: all
-three ended in **SIGNOFF PASS** (run 13), with the base's and the ECO
-revision's final DEFs as in runs 9 to 11. The whole make took 47 minutes on
-15 cores. At a release the sign-off command leaves the kit's extra DRC rules
-out for a design of this size; they passed in runs 9, 10 and 12 on the same
-layouts, where they took 45 to 50 minutes a revision, so `make signoff`
-without `--release` takes about three hours. `make handoff` on the same build
-wrote and read back the views of all three revisions.
+Release 1.2 is commit 0a25474, and it ships revision B of all three speed
+grades. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt the released databases with their DEF hashes, made revision B of
+each, passed their own checks, and ran `signoff run` with `--release` on
+`signoff/bnr_b.toml`, `signoff/bnr_eco_b.toml` and `signoff/bnr_150_b.toml`:
+all three ended in **SIGNOFF PASS** (run 17). The whole make took 54 minutes
+on 15 cores. At a release the sign-off command leaves the kit's extra DRC
+rules out for a design of this size; they passed in run 16 on the same
+layouts, so `make signoff` without `--release` takes about two and a half
+hours. `make handoff` wrote and read back the views of the three revision B
+databases.
 
-Release 1.0 is commit 3f0a96c, with the base and the ECO revision, both
-**SIGNOFF PASS** with `--release` from a clean checkout (run 11).
+Release 1.1 is commit b909c64, with the base, the ECO revision and the
+150 MHz grade, all three **SIGNOFF PASS** with `--release` from a clean
+checkout (run 13). Release 1.0 is commit 3f0a96c, with the base and the ECO
+revision, both **SIGNOFF PASS** with `--release` (run 11). Both carry the
+defect of review item H1 (see above).
 
 The repository keeps no tags, so a release is named by its commit.
 
