@@ -26,8 +26,10 @@ The frozen check found 0 changes of ports, pins, pin order, outline, clock
 tree and placement in each, and counted 3 cells added and none moved,
 resized or removed. Logic is not kept, since the change is functional; the
 equiv check proved each routed netlist equal to the golden netlist, and the
-rtl check each equal to the patched RTL, with the coring lookup's 141 scaled
-products on random runs as before.
+rtl check each equal to the patched RTL. Its note leaves 144 of 44,566
+compare points to random runs: registers of the coring lookup's scaled
+products and thresholds and of the level-0 reduce's vertical sums, the kinds
+of the 141 points of release 1.1, and none in the settings unit.
 
 The bench's twelve runs, with the boundary sweep in core_reset and
 ring_reset, passed on the RTL and on the golden and routed netlists from

@@ -142,10 +142,12 @@ run 15). The same job found the base's unpatched synthesized netlist
 different from the patched RTL, as it must. Sign-off's equiv check proved
 each revision B's routed netlist equal to the golden netlist. Sign-off's rtl
 check, which compares the routed netlist with the patched RTL, passes for
-each with a note: 141 of its compare points, the scaled products of the
-coring lookup, rest on 64 random runs of 20,000 cycles rather than on a
-proof, as for the released revisions (review item G3). Those points are among
-those that the equivalence checker proved.
+each with a note: 144 of its 44,566 compare points rest on 64 random runs
+of 20,000 cycles rather than on a proof. They are registers of the coring
+lookup's scaled products and thresholds and of the level-0 reduce's vertical
+sums, the same kinds as the 141 points of the released revisions (review
+item G3), and none lies in the settings unit. Those points are among those
+that the equivalence checker proved.
 
 For the released revisions the checker proved the base's synthesized, placed
 and routed netlists equal to the RTL, and the routed netlists of the ECO
