@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {layer adjustment box} $routing_region_adjustments {
+  set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+}
 
 global_route -congestion_report_file $build_dir/7_congestion.rpt -allow_congestion -verbose
 

@@ -8,6 +8,9 @@ read_timing_setup $build_dir/8_clock_tree.odb
 foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {layer adjustment box} $routing_region_adjustments {
+  set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+}
 
 # Without -allow_congestion the route stops where an edge is short of tracks; use over the
 # adjusted capacity is counted at the end of the stage

@@ -80,6 +80,9 @@ set placement_density 0.65
 # detailed routing most, so it and Metal3 keep the most room.
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Further shares held back in boxes, as layer, share and box in um; the base has none
+set routing_region_adjustments {}
+
 # Scan
 set scan_chain_count 8
 set scan_gate_master sg13g2_and2_1
@@ -135,4 +138,9 @@ proc modules_above {modules name} {
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
+}
+
+# A derivative's own settings, read over the base's when its build names them
+if {[info exists ::env(LAYOUT_VARIANT_SETTINGS)]} {
+  source $::env(LAYOUT_VARIANT_SETTINGS)
 }

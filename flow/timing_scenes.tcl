@@ -3,7 +3,9 @@
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set timing_modes {func shift}
-set report_periods {7.575 7.30}
+if {![info exists report_periods]} {
+  set report_periods {7.575 7.30}
+}
 
 # Both corners' views are read before the database, so that it links to the slow one
 proc read_corner_libraries {} {
