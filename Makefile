@@ -17,6 +17,7 @@ include eco/eco.mk
 include eco/grade150/grade150.mk
 include eco/revb/revb.mk
 include eco/revb/bench.mk
+include flow/square/square.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
 include flow/handoff.mk
@@ -38,11 +39,13 @@ signoff-rtl:
 signoff-rtl-revb: revb-sources
 	signoff run signoff/bnr_b.toml --only lock,design,bench
 
-ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-floorplan equivalence scan-flush reset-check early
+ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-floorplan equivalence scan-flush reset-check early \
+    square-place square-check-floorplan square-check-floorplan-broken equivalence-square-placed square-early
 
 # Whole sign-off from a clean checkout: the released databases (the base to its GDS, the
-# 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each,
-# the project's own checks on the three and the sign-off command on each. SIGNOFF_FLAGS
+# 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each
+# and the square derivative from revision B's RTL, the project's own checks on the four and
+# the sign-off command on each. SIGNOFF_FLAGS
 # takes --record or --release. signoff-released signs off the released revisions as
 # releases 1.0 and 1.1 shipped them.
 SIGNOFF_CORES ?= 12
@@ -53,11 +56,12 @@ own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) reset-check
 	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
-signoff: revb revb-own-checks
+signoff: revb revb-own-checks square square-own-checks
 	status=0; \
 	signoff run signoff/bnr_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_eco_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_150_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_square.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-released: gds own-checks eco eco-own-checks grade150 grade150-own-checks

@@ -17,9 +17,10 @@ HANDOFF_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v $(HANDOFF_CORNERS:%=bnr_%.lib) $
 HANDOFF_TIMINGS = func_slow func_fast shift_slow shift_fast
 HANDOFF_LOGS = views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
 
-.PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b
+.PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b \
+        handoff-square
 
-handoff: handoff-b handoff-eco-b handoff-150-b
+handoff: handoff-b handoff-eco-b handoff-150-b handoff-square
 
 handoff-released: handoff-base handoff-eco handoff-grade150
 
@@ -43,6 +44,14 @@ $(HANDOFF_DIR)/bnr_eco_b/readback.txt: $(REVB_DIR)/eco/bnr.gds $(HANDOFF_SCRIPTS
 
 $(HANDOFF_DIR)/bnr_150_b/readback.txt: $(REVB_DIR)/grade150/bnr.gds $(HANDOFF_SCRIPTS)
 	$(call handoff_revision,bnr_150_b,$(REVB_DIR)/grade150,6.66,0.227,)
+
+# The square derivative at 7.30 ns with 3% setup uncertainty, from its own final database
+handoff-square: $(HANDOFF_DIR)/bnr_square/readback.txt
+	$(call handoff_check,bnr_square)
+	cat $<
+
+$(HANDOFF_DIR)/bnr_square/readback.txt: $(SQUARE_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_square,$(SQUARE_FINAL),7.30,,$(SQUARE_LAYOUT)/final_report.txt)
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)

@@ -8,3 +8,11 @@ PIN_ORDER_TABLE = doc/pin_order.rst
 
 pin-order: $(PIN_ORDER_DEF) flow/pin_order.py
 	$(PYTHON) flow/pin_order.py $(PIN_ORDER_DEF) --source "$(PIN_ORDER_SOURCE)" --out $(PIN_ORDER_TABLE)
+
+# The square derivative's pin order, from its final DEF
+SQUARE_PIN_ORDER_TABLE = doc/pin_order_square.rst
+
+.PHONY: pin-order-square
+pin-order-square: $(SQUARE_FINAL)/bnr.def flow/pin_order.py
+	$(PYTHON) flow/pin_order.py $(SQUARE_FINAL)/bnr.def --source "the square derivative's final DEF, $(SQUARE_FINAL)/bnr.def" \
+	  --title "Serrana-BNR square derivative pin order" --out $(SQUARE_PIN_ORDER_TABLE)
