@@ -113,3 +113,19 @@ equivalence-revb-golden-broken: $(REVB_GOLDEN) $(REVB_DIR)/sources.done
 	! $(MAKE) --no-print-directory equivalence-revb-golden REVB_GOLDEN_NETLIST=$(SYNTH_DIR)/bnr.v REVB_GOLDEN_JOB=revb_golden_broken
 	grep -q ': exit 1 after' $(EQUIVALENCE_DIR)/revb_golden_broken/result.txt
 	@echo "the base's synthesized netlist differs from the patched RTL, as it must"
+
+# The square derivative's synthesized, placed and routed netlists against the patched RTL,
+# with the square's own synthesis stages as hints
+.PHONY: equivalence-square equivalence-square-synth equivalence-square-placed equivalence-square-final
+equivalence-square: equivalence-square-synth equivalence-square-placed equivalence-square-final
+
+equivalence-square-synth equivalence-square-placed equivalence-square-final: SYNTH_DIR = $(SQUARE_SYNTH)
+
+equivalence-square-synth: $(SQUARE_SYNTH)/bnr.v $(REVB_DIR)/sources.done
+	$(call equivalence_job,square_synth,$(SQUARE_SYNTH)/bnr.v,,,$(REVB_RTL_FILES))
+
+equivalence-square-placed: $(SQUARE_LAYOUT)/6_detailed_place.function.v $(REVB_DIR)/sources.done
+	$(call equivalence_job,square_placed,$(SQUARE_LAYOUT)/6_detailed_place.function.v,--remove-port scan_out,constants: {scan_en: 0},$(REVB_RTL_FILES))
+
+equivalence-square-final: $(SQUARE_FINAL)/bnr.function.v $(REVB_DIR)/sources.done
+	$(call equivalence_job,square_final,$(SQUARE_FINAL)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0},$(REVB_RTL_FILES))
