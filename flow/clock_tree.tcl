@@ -57,6 +57,9 @@ read_mode_constraints
 set slew_margin 20
 set cap_margin 10
 estimate_parasitics -placement
+if {[info exists pre_repair_script]} {
+  source $pre_repair_script
+}
 repair_design_scan_free -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup at the slow corner and hold at both. The SRAM inputs need up to 1 ns of hold at

@@ -51,3 +51,6 @@ set cell_area_metal2_adjustment 0.65
 if {[file exists $build_dir/regions.tcl]} {
   source $build_dir/regions.tcl
 }
+
+# Strong drivers on the coarse read data into expand before the clock tree stage's repair
+set pre_repair_script flow/square/strong_drivers.tcl

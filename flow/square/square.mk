@@ -75,7 +75,7 @@ square-picture: $(SQUARE_LAYOUT)/7_global_route.odb
 	ls -l $(SQUARE_DIR)/pictures
 
 # Clock trees with repair, routing and the final database
-$(SQUARE_LAYOUT)/8_clock_tree.odb: $(SQUARE_LAYOUT)/6_detailed_place.odb flow/clock_tree.tcl $(TIMING_SCENES) $(SDC_FILE)
+$(SQUARE_LAYOUT)/8_clock_tree.odb: $(SQUARE_LAYOUT)/6_detailed_place.odb flow/clock_tree.tcl flow/square/strong_drivers.tcl $(SQUARE_SCRIPTS) $(TIMING_SCENES) $(SDC_FILE)
 	$(call square_stage,clock_tree,flow/clock_tree.tcl)
 	grep '^clock port' $(SQUARE_LOGS)/clock_tree.log
 	cat $(SQUARE_LAYOUT)/8_clock_tree_report.txt
