@@ -10,16 +10,7 @@ read_def $def_file
 source $build_dir/channels.tcl
 set modules [read_hierarchy $synth_dir/$design.hierarchy.tsv]
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set misses {}
-proc miss {text} {
-  lappend ::misses $text
-  puts "MISS: $text"
-}
-proc um {value} {
-  expr {double($value) / $::dbu}
-}
+source flow/check_common.tcl
 
 # Outline: about 1.6:1, long side west to east
 set core [$block getCoreArea]
@@ -46,26 +37,7 @@ if {$die_size ne $frozen_die} {
 
 # Macros: sixteen of the kit's 256x48, level-0 in rows facing the north channel and the
 # spine, coarse ones facing the south channel
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-if {[llength $macros] != 16} {
-  miss "[llength $macros] macros, not 16"
-}
-set macro_area 0.0
-set rows {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  set macro_area [expr {$macro_area + [um [$box dx]] * [um [$box dy]]}]
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    miss "[$inst getName] is a [[$inst getMaster] getName]"
-  }
-  dict lappend rows [$box yMin] $inst
-}
-set row_keys [lsort -integer [dict keys $rows]]
+collect_macros
 
 # Frozen macro places and orientations
 foreach inst $macros {
@@ -86,18 +58,7 @@ if {[llength $row_keys] != 6} {
 
 # A row's pins face north in MX and south in R0; channels lie between an MX row and the
 # R0 row above it
-set facing {}
-foreach key $row_keys {
-  set orientations [lsort -unique [lmap inst [dict get $rows $key] {$inst getOrient}]]
-  if {[llength $orientations] != 1 || [lindex $orientations 0] ni {R0 MX}} {
-    miss [format "row at %.2f um has orientations %s, not one of R0 and MX" [um $key] $orientations]
-  }
-  lappend facing [lindex $orientations 0]
-}
-set expected {MX R0 MX R0 MX R0}
-if {$facing ne $expected} {
-  miss "row orientations from south to north are $facing, not $expected"
-}
+check_orientations {MX R0 MX R0 MX R0}
 set channel_rows {south {0 1} spine {2 3} north {4 5}}
 foreach channel {south spine north} {
   set kinds {}
@@ -141,39 +102,8 @@ foreach starts $gap_starts {
   }
 }
 
-# Keep-outs: no cell and no row within the halo of a macro. Fill of a final layout counts
-# for the keep-outs but not for the cell area.
-set halo [expr {round($macro_halo * $dbu) - 1}]
-set cell_area 0.0
-set intruders 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set box [$inst getBBox]
-  if {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
-    set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
-  }
-  foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      incr intruders
-    }
-  }
-}
-if {$intruders > 0} {
-  miss "$intruders cells within $macro_halo um of a macro"
-}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      miss "row [$row getName] lies within the halo of [$macro getName]"
-    }
-  }
-}
+# Keep-outs, and the cell area without fill
+set cell_area [check_keep_outs]
 
 # Utilisation: 53% at placement start, lower only where the row of macros set the width
 set free_area [expr {$core_width * $core_height - $macro_area}]
@@ -203,25 +133,9 @@ set spine_high [lindex $row_keys 3]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  set pins [$bterm getBPins]
-  if {[llength $pins] != 1} {
-    miss "port $name has [llength $pins] pins"
-    continue
-  }
-  set box [lindex [[lindex $pins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-    miss "port $name is on $layer"
-  }
-  if {[$box xMin] <= [$die xMin]} {
-    set side west
-  } elseif {[$box xMax] >= [$die xMax]} {
-    set side east
-  } elseif {[$box yMin] <= [$die yMin]} {
-    set side south
-  } else {
-    set side north
-  }
+  set place [pin_side $bterm]
+  if {$place eq ""} continue
+  lassign $place side box
   if {[string match in_* $name]} {
     set want west
   } elseif {[string match out_* $name]} {
@@ -236,28 +150,7 @@ foreach bterm [$block getBTerms] {
   }
 
   # Frozen pin ranges along each edge
-  set range ""
-  foreach {patterns region} $frozen_pin_regions {
-    foreach pattern $patterns {
-      if {$range eq "" && [string match $pattern $name]} {
-        set range $region
-      }
-    }
-  }
-  if {$range eq ""} {
-    miss "port $name has no frozen range"
-    continue
-  }
-  lassign $range edge low high
-  set edge_side [dict get {left west right east bottom south top north} $edge]
-  if {$side in {west east}} {
-    set position [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  } else {
-    set position [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  }
-  if {$side ne $edge_side || $position < $low || $position > $high} {
-    miss [format "port %s at %.2f um on the %s edge lies outside its frozen range %s" $name $position $side $range]
-  }
+  check_pin_range $name $side $box $frozen_pin_regions "frozen "
 }
 
 source flow/check_layers_scan.tcl

@@ -36,7 +36,7 @@ define layout_stage
 	$(ROUTER) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 endef
 
-$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_DIR)/bnr.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILE)
+$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_DIR)/bnr.v flow/floorplan.tcl flow/floorplan_common.tcl $(FLOW_SETTINGS) $(SDC_FILE)
 	$(call layout_stage,floorplan)
 	grep -E '^(outline|channel)[: ]' $(LOG_DIR)/floorplan.log
 

@@ -12,16 +12,7 @@ if {![info exists region_boxes] || ![info exists pin_regions]} {
   error "no floorplan figures in $build_dir/regions.tcl"
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set misses {}
-proc miss {text} {
-  lappend ::misses $text
-  puts "MISS: $text"
-}
-proc um {value} {
-  expr {double($value) / $::dbu}
-}
+source flow/check_common.tcl
 
 # Outline: about 1:1, die between the specification's bounds
 set core [$block getCoreArea]
@@ -40,44 +31,13 @@ if {$die_area < 3510000 || $die_area > 3580000} {
 }
 
 # Macros: sixteen of the kit's 256x48 in eight rows of two
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-if {[llength $macros] != 16} {
-  miss "[llength $macros] macros, not 16"
-}
-set macro_area 0.0
-set rows {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  set macro_area [expr {$macro_area + [um [$box dx]] * [um [$box dy]]}]
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    miss "[$inst getName] is a [[$inst getMaster] getName]"
-  }
-  dict lappend rows [$box yMin] $inst
-}
-set row_keys [lsort -integer [dict keys $rows]]
+collect_macros
 if {[llength $row_keys] != 8} {
   miss "macros stand in [llength $row_keys] rows, not 8"
 }
 
-# From south to north the rows alternate MX (pins up) and R0 (pins down), so each channel
-# lies between an MX row and the R0 row above it
-set facing {}
-foreach key $row_keys {
-  set orientations [lsort -unique [lmap inst [dict get $rows $key] {$inst getOrient}]]
-  if {[llength $orientations] != 1 || [lindex $orientations 0] ni {R0 MX}} {
-    miss [format "row at %.2f um has orientations %s, not one of R0 and MX" [um $key] $orientations]
-  }
-  lappend facing [lindex $orientations 0]
-}
-set expected {MX R0 MX R0 MX R0 MX R0}
-if {$facing ne $expected} {
-  miss "row orientations from south to north are $facing, not $expected"
-}
+# From south to north the rows alternate MX (pins up) and R0 (pins down)
+check_orientations {MX R0 MX R0 MX R0 MX R0}
 
 # Channels D to A from south to north: the coarse macros in D, four level-0 macros in each
 # of C, B and A by index, and in every channel the level-0 macros whose index modulo 4 is 0
@@ -136,47 +96,21 @@ if {abs($gap_width - $macro_gap) > 0.5} {
   miss [format "the gap is %.2f um, not %.1f um" $gap_width $macro_gap]
 }
 
-# Keep-outs: no cell and no row within the halo of a macro, and no cell but fill in the gap
-# beside a macro. Fill counts for the halo but not for the cell area.
-set halo [expr {round($macro_halo * $dbu) - 1}]
-set cell_area 0.0
-set intruders 0
+# Keep-outs, and no cell but fill in the gap beside a macro
+set cell_area [check_keep_outs]
 set in_gap 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  set fill [regexp {^sg13g2_(fill|decap)_} [$master getName]]
-  if {!$fill} {
-    set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
-  }
   foreach macro $macros {
     set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      incr intruders
-    }
-    if {!$fill && [$box xMax] > $gap_west && [$box xMin] < $gap_east &&
-        [$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
+    if {[$box xMax] > $gap_west && [$box xMin] < $gap_east && [$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
       incr in_gap
     }
   }
 }
-if {$intruders > 0} {
-  miss "$intruders cells within $macro_halo um of a macro"
-}
 if {$in_gap > 0} {
   miss "$in_gap cells in the gap beside a macro"
-}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      miss "row [$row getName] lies within the halo of [$macro getName]"
-    }
-  }
 }
 
 # Utilisation: 53% of the core less the macros at placement start
@@ -198,47 +132,11 @@ set block_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  set pins [$bterm getBPins]
-  if {[llength $pins] != 1} {
-    miss "port $name has [llength $pins] pins"
-    continue
-  }
-  set box [lindex [[lindex $pins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-    miss "port $name is on $layer"
-  }
-  if {[$box xMin] <= [$die xMin]} {
-    set side west
-  } elseif {[$box xMax] >= [$die xMax]} {
-    set side east
-  } elseif {[$box yMin] <= [$die yMin]} {
-    set side south
-  } else {
-    set side north
-  }
-  set range ""
-  foreach {patterns region} $pin_regions {
-    foreach pattern $patterns {
-      if {$range eq "" && [string match $pattern $name]} {
-        set range $region
-      }
-    }
-  }
-  if {$range eq ""} {
-    miss "port $name has no range"
-    continue
-  }
-  lassign $range edge low high
-  set want [dict get {left west right east bottom south top north} $edge]
-  if {$side in {west east}} {
-    set position [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  } else {
-    set position [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  }
-  if {$side ne $want || $position < $low || $position > $high} {
-    miss [format "port %s at %.2f um on the %s edge lies outside its range %s" $name $position $side $range]
-  }
+  set place [pin_side $bterm]
+  if {$place eq ""} continue
+  lassign $place side box
+  set position [check_pin_range $name $side $box $pin_regions]
+  if {$position eq ""} continue
   if {$side eq "south" && [$box xMax] > $block_west && [$box xMin] < $block_east} {
     miss [format "port %s at %.2f um lies below the macros" $name $position]
   }

@@ -2,44 +2,7 @@
 
 source flow/settings.tcl
 source flow/square/regions.tcl
-
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_libraries
-read_verilog $synth_dir/$design.v
-link_design $design
-read_sdc $sdc_file
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set modules [read_hierarchy $synth_dir/$design.hierarchy.tsv]
-set db [ord::get_db]
-
-# Macros by master and module
-set level0_macros {}
-set coarse_macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] ne $sram_master} continue
-  set above [dict values [modules_above $modules [$inst getName]]]
-  if {"bnr_level0" in $above} {
-    lappend level0_macros [$inst getName]
-  } elseif {"bnr_coarse" in $above} {
-    lappend coarse_macros [$inst getName]
-  } else {
-    error "macro [$inst getName] lies in neither the level-0 bank nor the coarse bank"
-  }
-}
-set level0_macros [lsort -dictionary $level0_macros]
-set coarse_macros [lsort -dictionary $coarse_macros]
-if {[llength $level0_macros] != 12 || [llength $coarse_macros] != 4} {
-  error "expected 12 level-0 and 4 coarse macros, found [llength $level0_macros] and [llength $coarse_macros]"
-}
-set sram [$db findMaster $sram_master]
-set macro_width [expr {double([$sram getWidth]) / $dbu}]
-set macro_height [expr {double([$sram getHeight]) / $dbu}]
+source flow/floorplan_common.tcl
 
 # Macros of each channel, by level-0 index or in channel D
 set macro_channel {}
@@ -203,68 +166,9 @@ if {$placed != 16} {
 # rows that stand back to back
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The flops that drive a macro's inputs and those that capture its read data (behind at
-# most one gate, such as a load enable) are fenced into a strip along its pin edge: the
-# read leaves about 1.1 ns of the cycle, which a wire across the channel would use up.
-set fence_utilisation 0.6
-proc is_flop {inst} {
-  expr {[scan_twin [[$inst getMaster] getName]] ne ""}
-}
-proc macro_neighbours {macro} {
-  set found {}
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 5} continue
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {$inst eq $macro} continue
-      if {[$iterm getIoType] eq "INPUT"} {
-        if {[$other getIoType] eq "OUTPUT" && [is_flop $inst]} {
-          lappend found $inst
-        }
-      } elseif {[is_flop $inst]} {
-        lappend found $inst
-      } else {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-          foreach load [[$output getNet] getITerms] {
-            if {[$load getIoType] eq "INPUT" && [is_flop [$load getInst]]} {
-              lappend found $inst [$load getInst]
-            }
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
+# Fences of the flops at each macro's pin edge
 foreach macro [lsort -dictionary [dict keys $macro_channel]] {
-  set inst [$block findInst $macro]
-  set cells [macro_neighbours $inst]
-  set area 0.0
-  foreach cell $cells {
-    set area [expr {$area + [cell_area_um2 $cell]}]
-  }
-  set box [$inst getBBox]
-  set rows [expr {max(2, int(ceil($area / ($macro_width * $fence_utilisation) / $row_height)))}]
-  set depth [expr {round($rows * $row_height * $dbu)}]
-  set gap [expr {round($macro_halo * $dbu)}]
-  if {[$inst getOrient] eq "R0"} {
-    set low [expr {[$box yMin] - $gap - $depth}]
-    set high [expr {[$box yMin] - $gap}]
-  } else {
-    set low [expr {[$box yMax] + $gap}]
-    set high [expr {[$box yMax] + $gap + $depth}]
-  }
-  set fence_name "fence_[llength [$block getRegions]]"
-  set fence [odb::dbRegion_create $block $fence_name]
-  $fence setRegionType EXCLUSIVE
-  odb::dbBox_create $fence [$box xMin] $low [$box xMax] $high
-  set group [odb::dbGroup_create $fence $fence_name]
-  foreach cell $cells {
-    $group addInst $cell
-  }
-  puts [format "fence %s: %d cells, %.0f um2, %d rows" [plain_name $macro] [llength $cells] $area $rows]
+  fence_macro $macro
 }
 
 # North-south wires cross the macro rows only in the central gap, on Metal2 and Metal4, so
@@ -318,18 +222,6 @@ set region_boxes [dict create \
 # Pins: stream in on the west edge beside channel B, whose level-0 bank it feeds first;
 # stream out on the east edge beside channel C, between the bank's G0 and the coarse E1;
 # ring, clocks, resets and scan on the south edge below the two columns
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return [lsort -dictionary $names]
-}
 set channel_b [list [expr {[dict get $row_y 4] + $macro_height + $macro_halo}] [expr {[dict get $row_y 3] - $macro_halo}]]
 set channel_c [list [expr {[dict get $row_y 6] + $macro_height + $macro_halo}] [expr {[dict get $row_y 5] - $macro_halo}]]
 set pin_regions [list \

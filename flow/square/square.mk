@@ -8,7 +8,7 @@ SQUARE_LAYOUT = $(SQUARE_DIR)/layout
 SQUARE_FINAL = $(SQUARE_DIR)/final
 SQUARE_LOGS = $(SQUARE_DIR)/logs
 SQUARE_SETTINGS = flow/square/settings.tcl
-SQUARE_SCRIPTS = $(FLOW_SETTINGS) $(SQUARE_SETTINGS) flow/square/regions.tcl
+SQUARE_SCRIPTS = $(FLOW_SETTINGS) $(SQUARE_SETTINGS) flow/square/regions.tcl flow/floorplan_common.tcl
 
 .PHONY: square square-synth square-floorplan square-place square-groute square-placed-timing \
         square-check-floorplan square-early square-picture
@@ -55,7 +55,7 @@ $(SQUARE_LAYOUT)/6_detailed_place.function.v: $(SQUARE_LAYOUT)/6_detailed_place.
 $(SQUARE_LAYOUT)/7_global_route.odb: $(SQUARE_LAYOUT)/6_detailed_place.odb flow/global_route.tcl
 	$(call square_stage,global_route,flow/global_route.tcl)
 
-$(SQUARE_LAYOUT)/placed_timing.txt: $(SQUARE_LAYOUT)/6_detailed_place.odb flow/square/report_placed.tcl
+$(SQUARE_LAYOUT)/placed_timing.txt: $(SQUARE_LAYOUT)/6_detailed_place.odb flow/square/report_placed.tcl flow/placed_summary.tcl
 	$(call square_stage,placed_timing,flow/square/report_placed.tcl)
 
 square-synth: $(SQUARE_SYNTH)/bnr.v
@@ -102,7 +102,7 @@ square: $(SQUARE_FINAL)/bnr.gds $(SQUARE_FINAL)/bnr.function.v
 
 # Floorplan and scan targets of the square, on its placed DEF or on CHECK_DEF
 SQUARE_CHECK_LOG ?= $(SQUARE_LOGS)/check_floorplan.log
-square-check-floorplan: $(SQUARE_LAYOUT)/6_detailed_place.odb flow/square/check_floorplan.tcl flow/check_layers_scan.tcl
+square-check-floorplan: $(SQUARE_LAYOUT)/6_detailed_place.odb flow/square/check_floorplan.tcl flow/check_common.tcl flow/check_layers_scan.tcl
 	BUILD_DIR=$(SQUARE_LAYOUT) SYNTH_DIR=$(SQUARE_SYNTH) LAYOUT_VARIANT_SETTINGS=$(SQUARE_SETTINGS) \
 	  $(ROUTER) flow/square/check_floorplan.tcl 2>&1 | tee $(SQUARE_CHECK_LOG) | \
 	  grep -E '^(MISS|floorplan check|scan chain|channel|utilisation|core|die|gap)'; exit $${PIPESTATUS[0]}
