@@ -121,13 +121,13 @@ the schedule before the RTL was frozen:
      - severity
      - fix
      - covered by
-   * - S1
+   * - C1
      - the plan's window for G2(0) in periods 6 and 7 meets the previous
        stripe's last window when stripes follow back to back
      - high
      - G2(0) is made in window 0 together with B1(0)
      - cycle-level check across boundaries; bench runs workload and stripe_ends
-   * - S2
+   * - C2
      - releasing an R1 slot when its last reading row starts lets a G1 row of a
        stripe that starts an odd number of periods later overwrite it
      - high
@@ -440,3 +440,61 @@ covered is held back, so its third item is not listed here.
      - the equivalence checker's proofs of the golden netlist and of each
        revision B against it and against the patched RTL (run 15); sign-off's
        equiv and rtl checks of each revision B (run 16)
+
+The plan of the square derivative was read in the same way after release
+1.2, and three items were settled before its first script. Its runs are
+recorded as runs 18 and 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - the base's floorplan assigns cells to channels by instance name, and
+       synthesized gates have flat names (such as _064301_), so they fall to
+       the default channel: the base's north channel area (197,401 um2) is
+       its 3,108 flops as scan flops within 43 um2, and the spine's is its
+       flops plus every unnamed gate (364,448 um2); the square has no
+       catch-all region, so channel D sized on its flops alone would place at
+       about 80% against a 60% plan
+     - high
+     - a region's area counts its logic: each gate goes with the register,
+       macro or port that its output reaches first (a breadth-first walk of
+       the fan-in cones); planned and placed area are compared per region
+       after the first placement; the specification's channel table of the
+       base now says what its figures count
+     - run 18: planned and placed area of the six regions, first cut and
+       final floorplan (for example channel D 352,600 um2 planned and
+       371,928 placed, 65.1% of its rows)
+   * - S2
+     - a centred macro block leaves two columns of about 249.5 x 1863.5 um,
+       while the east column's units (coring shadow and active settings,
+       lookups, coring lines, output) fill about 65% of it and the west
+       column's about 12%
+     - medium
+     - columns sized from their own content at one utilisation, so the macro
+       block stands off centre (west 307.20 um, east 231.28 um), with the
+       bilateral and its settings in the west column; the coring shadow was
+       first placed in channel A but stays with its active copies in the east
+       column, where the placer kept it
+     - run 18: per-region utilisation at the first placement (columns 68.8%
+       and 69.6% placed) and the congestion map at global route (overflow
+       from 1,984 to 43)
+   * - S3
+     - expand's lane registers load straight from the coarse bank's read-data
+       mux, the base's worst path at 7.30 ns (+0.33 ns), with 1x cells
+       driving 67 to 190 fF; with the bank squeezed between the columns and
+       expand in the east column, the wires grow by 750 to 1,340 um and the
+       path by 0.3 to 1 ns
+     - medium
+     - expand and its window stay in channel D beside the bank, the bilateral
+       takes the west column so that D stays at 433 um, and the read-data and
+       lane-mux drivers get stronger sizes or 4x buffers before the main
+       repair (52 sized, 112 buffered)
+     - run 19: on extracted wires at the slow corner the lane registers' worst path has
+       +1.90 ns of slack at 7.30 ns (+1.51 ns before the stronger drivers)

@@ -23,6 +23,10 @@ cycles, which gives 105 fps at 132 MHz, 109 fps at 137 MHz and 120 fps at
 150 MHz. The 137 MHz grade serves the 108 fps sensor mode, and the 150 MHz
 grade a 120 fps part.
 
+Release 1.3 adds the square derivative, bnr_square, for a square slot at
+137 MHz (see Square derivative below); the three grades of revision B are
+unchanged.
+
 For a top that used release 1.0 or 1.1, nothing changes at the ports: pins,
 pin order, port budgets, latency and throughput are the same. The timing
 views are new, since three cells were added and six nets routed again, so
@@ -429,3 +433,63 @@ stream outputs and a minimum core period of 6.589 ns, against 1.458 to
 2.450 ns and 6.969 ns for the base. A top built for the grade must
 take the grade's views, not the base's, because the added buffers change the
 arcs of the ports that they touch.
+
+Square derivative
+-----------------
+
+The square derivative, bnr_square, has revision B's function, ports, clocks,
+modes, port budgets in ns, latency and throughput, at a core clock of
+137 MHz (7.30 ns). It is a layout of its own (specification, section Square
+derivative), so a top takes it with its own views and pin places; nothing of
+the other revisions' views or pin order carries over.
+
+.. list-table:: What differs for a top
+   :header-rows: 1
+
+   * - item
+     - bnr_b, bnr_eco_b, bnr_150_b
+     - bnr_square
+   * - die
+     - 2373.12 x 1496.88 um (3,552,276 um2)
+     - 1881.60 x 1882.44 um (3,541,999 um2), core inset 10.08 um west and
+       east and 11.34 um south and north
+   * - stream in, west edge, Metal3
+     - 648 to 983 um from the south edge
+     - 1175.84 to 1396.16 um
+   * - stream out, east edge, Metal3
+     - 648 to 983 um
+     - 839.42 to 900.98 um
+   * - ring, ring_clk and resets, south edge, Metal2
+     - 818 to 878 um from the west edge
+     - 20.08 to 307.28 um
+   * - core_clk and scan, south edge, Metal2
+     - 1495 to 1575 um
+     - 1650.24 to 1861.52 um
+   * - supply straps, TopMetal2, 2.2 um at a 75.6 um pitch
+     - 19 VDD and 20 VSS
+     - 24 VDD (68.04 to 1806.84 um) and 25 VSS (30.24 to 1844.64 um)
+   * - views
+     - make handoff, build/handoff/bnr_b and the others
+     - make handoff-square, build/handoff/bnr_square
+   * - pin order
+     - Serrana-BNR pin order
+     - Serrana-BNR square derivative pin order
+
+Every edge pin lies beside the logic that takes it and below no macro, and
+the north edge has no pin. The supply straps follow the same rule as the
+base's: VSS a quarter pitch above the core's lower edge and VDD half a pitch
+above each VSS strap, with TopMetal1 straps north to south under them. The
+LEF abstract closes Metal1 to Metal5 and TopMetal1 over 99.9% of the core, as
+for the other revisions.
+
+The square's slow view gives clock-to-output arcs of 1.418 to 1.590 ns on the
+stream outputs and a minimum core period of 6.171 ns, from its own clock tree
+(make handoff-square, read back into a timing session with setup +1.129 ns at
+the slow corner and hold +0.146 and +0.072 ns at the slow and fast corners).
+
+On the testbench's workload at the typical corner the square takes 108.41 mW
+at 137 MHz. Sign-off, feeding each rail over its TopMetal2 straps, measured a
+static drop of 0.23% (2.71 mV) on VDD and 0.17% (2.01 mV) on VSS (run 19), so
+the levels above have 2.77% up to those straps, as for the other revisions.
+Each strap is 1861 um long, so the hand estimate for feeding it from both
+ends is about 6 mV at its middle at the square's 90 mA over 24 straps.

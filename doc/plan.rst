@@ -703,14 +703,15 @@ which leaves 52.8%). That is wider
 than a row of three macros with two gaps (2049.4 um, 2069.4 um with the edge
 space), so the rows are centred and leave columns of logic at both edges.
 
-Channel heights come from each channel's own cell area, not an even split,
-so that every channel starts near the same utilisation:
+Channel heights come from the cell area that the floorplan stage assigns to
+each channel by instance name, not from an even split, so that every channel
+starts near the same utilisation of its assigned area:
 
 .. list-table::
    :header-rows: 1
 
    * - channel
-     - cell area (um2)
+     - cell area assigned by name (um2)
      - height (um)
      - starting utilisation
    * - north
@@ -725,6 +726,15 @@ so that every channel starts near the same utilisation:
      - 482,990
      - 240.36
      - 59.6%
+
+Synthesized gates have flat names (such as ``_064301_``), so by name nearly
+all of them fall to the default channel, the spine (review item S1). The north figure is
+therefore the north channel's flops alone as scan flops (197,358 um2 of
+flops, within 43 um2), the south figure is the south channel's flops and the
+few gates named in its units, and the spine figure is its own flops and
+every unnamed gate of the block (364,448 um2 of them). The north and south
+heights thus follow their flops, not their logic, and the figures stay as
+frozen with the base.
 
 The channels start above 53% because the gaps, the east slots of rows 5 and 6
 and the edge columns count as core but hold few cells. About 640 nets cross
@@ -1169,3 +1179,202 @@ most 3% of the base's 66,856 cells (2,005) touched, no cell moved more than
 SRAM inputs and at the flops may not fall below the released revision's
 figures at either corner, and every net whose connections change must reach
 one of the new cells.
+
+Square derivative
+-----------------
+
+The square derivative, bnr_square, is revision B's function laid out afresh
+for a chip that gives the block a square slot. It is a new implementation
+from RTL to GDS at 137 MHz (7.30 ns), with no ECO rounds, and every target of
+the base stands except the clock and the outline: setup uncertainty is 3% of
+the period (0.219 ns), the port budgets and pin sides are the base's in ns,
+and the die lies between 3,510,000 and 3,580,000 um2 at an aspect of 0.95 to
+1.05. Ports, clocks, modes, latency (10W + 81) and throughput are revision
+B's. The released revisions, their scripts and their final DEFs do not
+change; the square's settings (flow/square/settings.tcl) are read over the
+base's by every stage that the two share.
+
+Outline
+~~~~~~~
+
+Synthesis of the patched RTL at 7.30 ns gives 55,535 cells. At placement
+start, with every flop as its scan twin and the synthesis buffers left out,
+the cells take 1,235,788 um2, so the core is
+1,133,598 + 1,235,788 / 0.53 = 3,465,273 um2, which is
+1861.44 x 1859.76 um on the site and row grids (53.1%). With the base's
+core inset the die is 1881.60 x 1882.44 um, 3,541,999 um2. A row of three
+macros with two gaps (2049 um) does not fit that width, so the macros stand
+two to a row with one central gap of 130 um, in eight rows that face four
+west-east channels, A (north) to D (south). The macro block is
+2 x 596.48 + 130 = 1322.96 um wide, and the rest of the width goes to a west
+and an east column of logic over the whole height.
+
+.. list-table:: Rows from north to south
+   :header-rows: 1
+
+   * - rows
+     - macros
+     - orientation
+   * - 1 and 2, around channel A
+     - level-0 macros 0 and 1 (west), 6 and 7 (east)
+     - R0 (pins down), MX (pins up)
+   * - 3 and 4, around channel B
+     - level-0 macros 8 and 9 (west), 2 and 3 (east)
+     - R0, MX
+   * - 5 and 6, around channel C
+     - level-0 macros 4 and 5 (west), 10 and 11 (east)
+     - R0, MX
+   * - 7 and 8, around channel D
+     - coarse macros 0 and 2 (west), 1 and 3 (east)
+     - R0, MX
+
+Rows 2 and 3, 4 and 5, and 6 and 7 stand back to back, 20 um apart. A
+level-0 macro goes to channel (index / 2) mod 3, so any four consecutive
+rows of the reduce use at most two macros of one channel. Within a channel,
+macros whose index modulo 4 is 0 or 1 take the west slots. Synthesis ORs the
+read data of neighbouring macros (0 with 1, 2 with 3) for the output select,
+and each reduce lane takes every fourth macro, so this way the lanes and the
+pairs of each half close before they meet in channel B.
+
+Regions
+~~~~~~~
+
+Each region is sized from its own cells at one utilisation. Synthesized
+gates have flat names, so the floorplan stage gives each gate to the
+register, macro or output port that its output reaches first, walking the
+fan-in cones back from every data input level by level. A cone of logic thus
+goes with the stage that captures it, and only 18 um2 of cells reach
+nothing. Flops and macros go by unit: the level-0 bank, its reduce and
+control to channel B (a macro's capture and input flops to the macro's
+channel), the coarse bank, write buffers, level-2 reduce, window and expand
+to channel D, the bilateral with its settings and its D1 feed to the west
+column, coring with its lookups, its active settings and its shadow to the
+east column, and the input, black levels, line scheduler, ring control and
+resets to the west column.
+
+.. list-table:: Regions of the square at placement start
+   :header-rows: 1
+
+   * - region
+     - cells (um2)
+     - size (um)
+     - planned utilisation of its rows
+   * - west column
+     - 405,869
+     - 307.20 wide
+     - 73.5%
+   * - east column
+     - 302,607
+     - 231.28 wide
+     - 73.5%
+   * - channel A
+     - 15,497
+     - 79.38 high
+     - 19.7%
+   * - channel B
+     - 143,793
+     - 238.14 high
+     - 49.8%
+   * - channel C
+     - 15,404
+     - 79.38 high
+     - 19.6%
+   * - channel D
+     - 352,600
+     - 432.62 high
+     - 64.6%
+
+The columns share the width that the macro block leaves (538.48 um less the
+10 um halos) in proportion to their cells. The channels share the height that
+the eight rows, the three 20 um spaces and the 10 um edge spaces leave
+(829.52 um) by their cells, with two floors. A channel holds at least the
+fences along both of its macro rows and 16 rows between its halos
+(79.38 um), which binds A and C. Channel B is the level-0 hub: the four
+lanes, the taps and the output select meet there, and about 610 nets cross
+its middle from west to east. Metal3 and Metal5 give 3.2 tracks per um of
+height after the routing adjustments, and the channel's own cells take about
+a fifth of them, so B stands at least 610 / 3.2 / 0.8 = 238 um high. Channel
+D takes the rest.
+
+The columns plan above the channels because the coring, its tables and its
+lookups belong beside each other and the output, and the bilateral beside
+its settings. The placer moves some of their cells into the ends of A, C and
+D, which lie next to the columns. Planned and placed cell area by region
+after the first placement of this floorplan (run 18):
+
+.. list-table:: Planned and placed cell area
+   :header-rows: 1
+
+   * - region
+     - planned (um2)
+     - placed (um2)
+     - placed utilisation of its rows
+   * - west column
+     - 405,869
+     - 385,469
+     - 68.8%
+   * - east column
+     - 302,607
+     - 291,032
+     - 69.6%
+   * - channel A
+     - 15,497
+     - 34,020
+     - 33.6%
+   * - channel B
+     - 143,793
+     - 182,253
+     - 57.7%
+   * - channel C
+     - 15,404
+     - 43,344
+     - 41.0%
+   * - channel D
+     - 352,600
+     - 371,928
+     - 65.1%
+
+Departures from the first cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first cut of the plan placed the coring shadow in channel A, took the
+level-0 macros in index order within each channel, and gave every channel
+its height from its cells alone. Its global route overflowed by 1,984 (run
+18). Four changes followed from the reports, each with its reason:
+
+- The gap between the macro columns carries the level-0 bank's read data,
+  write data and addresses between channels A, B and C, about 370 nets across
+  each pair of back-to-back rows. It holds no cells, so Metal2 there needs no
+  room for pin access, and global routing keeps Metal2 at Metal4's share
+  (0.15) in the gap's strips and at the base's 0.65 elsewhere.
+- The level-0 macros stand west or east by index modulo 4, as above. In
+  index order, the output select's pairs and every lane crossed the middle of
+  channel B.
+- The coring shadow is planned in the east column. The placer kept it beside
+  the active copies that load from it, 1,056 wires, and only 2,310 um2 of its
+  76,640 um2 landed in channel A, which took the bilateral's cells instead.
+  A and C fall to their floor.
+- Channel B has the floor derived above. At 189 to 200 um it overflowed on
+  Metal3 and Metal5 in its middle.
+
+The bilateral with its settings and D1 feed stands in the west column, as
+the plan allows, so that channel D stays at 433 um. Expand and its window
+stay in D beside the bank, and before the clock tree stage's repair every
+combinational cell between the bank's read-data registers and expand's lane
+registers, and every buffer of the capture_hit trees, whose output slew is
+over 0.5 ns at the slow corner takes a stronger size up to 4x or a 4x buffer
+(review item S3).
+
+Pins, power and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stream in lies on the west edge beside channel B (1175.84 to 1396.16 um),
+whose level-0 bank it feeds first, and stream out on the east edge beside
+channel C (839.42 to 900.98 um), between the bank's G0 and the coarse E1.
+The ring, ring_clk and the resets lie on the south edge below the west
+column (20.08 to 307.28 um), and core_clk and the scan ports below the east
+column (1650.24 to 1861.52 um), never below a macro. The power grid is the
+base's: TopMetal1 and TopMetal2 straps over the core and Metal5 stripes over
+every macro's supply pins. The clock trees are built by the base's stage,
+with the macros balanced with their capture flops. The pin order is in the
+square derivative's pin order table.

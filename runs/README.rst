@@ -5,7 +5,8 @@ Every run that decided something has a record here, and the ECO rounds have a
 log of their own (`ECO rounds <eco_rounds.rst>`_). Figures are at the slow
 corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty unless a
 record says otherwise. WNS and TNS are setup figures in ns at 7.575 ns, with
-the 7.30 ns figure in brackets; the 150 MHz grade's are at 6.66 ns. Hold is not judged before the clock tree.
+the 7.30 ns figure in brackets; the 150 MHz grade's are at 6.66 ns and the
+square derivative's at 7.30 ns. Hold is not judged before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,21 @@ the 7.30 ns figure in brackets; the 150 MHz grade's are at 6.66 ns. Hold is not 
      - n/a
      - 0
      - 1,359,503 (1,366,305), 1,361,088
+   * - `18 square floorplan <18_square_floorplan.rst>`_
+     - 8f36f68
+     - square derivative: six global route trials of the floorplan
+     - +0.348 first cut, +0.206 final (placed, at 7.30)
+     - 0
+     - not judged
+     - 1,984 first cut, 43 final
+     - n/a
+     - 1,308,046 placed
+   * - `19 square signed off <19_square_signoff.rst>`_
+     - 62af77f
+     - square derivative, routed GDS, SIGNOFF PASS, recorded
+     - +1.193 at 7.30
+     - 0
+     - +0.135 slow, +0.066 fast
+     - 50 at global route, 0 after detailed route
+     - 0
+     - 1,358,320

@@ -117,3 +117,22 @@ bnr_eco_b,setup_slack_ns,0.338688
 bnr_eco_b,synth_cells,55154
 bnr_eco_b,timed_endpoints,62018
 bnr_eco_b,wire_length_um,4.79127e+06
+bnr_square,bench_cycles,35592
+bnr_square,bench_latency_slack_cycles,303
+bnr_square,bench_quads_per_cycle,1
+bnr_square,bench_traffic_end_ns,256252
+bnr_square,bench_traffic_start_ns,65926.3
+bnr_square,cell_area_um2,1.35832e+06
+bnr_square,core_area_um2,3.46183e+06
+bnr_square,die_area_um2,3.542e+06
+bnr_square,excepted_endpoints,11920
+bnr_square,exceptions,13
+bnr_square,frame_rate_fps,109.589
+bnr_square,hold_slack_ns,0.065923
+bnr_square,max_delays_ns,126.6
+bnr_square,period_ns,7.3
+bnr_square,power_mw,108.413
+bnr_square,setup_slack_ns,1.19262
+bnr_square,synth_cells,55519
+bnr_square,timed_endpoints,62018
+bnr_square,wire_length_um,4.09632e+06
