@@ -1,12 +1,24 @@
 Releases and released revisions
 ===============================
 
-The block has had three releases. Release 1.2 ships revision B of the three
-speed grades, and releases 1.0 and 1.1 stay as the records of the base, the
-ECO revision and the 150 MHz grade that they shipped.
+The block has had four releases. Release 1.3 ships revision B of the three
+speed grades and the square derivative, release 1.2 shipped revision B alone,
+and releases 1.0 and 1.1 stay as the records of the base, the ECO revision
+and the 150 MHz grade that they shipped.
 
 Releases
 --------
+
+Release 1.3 is commit 8437b27. It ships revision B of the three speed grades
+and the square derivative bnr_square. From a clean checkout of it,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the released databases with
+their DEF hashes, made revision B of each and the square, passed the own
+checks of all four, and ran ``signoff run`` with ``--release`` on
+``signoff/bnr_b.toml``, ``signoff/bnr_eco_b.toml``, ``signoff/bnr_150_b.toml``
+and ``signoff/bnr_square.toml``. All four ended in **SIGNOFF PASS** (run 20),
+in 56 minutes on 15 cores, and every final DEF of the build equals its
+earlier one byte for byte. ``make handoff`` wrote and read back the views of
+the four databases.
 
 Release 1.2 is commit 0a25474, and it ships revision B of all three speed
 grades. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``

@@ -191,3 +191,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - 50 at global route, 0 after detailed route
      - 0
      - 1,358,320
+   * - `20 release 1.3 <20_release.rst>`_
+     - 8437b27
+     - three revisions B and the square, SIGNOFF PASS with --release
+     - +0.613 (+0.339), +0.117 at 6.66; square +1.193 at 7.30
+     - 0
+     - +0.043 fast (+0.102), +0.065; square +0.066
+     - n/a
+     - 0
+     - 1,359,503 (1,366,305), 1,361,088; square 1,358,320
