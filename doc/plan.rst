@@ -1346,7 +1346,11 @@ its height from its cells alone. Its global route overflowed by 1,984 (run
   write data and addresses between channels A, B and C, about 370 nets across
   each pair of back-to-back rows. It holds no cells, so Metal2 there needs no
   room for pin access, and global routing keeps Metal2 at Metal4's share
-  (0.15) in the gap's strips and at the base's 0.65 elsewhere.
+  (0.15) in the gap's strips and at the base's 0.65 elsewhere. At 130 um the
+  gap has 271 tracks on each of Metal2 and Metal4 at the 0.48 um pitch, so it
+  now offers 2 x 271 x 0.85 = 460 tracks for those 370 nets, where the base's
+  share on Metal2 left 325. The gap keeps the base's width, since a wider one
+  would come out of the columns, which already plan at 73.5%.
 - The level-0 macros stand west or east by index modulo 4, as above. In
   index order, the output select's pairs and every lane crossed the middle of
   channel B.

@@ -183,8 +183,8 @@ check, the equivalence of the synthesized and placed netlists with the RTL,
 the scan flush, the reset check and the early sign-off on the placed DEF, and
 for the square derivative its synthesis and placement, its floorplan check
 (with a broken copy that must fail), the equivalence of its placed netlist
-with the patched RTL and its early sign-off. It took six minutes on 15
-cores. Other targets:
+with the patched RTL and its early sign-off. It took about seven minutes on
+15 cores. Other targets:
 
 | target | what it builds |
 |---|---|
