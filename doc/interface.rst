@@ -177,7 +177,8 @@ samples after in_eos that does not start the next stripe. Each frozen edge
 gives one cycle with out_valid at 0, so the output stripe shows the input's
 gaps, delayed. A gap-free stripe followed at once by the next leaves
 gap-free, within 12W + 24 cycles. out_valid is 0 between stripes and in
-reset.
+reset. Revision R's coring has one more stage, so there each quad leaves
+10W + 82 cycles after its input quad, by the same rule.
 
 Settings ring
 -------------
@@ -425,6 +426,38 @@ in last and sits next to ring_in. Every field resets to 0, and slope is signed.
    "1611:1600", "breakpoint(3, 7)", 12
    "1623:1612", "base(3, 7)", 12
    "1631:1624", "slope(3, 7)", 8
+
+Retain fields of revision R
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision R (bnr_retain) appends four retain fields after the last coring
+field, so its map is 624 + 128S bits long, 1,648 as built, and every field
+above keeps its bit. The shadow chain has 1,648 flops: 1,648 shifts load the
+map and 1,648 more bring it out at ring_out, bit 0 first. A host that loads
+only the 1,632 bits of the earlier revisions leaves the first 16 bits of its
+image in the retain fields and every other field 16 bits off, so the map
+length must follow the revision.
+
+.. csv-table:: Retain fields of revision R
+   :header: "bits", "field", "width"
+   :widths: 20 50 30
+
+   "1635:1632", "retain(0)", 4
+   "1639:1636", "retain(1)", 4
+   "1643:1640", "retain(2)", 4
+   "1647:1644", "retain(3)", 4
+
+retain(p) is unsigned, in units of 1/16, and resets to 0. It gives back a
+share of the detail that coring removes on plane p (Serrana-BNR
+specification, section Revision R), and 0 gives revision B's output. The
+retain fields belong to the coring's group: they are copied at the coring's
+boundary together with the gains and profiles, so a stripe uses one value
+of every coring field. When an update targets the next stripe of a
+gap-free pair, the last quads of the old stripe are still in the coring as
+the copy lands, and they leave with the old retain. The first quad of the
+new stripe and every later one leave with the new retain. A pause at the
+boundary moves the copy to the next edge that advances and changes nothing
+in the output.
 
 Ports in reset
 --------------

@@ -1382,3 +1382,162 @@ base's: TopMetal1 and TopMetal2 straps over the core and Metal5 stripes over
 every macro's supply pins. The clock trees are built by the base's stage,
 with the macros balanced with their capture flops. The pin order is in the
 square derivative's pin order table.
+
+Revision R
+----------
+
+Revision R adds per-plane detail retention to the 132 MHz product. Strong
+coring at high gain flattens fine texture together with the noise, so each
+plane gets a setting that gives back a fraction of the detail that the
+level-0 coring removes. The revision is bnr_retain, made from revision B's
+final base database (bnr_b) by a scripted functional ECO, and it is signed
+off at 7.575 ns with every target of the base. Ports, pins, outline,
+throughput and port budgets are the base's. The map grows by 16 bits and
+the latency by one cycle.
+
+Function
+~~~~~~~~
+
+Each plane p has a 4-bit unsigned setting retain(p) in units of 1/16, from
+0 to 15, reset 0. With d = G0 - E1 and t the plane's coring threshold as in
+Noise profile and coring::
+
+    m    = min(|d|, t)
+    kept = (m * retain(p) + 8) >> 4
+    out  = E1 + sign(d) * (max(|d| - t, 0) + kept)
+
+m is the part of the detail that coring removes, and kept is its retained
+share, rounded half up. Since kept <= m, the output still lies between E1
+and G0 and needs no clamp. retain(p) = 0 gives revision B's function
+exactly, so every case of the released bench is still valid with the retain
+fields at 0. The threshold can exceed 12 bits (up to 4095 x 255 / 16), so m
+is taken against t saturated to 4095, and a threshold of 4096 or more gives
+m = |d|.
+
+Two samples of one plane with t = 40 show the three usual settings. In the
+first the detail is inside the threshold (E1 = 970, G0 = 1000, d = 30, so
+m = 30), and in the second it is outside (E1 = 1000, G0 = 900, d = -100, so
+m = 40 and revision B's output is 940).
+
+.. list-table:: Worked example, t = 40
+   :header-rows: 1
+
+   * - retain
+     - kept, d = 30
+     - out, d = 30
+     - kept, d = -100
+     - out, d = -100
+   * - 0
+     - 0
+     - 970
+     - 0
+     - 940
+   * - 8
+     - (240 + 8) >> 4 = 15
+     - 985
+     - (320 + 8) >> 4 = 20
+     - 920
+   * - 15
+     - (450 + 8) >> 4 = 28
+     - 998
+     - (600 + 8) >> 4 = 38
+     - 902
+
+Settings and copy timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four retain fields join the coring group at the end of the map (bits
+1632 + 4p to 1635 + 4p at NOISE_SEGMENTS = 8), so every released field keeps
+its bit. The map is 624 + 128 x NOISE_SEGMENTS bits, 1,648 as built, and the
+shadow chain has 16 more flops at its ring_in end. The retain fields are
+copied with the gains and profiles: at the coring's boundary of the target
+stripe, only at an edge that advances (as in revision B), or at once while
+the block is idle. Their active flops belong to the coring group's active
+copy and are clocked by its clock gate. A ring reset clears the shadow
+fields and a core reset the active ones, as for every other field.
+
+The lookups read the coring settings in one stage, two cycles after a quad
+enters the coring, but the retained detail is formed six cycles later. At a
+gap-free stripe boundary the coring holds quads of both stripes, and the
+copy lands while the last quads of the old stripe are still in the lookups.
+Each quad therefore samples retain(p) in the same stage and at the same
+edge as its lookup samples gain and profile, and the value travels with the
+quad. Every quad uses the retain of the settings set that gave its
+threshold, so a stripe never mixes two sets.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The coring's last stage, from the threshold and magnitude registers to the
+output registers, has about 6.6 ns of logic time at 7.575 ns after the
+flop's clock-to-output (0.40 ns), setup (0.34 ns) and the setup
+uncertainty, or about 26 levels at 0.25 ns a level. The minimum, a 12 x 4
+product with its rounding and a 12-bit add come to about 35 levels, so the
+revision adds one schedule-clock stage before the output registers and splits
+the arithmetic across the two stages.
+
+.. list-table:: Coring stages of revision R
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - logic into the next stage
+   * - line 1 and 2
+     - E1 and G0 lines, boundary flag
+     - lookups read the settings, retain(p) is sampled
+   * - lookup 1 to 5
+     - lookup stages, retain line
+     - segment select, sigma, threshold
+   * - threshold
+     - threshold, magnitude, sign, retain line
+     - revision B's soft threshold (the base value), min of magnitude and
+       saturated threshold
+   * - retain (new)
+     - base value, m, sign, retain
+     - one sum and shift
+   * - output
+     - out_quad and markers (free clock)
+     -
+
+The base value is revision B's output, G0 - t or G0 + t when |d| > t and E1
+otherwise. The output stage forms::
+
+    out = (16 x base + m x retain + 8) >> 4     for d >= 0
+    out = (16 x base - m x retain + 7) >> 4     for d < 0
+
+which equals base + kept and base - kept exactly, since
+ceil((x - 7) / 16) = floor((x + 8) / 16) for every integer x. The sum is
+one carry-save tree of the four partial products and the base, and one
+adder, about 20 levels. The threshold stage keeps revision B's compare and
+adder beside a 12-bit compare and select, also about 20.
+
+A quad reaches the output registers one cycle later than in revision B, so
+revision R's latency is 10W + 82 cycles gap-free, against the bound of
+12W + 24. The bench's latency slack at W = 128 falls from 303 to 302 cycles.
+The output registers stay the free-clock port registers, so out_valid and
+the markers keep their meaning, and throughput is unchanged.
+
+Netlist and layout
+~~~~~~~~~~~~~~~~~~
+
+Revision R's golden netlist is revision B's golden netlist with the new
+cells spliced in by a script. The changed registers' fan-in cones are taken
+from a small synthesis of the patched coring, cut at registers and the
+unit's inputs, and connected by register and net name. The equivalence
+checker proves the result equal to the patched RTL, and it is files.synth
+of bnr_retain, so sign-off's equivalence check compares two netlists that
+differ only by the layout's buffers and sizes.
+
+The layout round on bnr_b's final database places the new cells in free
+sites beside their fan-in and fan-out with every existing cell fixed, and
+routes only new and changed nets. The new flops are scan flops. The 16
+shadow flops join the ring-clock chain, and the core-clock flops are spread
+over the seven core-clock chains so that these stay within one flop of each
+other, with the new links through the east end. Each new flop joins a leaf
+of its own clock that has at most seven sinks, or a new leaf buffer beside
+an existing leaf, driven from that leaf's input net, so that the kit's
+fanout limit of 8 and the clock pin slew limit hold. No existing clock-tree
+cell changes or moves. The round is limited as revision B's: at most 2,005
+instances touched against the released base (revision B's three included),
+no existing cell moved more than 20 um, and no macro, pin or supply wire
+changed.
