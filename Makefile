@@ -17,6 +17,7 @@ include eco/eco.mk
 include eco/grade150/grade150.mk
 include eco/revb/revb.mk
 include eco/revb/bench.mk
+include eco/retain/retain.mk
 include flow/square/square.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
