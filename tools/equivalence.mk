@@ -129,3 +129,15 @@ equivalence-square-placed: $(SQUARE_LAYOUT)/6_detailed_place.function.v $(REVB_D
 
 equivalence-square-final: $(SQUARE_FINAL)/bnr.function.v $(REVB_DIR)/sources.done
 	$(call equivalence_job,square_final,$(SQUARE_FINAL)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0},$(REVB_RTL_FILES))
+
+# Revision R's golden netlist against its patched RTL. The base's synthesis stages name every
+# register that revision B has, and the retention registers are matched by their names.
+RETAIN_GOLDEN_JOB ?= retain_golden
+RETAIN_GOLDEN_NETLIST ?= $(RETAIN_GOLDEN)
+.PHONY: equivalence-retain-golden equivalence-retain-golden-broken
+equivalence-retain-golden: $(RETAIN_GOLDEN) $(RETAIN_DIR)/sources.done
+	$(call equivalence_job,$(RETAIN_GOLDEN_JOB),$(RETAIN_GOLDEN_NETLIST),,,$(RETAIN_RTL_FILES))
+
+# Revision B's golden netlist lacks retention and must differ from revision R's RTL
+equivalence-retain-golden-broken: $(REVB_GOLDEN) $(RETAIN_DIR)/sources.done
+	! $(MAKE) --no-print-directory equivalence-retain-golden RETAIN_GOLDEN_NETLIST=$(REVB_GOLDEN) RETAIN_GOLDEN_JOB=retain_golden_broken

@@ -2,6 +2,7 @@
 
 SYNTHESIS ?= gatesyn
 SYNTH_SCRIPT ?= tools/bnr_synth.tcl
+UNIT_SYNTH_SCRIPT ?= tools/bnr_unit_synth.tcl
 HIERARCHY_SCRIPT ?= tools/bnr_hierarchy.tcl
 ROUTER ?= laypnr -threads $(NUM_THREADS) -exit
 SIMULATOR ?= poppy
