@@ -26,3 +26,51 @@ $(RETAIN_DIR)/sources.done: $(RTL_FILES) tb/bnr_tb.sv $(RETAIN_MODEL_FILES) $(RE
 $(RETAIN_RTL_FILES) $(RETAIN_BENCH): $(RETAIN_DIR)/sources.done
 
 retain-sources: $(RETAIN_DIR)/sources.done
+
+# Small syntheses of the changed units at the slow corner: the coring at 7.575 ns with the
+# flow's wire estimate (its last two stages' depth and slack), the ring and the settings
+# unit for their added flops. They give the cones that the golden netlist splices in.
+RETAIN_UNITS_DIR = $(RETAIN_DIR)/units
+RETAIN_RING_LENGTH = $(shell echo $$(( 624 + 128 * $(NOISE_SEGMENTS) )))
+retain_unit_files_coring = bnr_pkg.sv bnr_coring.sv bnr_noise_lookup.sv
+retain_unit_files_ring = bnr_pkg.sv bnr_ring.sv bnr_reset_sync.sv bnr_sync.sv bnr_clock_gate.sv
+retain_unit_files_settings = bnr_pkg.sv bnr_settings.sv bnr_sync.sv bnr_clock_gate.sv
+retain_unit_parameters_coring = NOISE_SEGMENTS=$(NOISE_SEGMENTS)
+retain_unit_parameters_ring = RING_LENGTH=$(RETAIN_RING_LENGTH)
+retain_unit_parameters_settings = NOISE_SEGMENTS=$(NOISE_SEGMENTS)
+retain_unit_sdc_coring = eco/retain/coring.sdc
+retain_unit_reports_coring = eco/retain/coring_stages.tcl
+
+define retain_unit
+$(RETAIN_UNITS_DIR)/$(1)/bnr_$(1).v: $(RETAIN_DIR)/sources.done $(UNIT_SYNTH_SCRIPT) $(retain_unit_sdc_$(1)) $(retain_unit_reports_$(1))
+	mkdir -p $(RETAIN_UNITS_DIR)/$(1)
+	UNIT_TOP=bnr_$(1) UNIT_OUT=$(RETAIN_UNITS_DIR)/$(1) SYNTH_THREADS=$(NUM_THREADS) \
+	  UNIT_FILES="$(addprefix $(RETAIN_DIR)/rtl/,$(retain_unit_files_$(1)))" \
+	  UNIT_PARAMETERS="$(retain_unit_parameters_$(1))" UNIT_SDC="$(retain_unit_sdc_$(1))" \
+	  UNIT_REPORTS="$(retain_unit_reports_$(1))" \
+	  $(SYNTHESIS) $(UNIT_SYNTH_SCRIPT) > $(RETAIN_UNITS_DIR)/$(1)/synth.log 2>&1 || \
+	  (tail -20 $(RETAIN_UNITS_DIR)/$(1)/synth.log; exit 1)
+endef
+
+$(foreach unit,coring ring settings,$(eval $(call retain_unit,$(unit))))
+
+RETAIN_UNIT_NETLISTS = $(foreach unit,coring ring settings,$(RETAIN_UNITS_DIR)/$(unit)/bnr_$(unit).v)
+
+.PHONY: retain-units retain-coring-depth
+retain-units: $(RETAIN_UNIT_NETLISTS)
+
+# Depth and slack of the coring's threshold and retain stages, synthesized alone
+retain-coring-depth: $(RETAIN_UNITS_DIR)/coring/bnr_coring.v eco/retain/stage_depth.py
+	$(PYTHON) eco/retain/stage_depth.py $(RETAIN_UNITS_DIR)/coring/threshold_stage.txt $(RETAIN_UNITS_DIR)/coring/retain_stage.txt
+
+# Golden netlist: revision B's golden netlist with the retention cones spliced in, files.synth
+# of bnr_retain
+RETAIN_GOLDEN = $(RETAIN_DIR)/golden/bnr.v
+
+$(RETAIN_GOLDEN): $(REVB_GOLDEN) $(RETAIN_UNIT_NETLISTS) eco/retain/golden_netlist.py
+	mkdir -p $(RETAIN_DIR)/golden
+	$(PYTHON) eco/retain/golden_netlist.py $(REVB_GOLDEN) $(foreach unit,ring settings coring,--unit $(unit) $(RETAIN_UNITS_DIR)/$(unit)/bnr_$(unit).v) $@ \
+	  | tee $(RETAIN_DIR)/golden/splice.txt
+
+.PHONY: retain-golden
+retain-golden: $(RETAIN_GOLDEN)
