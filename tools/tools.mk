@@ -12,6 +12,10 @@ EQUIVALENCE_CHECKER ?= eqcheck
 # ends that miss its margin
 HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 
+# The repair's pricing of area against period, beyond OpenROAD's settings: revision R's round
+# may spend cell area on the new logic for setup
+SETUP_REPAIR_CONFIG ?= -area_per_period 30
+
 # Four-state run of a file list, a top and a seed, with plusargs after it
 SIMULATION_THREADS ?= 2
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
