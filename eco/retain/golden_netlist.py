@@ -4,11 +4,11 @@
 # Each changed unit (ring, settings, coring) was synthesized alone from the patched RTL.
 # Every register that revision R adds, and every register whose input changes, takes its
 # fan-in cone from that unit's netlist, cut at registers, at the unit's inputs and at cells
-# that the golden netlist already has (the clock gates). Registers and nets are matched by
-# name under the unit's instance, and the unit's inputs by the table below. The retain
-# stage's base value is revision B's output value, so those registers take the cone that
-# fed out_quad in revision B instead of a copy. Cells of the replaced cones that then drive
-# nothing are removed.
+# that the golden netlist already has (the clock gates), and without the unit's buffers.
+# Registers and nets are matched by name under the unit's instance, and the unit's inputs by
+# the table below. The retain stage's base value is revision B's output value, so those
+# registers take the cone that fed out_quad in revision B instead of a copy. Cells of the
+# replaced cones that then drive nothing are removed.
 
 import argparse
 import re
@@ -18,6 +18,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("golden")
 parser.add_argument("--unit", action="append", nargs=2, metavar=("NAME", "NETLIST"), required=True)
 parser.add_argument("output")
+parser.add_argument("--edits", help="the same change as a list of cells and connections for the layout")
 arguments = parser.parse_args()
 
 INSTANCE_RE = re.compile(r"^  (\w+) (\\\S+ |[\w$]+) \(\n(.*?)\n  \);\n", re.S | re.M)
@@ -174,6 +175,12 @@ for unit, path in arguments.unit:
         if mapped is not None:
             return mapped
         cell, _ = unit_drivers[net]
+
+        # The unit's own fan-out buffers are left out; the layout buffers as its loads need
+        if unit_cells[cell][0].startswith("sg13g2_buf_"):
+            net_map[net] = copy_cone(unit_cells[cell][1]["A"])
+            return net_map[net]
+
         new_net = escaped(prefix + "retain" + plain(net))
         net_map[net] = new_net
         new_wires.add(new_net)
@@ -287,3 +294,56 @@ text = text[:end] + "".join(blocks) + text[end:]
 
 with open(arguments.output, "w") as output:
     output.write(text)
+
+# The same change for the layout, whose nets differ from the golden netlist's by the repair's
+# buffers. A connection names the new net, or the driver, the port, the clock gate or the
+# constant behind the golden net, or for a base value the net that fed out_quad.
+if arguments.edits:
+    input_ports = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\w+);", golden_text, re.M))
+    out_quad_loads = {net: golden_registers[f"u_coring.out_quad[{bit}]"] for bit, net in revision_b_out_quad.items()}
+
+    def layout_net(net):
+        name = net.lstrip("\\")
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    def reference(net):
+        if net in new_wires:
+            return {"new": layout_net(net)}
+        if net == TIE_HIGH:
+            return {"tie": "high"}
+        if net == ADVANCE:
+            return {"advance": "schedule"}
+        if net in out_quad_loads:
+            return {"load": [out_quad_loads[net].lstrip("\\"), "D"]}
+        if net in golden_drivers:
+            cell, pin = golden_drivers[net]
+            if golden[cell][0].startswith("sg13g2_slgcp"):
+                return {"clock": cell.lstrip("\\")}
+            return {"driver": [cell.lstrip("\\"), pin]}
+        if net.split("[")[0] in input_ports:
+            return {"port": net}
+        fail(f"no reference for net {net}")
+
+    edits = {
+        "cells": [{"name": name.lstrip("\\"), "master": kind,
+                   "pins": {pin: reference(net) for pin, net in connections.items()}}
+                  for kind, name, connections in new_cells],
+        "rewire": [{"cell": name.lstrip("\\"), "pin": "D", "net": reference(net)} for name, net in rewired.items()],
+        "remove": [cell.lstrip("\\") for cell in removed],
+    }
+    # Written as a Tcl dictionary, which the router reads without a JSON package
+    def word(value):
+        if isinstance(value, dict):
+            return "{" + " ".join(f"{word(key)} {word(item)}" for key, item in value.items()) + "}"
+        if isinstance(value, list):
+            return "{" + " ".join(word(item) for item in value) + "}"
+        if "{" in value or "}" in value:
+            fail(f"a name with a brace: {value}")
+        return "{" + value + "}"
+
+    with open(arguments.edits, "w") as output:
+        for key, items in edits.items():
+            output.write(f"{key} {{\n")
+            for item in items:
+                output.write(f" {word(item)}\n")
+            output.write("}\n")

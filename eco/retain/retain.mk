@@ -66,11 +66,38 @@ retain-coring-depth: $(RETAIN_UNITS_DIR)/coring/bnr_coring.v eco/retain/stage_de
 # Golden netlist: revision B's golden netlist with the retention cones spliced in, files.synth
 # of bnr_retain
 RETAIN_GOLDEN = $(RETAIN_DIR)/golden/bnr.v
+RETAIN_EDITS = $(RETAIN_DIR)/golden/edits.tcl
 
 $(RETAIN_GOLDEN): $(REVB_GOLDEN) $(RETAIN_UNIT_NETLISTS) eco/retain/golden_netlist.py
 	mkdir -p $(RETAIN_DIR)/golden
 	$(PYTHON) eco/retain/golden_netlist.py $(REVB_GOLDEN) $(foreach unit,ring settings coring,--unit $(unit) $(RETAIN_UNITS_DIR)/$(unit)/bnr_$(unit).v) $@ \
-	  | tee $(RETAIN_DIR)/golden/splice.txt
+	  --edits $(RETAIN_EDITS) | tee $(RETAIN_DIR)/golden/splice.txt
+
+$(RETAIN_EDITS): $(RETAIN_GOLDEN)
 
 .PHONY: retain-golden
 retain-golden: $(RETAIN_GOLDEN)
+
+# Round 1 on revision B's final base database at 7.575 ns
+RETAIN_LAYOUT = $(RETAIN_DIR)/base
+RETAIN_START = $(REVB_DIR)/base
+RETAIN_DENSITY ?= 0.9
+RETAIN_FENCE_WIDTH ?= 800
+
+$(RETAIN_LAYOUT)/bnr.def: $(RETAIN_START)/bnr.def $(RETAIN_EDITS) eco/retain/round1.tcl $(GRADE_COMMON) flow/stream_gds.py
+	mkdir -p $(RETAIN_LAYOUT)/logs
+	RETAIN_OUT=$(RETAIN_LAYOUT) RETAIN_START_ODB=$(RETAIN_START)/bnr.odb RETAIN_BASE_DEF=$(FINAL_DIR)/bnr.def \
+	  RETAIN_EDITS=$(RETAIN_EDITS) RETAIN_DENSITY=$(RETAIN_DENSITY) RETAIN_FENCE_WIDTH=$(RETAIN_FENCE_WIDTH) \
+	  SETUP_REPAIR_CONFIG="$(SETUP_REPAIR_CONFIG)" PYTHON=$(PYTHON) $(ROUTER) eco/retain/round1.tcl > $(RETAIN_LAYOUT)/logs/round1.log 2>&1 || \
+	  (tail -20 $(RETAIN_LAYOUT)/logs/round1.log; exit 1)
+	grep -E '^eco: ' $(RETAIN_LAYOUT)/logs/round1.log
+	$(call stream_gds,$(RETAIN_LAYOUT)/bnr.def,$(RETAIN_LAYOUT)/bnr.gds,$(RETAIN_LAYOUT)/logs/stream_gds.log)
+
+$(RETAIN_LAYOUT)/bnr.gds: $(RETAIN_LAYOUT)/bnr.def
+
+$(RETAIN_LAYOUT)/bnr.function.v: $(RETAIN_LAYOUT)/bnr.def flow/placed_netlist.tcl
+	NETLIST_OF_FINAL=1 FINAL_DIR=$(RETAIN_LAYOUT) $(ROUTER) flow/placed_netlist.tcl > $(RETAIN_LAYOUT)/logs/function_netlist.log 2>&1 || \
+	  (tail -20 $(RETAIN_LAYOUT)/logs/function_netlist.log; exit 1)
+
+.PHONY: retain
+retain: $(RETAIN_LAYOUT)/bnr.gds $(RETAIN_LAYOUT)/bnr.function.v
