@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--move-um", type=float, required=True)
     parser.add_argument("--new-cells", help="pattern that every added cell must match; nets may then "
                         "change their connections only where they reach an added cell")
+    parser.add_argument("--clock-leaf-cells", help="pattern of the added leaf cells that may hang on the "
+                        "base's clock nets; added flops may then join those nets and these cells' nets as sinks")
     parser.add_argument("--listing", action="store_true", help="print every cell touched and net changed")
     args = parser.parse_args()
 
@@ -144,16 +146,16 @@ def main():
         for name in sorted(added):
             if not pattern.fullmatch(name):
                 misses.append(f"added cell {name} is not one of the change's cells")
-        new = set(added)
+        new = set(added) | set(resized) | set(removed)
         changed = sorted(name for name in base_nets.keys() | eco_nets.keys()
                          if base_nets.get(name, (frozenset(),))[0] != eco_nets.get(name, (frozenset(),))[0])
         for name in changed:
             pins = base_nets.get(name, (frozenset(),))[0] | eco_nets.get(name, (frozenset(),))[0]
             reaches = any(instance in new for instance, _ in pins)
             if args.listing:
-                print(f"net changed: {name}{'' if reaches else ' (reaches no added cell)'}")
+                print(f"net changed: {name}{'' if reaches else ' (reaches no added, removed or resized cell)'}")
             if not reaches:
-                misses.append(f"net {name} changed its connections but reaches no added cell")
+                misses.append(f"net {name} changed its connections but reaches no added, removed or resized cell")
         print(f"eco check: {len(changed)} nets changed their connections")
 
     # Macros
@@ -175,14 +177,53 @@ def main():
             misses.append(f"the wires of supply net {name} changed")
 
     # Clock tree: the cells that drive a clock net of the base keep master and place, and
-    # every clock net keeps its pins, so no sink joins or leaves
+    # every clock net keeps its pins, so no sink joins or leaves. With --clock-leaf-cells an
+    # added flop may join a clock net of the base, and a listed leaf cell may hang on one by
+    # its input and drive added flops alone.
+    leaf_pattern = re.compile(args.clock_leaf_cells) if args.clock_leaf_cells else None
+    added_set = set(added)
+
+    def new_sink(instance, pin):
+        return (instance in added_set and pin == "CLK" and eco_cells[instance][0].startswith("sg13g2_sdf"))
+
+    def new_leaf_input(instance, pin):
+        return leaf_pattern is not None and instance in added_set and leaf_pattern.fullmatch(instance) and pin == "A"
+
     clock_cells = set()
+    sinks_added = 0
     for name, (pins, clock) in base_nets.items():
         if not clock:
             continue
-        if eco_nets.get(name, (None,))[0] != pins:
-            misses.append(f"clock net {name} has other pins")
+        eco_pins = eco_nets.get(name, (None,))[0]
+        if eco_pins is None:
+            misses.append(f"clock net {name} is gone")
+        elif eco_pins != pins:
+            lost = pins - eco_pins
+            gained = eco_pins - pins
+            if lost:
+                misses.append(f"clock net {name} lost {len(lost)} pins, first {sorted(lost)[0]}")
+            for instance, pin in sorted(gained):
+                if leaf_pattern is None or not (new_sink(instance, pin) or new_leaf_input(instance, pin)):
+                    misses.append(f"clock net {name} gained {instance}/{pin}, which is no added flop or listed leaf cell")
+                else:
+                    sinks_added += 1
         clock_cells |= {instance for instance, pin in pins if pin in CLOCK_OUTPUTS}
+    leaf_nets = 0
+    for name, (pins, clock) in eco_nets.items():
+        if name in base_nets or not clock:
+            continue
+        drivers = [instance for instance, pin in pins if pin in CLOCK_OUTPUTS]
+        if len(drivers) != 1 or leaf_pattern is None or not leaf_pattern.fullmatch(drivers[0]) or drivers[0] not in added_set:
+            misses.append(f"added clock net {name} is driven by {drivers}, no listed leaf cell")
+            continue
+        for instance, pin in sorted(pins):
+            if instance != drivers[0] and not new_sink(instance, pin):
+                misses.append(f"added clock net {name} reaches {instance}/{pin}, which is no added flop")
+        leaf_nets += 1
+    if leaf_pattern is not None:
+        listed = [name for name in added if leaf_pattern.fullmatch(name)]
+        print(f"eco check: {sinks_added} pins joined the base's clock nets, {len(listed)} listed leaf cells "
+              f"driving {leaf_nets} added clock nets")
     if not clock_cells:
         misses.append("the base has no clock tree cells")
     for name in sorted(clock_cells):

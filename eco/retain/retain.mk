@@ -101,3 +101,43 @@ $(RETAIN_LAYOUT)/bnr.function.v: $(RETAIN_LAYOUT)/bnr.def flow/placed_netlist.tc
 
 .PHONY: retain
 retain: $(RETAIN_LAYOUT)/bnr.gds $(RETAIN_LAYOUT)/bnr.function.v
+
+# The golden netlist without its scan outputs, as the routed netlist is compared
+RETAIN_GOLDEN_FUNCTION = $(RETAIN_DIR)/golden/bnr.function.v
+
+$(RETAIN_GOLDEN_FUNCTION): $(RETAIN_GOLDEN) eco/revb/function_netlist.tcl
+	NETLIST_IN=$(RETAIN_GOLDEN) NETLIST_OUT=$@ $(ROUTER) eco/revb/function_netlist.tcl > $(RETAIN_DIR)/golden/function_netlist.log 2>&1 || \
+	  (tail -20 $(RETAIN_DIR)/golden/function_netlist.log; exit 1)
+
+# Against the released base database (revision B's three cells included): cells added,
+# removed, resized or moved, the nets whose connections changed, which must reach the
+# change's cells, and the clock tree, which only new flops and the listed new leaf cells
+# may join
+RETAIN_NEW_CELLS = (u_coring|u_ring|u_settings)\..*|u_retain\..*|(fanout|load_slew|max_cap|rebuffer|split|hold)[0-9]+
+RETAIN_CLOCK_LEAVES = u_retain\.clock_leaf_[0-9]+
+retain_check = $(PYTHON) eco/check_eco.py --base $(FINAL_DIR)/bnr.def --eco $(1) --touch-percent $(ECO_TOUCH_PERCENT) \
+  --move-um $(ECO_MOVE_UM) --new-cells '$(RETAIN_NEW_CELLS)' --clock-leaf-cells '$(RETAIN_CLOCK_LEAVES)'
+
+.PHONY: retain-check retain-check-broken retain-own-checks
+retain-check: $(RETAIN_LAYOUT)/bnr.def
+	$(call retain_check,$(RETAIN_LAYOUT)/bnr.def) --listing > $(RETAIN_LAYOUT)/eco_check.txt; \
+	  status=$$?; grep -v -e '^cell ' -e '^net changed' $(RETAIN_LAYOUT)/eco_check.txt; exit $$status
+
+# The clock rules must fail on a broken copy: a flop of the base moved onto a new leaf net
+# and a new leaf cell that the list does not hold
+retain-check-broken: $(RETAIN_LAYOUT)/bnr.def eco/retain/break_clock.py
+	$(PYTHON) eco/retain/break_clock.py $(RETAIN_LAYOUT)/bnr.def $(RETAIN_LAYOUT)/broken_clock.def
+	! $(call retain_check,$(RETAIN_LAYOUT)/broken_clock.def) > $(RETAIN_LAYOUT)/eco_check_broken.txt
+	for miss in 'lost 1 pins' 'which is no added flop or listed leaf cell' 'which is no added flop$$' 'no listed leaf cell'; do \
+	  grep -q "^MISS: .*$$miss" $(RETAIN_LAYOUT)/eco_check_broken.txt || { echo "no miss for '$$miss'"; exit 1; }; done
+	@echo "the clock rules of the comparison failed on the broken copy, as they must"
+
+# Equivalence with the golden netlist and the patched RTL, the scan flush at the new chain
+# lengths, the four-state reset check on the patched RTL and the routed netlist, and the
+# floorplan check
+retain-own-checks: retain retain-check retain-check-broken equivalence-retain-golden equivalence-retain-routed-golden \
+                   equivalence-retain-routed-rtl
+	$(MAKE) scan-flush SCAN_NETLIST=$(RETAIN_LAYOUT)/bnr.v SCAN_STITCH_LOG=$(RETAIN_LAYOUT)/logs/round1.log CHECKS_DIR=$(RETAIN_LAYOUT)/checks
+	$(MAKE) reset-check RESET_CHECK_RTL="$(RETAIN_RTL_FILES)" CHECKS_DIR=$(RETAIN_DIR)/checks/rtl
+	$(MAKE) reset-check RESET_CHECK_RTL=$(RETAIN_LAYOUT)/bnr.v CHECKS_DIR=$(RETAIN_LAYOUT)/checks
+	$(MAKE) check-floorplan CHECK_DEF=$(RETAIN_LAYOUT)/bnr.def CHECK_LOG=$(RETAIN_LAYOUT)/logs/check_floorplan.log

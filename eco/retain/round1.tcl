@@ -500,24 +500,27 @@ proc size_new_cells {target} {
   }
 }
 
-# Every existing cell locked but those the repair resized
+# Every existing cell locked but those the repair resized, whatever its status. The repairs
+# run with them locked too: their own legalising once moved a clock-tree cell by one site.
 proc lock_existing {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock] || ![dict exists $::start_cells $name]} continue
     if {[[$inst getMaster] getName] ne [lindex [dict get $::start_cells $name] 0]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {$status ne "LOCKED"} {
+      lappend locked [list $inst $status]
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
     }
   }
   return $locked
 }
 
 proc unlock {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
   }
 }
 
@@ -582,7 +585,10 @@ foreach inst $anchored {
   $inst setPlacementStatus LOCKED
 }
 global_placement -incremental -skip_io -density $::env(RETAIN_DENSITY)
-unlock [concat $locked $anchored]
+unlock $locked
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 place_new_cells 100
 foreach inst [$group getInsts] {
   $group removeInst $inst
@@ -962,18 +968,34 @@ dict for {chain group} $groups {
   puts "eco: chain $chain takes [llength $group] new flops between [lindex $link 0] and [lindex $link 1]"
 }
 
+# The chains as stitched now, in the lines that the scan flush reads
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set count 0
+  while {[set scd [next_scan_flop $net]] ne ""} {
+    incr count
+    set net [[[$scd getInst] findITerm Q] getNet]
+  }
+  set clock [expr {[lsearch -index 0 $ring_chains $chain] >= 0 ? "ring_clk" : "core_clk"}]
+  puts "scan chain $chain: $clock, $count flops"
+}
+
 # Legal sites for the ties and leaf buffers, then the new cells' drivers sized for slew,
 # capacitance and fanout
 place_new_cells 400
 read_mixed_parasitics -placement
+set locked [lock_existing]
 repair_design
+unlock $locked
 size_slow_drivers 0.4
 place_new_cells 20
 read_mixed_parasitics -placement
 if {[info exists ::env(SETUP_REPAIR_CONFIG)] && $::env(SETUP_REPAIR_CONFIG) ne ""} {
   set_opt_config {*}$::env(SETUP_REPAIR_CONFIG)
 }
-repair_timing -setup -sequence {size buffer} -skip_last_gasp
+set locked [lock_existing]
+repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_cell_moves -skip_placing_again
+unlock $locked
 place_new_cells 20
 check_placement -verbose
 
@@ -1014,8 +1036,10 @@ global_route -start_incremental
 set before_repair [cell_table]
 set before_repair_nets [net_table]
 size_slow_drivers 0.4
-repair_timing -setup -sequence {size buffer} -skip_last_gasp -setup_margin 0.05
-size_new_cells 0.1
+set locked [lock_existing]
+repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_cell_moves -skip_placing_again -setup_margin 0.05
+unlock $locked
+size_new_cells 0.3
 place_new_cells 20
 unroute_edits $before_repair $before_repair_nets
 global_route -end_incremental
