@@ -138,6 +138,17 @@ RETAIN_GOLDEN_NETLIST ?= $(RETAIN_GOLDEN)
 equivalence-retain-golden: $(RETAIN_GOLDEN) $(RETAIN_DIR)/sources.done
 	$(call equivalence_job,$(RETAIN_GOLDEN_JOB),$(RETAIN_GOLDEN_NETLIST),,,$(RETAIN_RTL_FILES))
 
-# Revision B's golden netlist lacks retention and must differ from revision R's RTL
+# Revision B's golden netlist lacks retention and must differ from revision R's RTL: exit 1,
+# a difference, and not 2, no answer. It takes about 15 minutes, so CI leaves it out.
 equivalence-retain-golden-broken: $(REVB_GOLDEN) $(RETAIN_DIR)/sources.done
 	! $(MAKE) --no-print-directory equivalence-retain-golden RETAIN_GOLDEN_NETLIST=$(REVB_GOLDEN) RETAIN_GOLDEN_JOB=retain_golden_broken
+	grep -q ': exit 1 after' $(EQUIVALENCE_DIR)/retain_golden_broken/result.txt
+
+# Revision R's routed netlist against its golden netlist and against the patched RTL, both in
+# function
+.PHONY: equivalence-retain-routed-golden equivalence-retain-routed-rtl
+equivalence-retain-routed-golden: $(RETAIN_LAYOUT)/bnr.function.v $(RETAIN_GOLDEN_FUNCTION) $(RETAIN_DIR)/sources.done
+	$(call netlist_job,retain_routed_golden,$(RETAIN_GOLDEN_FUNCTION),$(RETAIN_LAYOUT)/bnr.function.v,$(RETAIN_RTL_FILES))
+
+equivalence-retain-routed-rtl: $(RETAIN_LAYOUT)/bnr.function.v $(RETAIN_DIR)/sources.done
+	$(call equivalence_job,retain_routed_rtl,$(RETAIN_LAYOUT)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0},$(RETAIN_RTL_FILES))
