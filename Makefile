@@ -18,6 +18,7 @@ include eco/grade150/grade150.mk
 include eco/revb/revb.mk
 include eco/revb/bench.mk
 include eco/retain/retain.mk
+include eco/retain/bench.mk
 include flow/square/square.mk
 include tools/equivalence.mk
 include flow/pin_order.mk

@@ -63,26 +63,26 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/retain/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stripe_ends",
-      "+test=narrow",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_commit",
-      "+test=ring_reset_sweep",
-      "+test=identity",
-      "+test=random_config +seed=1",
-      "+test=random_config +seed=2",
-      "+test=stall",
-      "+test=overlap"
+      "+test=workload +cases=build/retain/cases",
+      "+test=stripe_ends +cases=build/retain/cases",
+      "+test=narrow +cases=build/retain/cases",
+      "+test=core_reset +cases=build/retain/cases",
+      "+test=ring_reset +cases=build/retain/cases",
+      "+test=ring_commit +cases=build/retain/cases",
+      "+test=ring_reset_sweep +cases=build/retain/cases",
+      "+test=identity +cases=build/retain/cases",
+      "+test=random_config +seed=1 +cases=build/retain/cases",
+      "+test=random_config +seed=2 +cases=build/retain/cases",
+      "+test=stall +cases=build/retain/cases",
+      "+test=overlap +cases=build/retain/cases"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/bnr_model.py",
+  "model": "build/retain/model/bnr_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
