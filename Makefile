@@ -42,12 +42,13 @@ signoff-rtl-revb: revb-sources
 	signoff run signoff/bnr_b.toml --only lock,design,bench
 
 ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-floorplan equivalence scan-flush reset-check early \
-    square-place square-check-floorplan square-check-floorplan-broken equivalence-square-placed square-early
+    square-place square-check-floorplan square-check-floorplan-broken equivalence-square-placed square-early \
+    retain-model-check retain-bench equivalence-retain-golden
 
 # Whole sign-off from a clean checkout: the released databases (the base to its GDS, the
-# 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each
-# and the square derivative from revision B's RTL, the project's own checks on the four and
-# the sign-off command on each. SIGNOFF_FLAGS
+# 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each,
+# the square derivative from revision B's RTL and revision R on revision B's base database,
+# the project's own checks on the five and the sign-off command on each. SIGNOFF_FLAGS
 # takes --record or --release. signoff-released signs off the released revisions as
 # releases 1.0 and 1.1 shipped them.
 SIGNOFF_CORES ?= 12
@@ -58,12 +59,13 @@ own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) reset-check
 	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
-signoff: revb revb-own-checks square square-own-checks
+signoff: revb revb-own-checks square square-own-checks retain retain-own-checks retain-cases
 	status=0; \
 	signoff run signoff/bnr_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_eco_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_150_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_square.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_retain.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-released: gds own-checks eco eco-own-checks grade150 grade150-own-checks

@@ -18,9 +18,9 @@ HANDOFF_TIMINGS = func_slow func_fast shift_slow shift_fast
 HANDOFF_LOGS = views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
 
 .PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b \
-        handoff-square
+        handoff-square handoff-retain
 
-handoff: handoff-b handoff-eco-b handoff-150-b handoff-square
+handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain
 
 handoff-released: handoff-base handoff-eco handoff-grade150
 
@@ -52,6 +52,14 @@ handoff-square: $(HANDOFF_DIR)/bnr_square/readback.txt
 
 $(HANDOFF_DIR)/bnr_square/readback.txt: $(SQUARE_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
 	$(call handoff_revision,bnr_square,$(SQUARE_FINAL),7.30,,$(SQUARE_LAYOUT)/final_report.txt)
+
+# Revision R at the base's 7.575 ns, from its round's final database
+handoff-retain: $(HANDOFF_DIR)/bnr_retain/readback.txt
+	$(call handoff_check,bnr_retain)
+	cat $<
+
+$(HANDOFF_DIR)/bnr_retain/readback.txt: $(RETAIN_LAYOUT)/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_retain,$(RETAIN_LAYOUT),7.575,0.227,)
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)
