@@ -81,7 +81,7 @@ retain-golden: $(RETAIN_GOLDEN)
 # Round 1 on revision B's final base database at 7.575 ns
 RETAIN_LAYOUT = $(RETAIN_DIR)/base
 RETAIN_START = $(REVB_DIR)/base
-RETAIN_DENSITY ?= 0.9
+RETAIN_DENSITY ?= 0.95
 RETAIN_FENCE_WIDTH ?= 800
 
 $(RETAIN_LAYOUT)/bnr.def: $(RETAIN_START)/bnr.def $(RETAIN_EDITS) eco/retain/round1.tcl $(GRADE_COMMON) flow/stream_gds.py

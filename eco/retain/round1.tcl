@@ -424,9 +424,12 @@ proc read_mixed_parasitics {estimate} {
 }
 
 # New cells whose output slew is over the limit drive long wires: they take the next size of
-# their family until it is met or the family has no larger size
+# their family until it is met. A cell whose family has no larger size (the XOR and XNOR
+# gates) gets a 4x buffer beside it where its slew is over 1 ns.
+set slow_buffers 0
 proc size_slow_drivers {limit} {
   set sized 0
+  set buffered 0
   for {set pass 0} {$pass < 3} {incr pass} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -434,27 +437,39 @@ proc size_slow_drivers {limit} {
       if {[dict exists $::start_cells $name] || [[$inst getMaster] isBlock]} continue
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)_([0-9]+)$} $master -> family size] || [string match sg13g2_tie* $master]} continue
-      set slow 0
+      set slow ""
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins [$iterm getName]]
-        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
-          set slow 1
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $limit} {
+          set slow [$iterm getNet]
         }
       }
-      if {!$slow} continue
+      if {$slow eq ""} continue
+      set bigger ""
       foreach other [family_sizes $master] {
-        if {$other > $size} {
-          replace_cell [get_cells $name] ${family}_$other
-          incr count
-          break
+        if {$other > $size && $bigger eq ""} {
+          set bigger ${family}_$other
         }
+      }
+      if {$bigger ne ""} {
+        replace_cell [get_cells $name] $bigger
+        incr count
+      } elseif {![string match sg13g2_buf_* $master] && $slew > 1.0} {
+        lassign [center $inst] x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$slow getName]] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name u_retain.drive_$::slow_buffers -net_name u_retain.drive_${::slow_buffers}_net]
+        incr ::slow_buffers
+        incr buffered
+        incr count
       }
     }
     incr sized $count
     if {!$count} break
   }
-  puts "eco: $sized sizes taken by new cells with output slew over $limit ns"
+  puts "eco: $sized sizes and buffers taken by new cells with output slew over $limit ns, $buffered of them buffers"
 }
 
 # The repair's own pricing often takes back the sizes on the new paths, so each new cell on a
@@ -530,8 +545,8 @@ proc place_new_cells {displacement} {
   unlock $locked
 }
 
-# The retain stage, from its flops to the output registers, is fenced into a box around the
-# output registers at the east edge. Left to the placer it spread between the threshold
+# The retain stage, from its flops and the last marker flops to the output registers, is
+# fenced into a box around the output registers at the east edge. Left to the placer it spread between the threshold
 # registers and the port registers, and its last gates drove several hundred microns of
 # wire into the output registers. The long wires now fall in the threshold stage, which
 # has the margin.
@@ -540,6 +555,9 @@ proc retain_stage_cells {} {
   set pending {}
   for {set bit 0} {$bit < 48} {incr bit} {
     lappend pending [[[find_inst "u_coring.out_quad\[$bit\]\$_DFF_PP0_"] findITerm D] getNet]
+  }
+  foreach marker {valid sos eos sol eol} {
+    lappend pending [[[find_inst "u_coring.out_$marker\$_DFF_PP0_"] findITerm D] getNet]
   }
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -651,7 +669,8 @@ puts "eco: [llength $tie_pins] tie-high pins, $shared on tie cells of the base, 
 # seven sinks within reach. The rest are grouped by place, eight at most, and each group
 # gets a new leaf cell, a copy of the nearest leaf's buffer or inverter on that leaf's input
 # net where it has room, so that the group sees as many stages as its neighbours.
-set leaf_reach [expr {200 * $dbu}]
+set leaf_reach [expr {120 * $dbu}]
+set sink_reach [expr {40 * $dbu}]
 set group_reach [expr {250 * $dbu}]
 
 # Only leaves that clock flops alone are taken: the macros and clock gates hang on leaves of
@@ -725,7 +744,9 @@ foreach gate [lsort -unique [dict values $clock_of]] {
   set flops [lmap inst $new_flops {expr {[dict get $clock_of $inst] eq $gate ? $inst : [continue]}}]
   set joined 0
 
-  # Existing leaves with room
+  # Existing leaves with room. The new flop must stand within reach of the leaf's buffer and
+  # beside one of its sinks, so that the leaf's wire grows little: a sink 170 um from its
+  # leaf's other sinks once raised a neighbour's clock slew over the limit at the typical corner.
   set waiting {}
   foreach flop $flops {
     set here [center $flop]
@@ -734,7 +755,15 @@ foreach gate [lsort -unique [dict values $clock_of]] {
     foreach leaf $leaves {
       if {[sink_count $leaf] > 7} continue
       set gap [distance $here [center [driver_inst $leaf]]]
-      if {$gap < $best_distance} {
+      if {$gap >= $best_distance} continue
+      set beside 0
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [distance $here [center [$iterm getInst]]] <= $sink_reach} {
+          set beside 1
+          break
+        }
+      }
+      if {$beside} {
         set best $leaf
         set best_distance $gap
       }
@@ -927,32 +956,40 @@ foreach inst [$block getInsts] {
 }
 
 proc link_group {members group} {
-  # Order the group west to east, from the end nearer the chain
-  set group [lsort -command {apply {{a b} {
-    expr {[lindex [center $a] 0] < [lindex [center $b] 0] ? -1 : 1}
-  }}} $group]
-  set first [center [lindex $group 0]]
-  set last [center [lindex $group end]]
+  # The link east of the macro rows nearest the group's middle, then the group from the flop
+  # nearest the link's first flop, each next flop the nearest one left
+  set middle [mean_place $group]
   set best ""
   for {set index 0} {$index < [llength $members] - 1} {incr index} {
     set from [lindex [lindex $members $index] 0]
     set to [lindex [lindex $members [expr {$index + 1}]] 0]
     if {[lindex [center $from] 0] < $::east_of_macros || [lindex [center $to] 0] < $::east_of_macros} continue
-    set cost [expr {[distance [center $from] $first] + [distance $last [center $to]] - [distance [center $from] [center $to]]}]
+    set cost [expr {[distance [center $from] $middle] + [distance [center $to] $middle]}]
     if {$best eq "" || $cost < $best_cost} {
       set best $index
       set best_cost $cost
     }
   }
-  # The link's delay cells stay in front of the first new flop
   if {$best eq ""} {
     error "no link of the chain lies east of the macro rows"
   }
   set from [lindex [lindex $members $best] 0]
   set to_scd [lindex [lindex $members [expr {$best + 1}]] 1]
+
+  set ordered {}
+  set here [center $from]
+  set left $group
+  while {[llength $left]} {
+    set next [lindex [lsort -real -index 1 [lmap inst $left {list $inst [distance $here [center $inst]]}]] 0 0]
+    lappend ordered $next
+    set here [center $next]
+    set left [lmap inst $left {expr {$inst eq $next ? [continue] : $inst}}]
+  }
+
+  # The link's delay cells stay in front of the first new flop
   set previous [$to_scd getNet]
   $to_scd disconnect
-  foreach inst $group {
+  foreach inst $ordered {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
@@ -1032,19 +1069,23 @@ set routed_globally [timing_summary global_route]
 # the threshold stage, then the changed nets routed again
 
 
-global_route -start_incremental
-set before_repair [cell_table]
-set before_repair_nets [net_table]
-size_slow_drivers 0.4
-set locked [lock_existing]
-repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_cell_moves -skip_placing_again -setup_margin 0.05
-unlock $locked
-size_new_cells 0.3
-place_new_cells 20
-unroute_edits $before_repair $before_repair_nets
-global_route -end_incremental
-read_mixed_parasitics -global_routing
-set routed_globally [timing_summary global_route_repaired]
+# Up to three passes, each on the global routes of the one before, while the worst slack is
+# under 0.15 ns
+for {set pass 0} {$pass < 3 && [slack_ns [sta::worst_slack_scene [scene_named func_slow] max]] < 0.15} {incr pass} {
+  global_route -start_incremental
+  set before_repair [cell_table]
+  set before_repair_nets [net_table]
+  size_slow_drivers 0.4
+  set locked [lock_existing]
+  repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_cell_moves -skip_placing_again -setup_margin 0.05
+  unlock $locked
+  size_new_cells 0.3
+  place_new_cells 20
+  unroute_edits $before_repair $before_repair_nets
+  global_route -end_incremental
+  read_mixed_parasitics -global_routing
+  set routed_globally [timing_summary global_route_repaired_$pass]
+}
 write_db $round_dir/round1_global_route.odb
 if {[info exists ::env(RETAIN_STOP)] && $::env(RETAIN_STOP) eq "global_route"} {
   exit
