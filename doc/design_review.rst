@@ -498,3 +498,84 @@ recorded as runs 18 and 19.
        repair (52 sized, 112 buffered)
      - run 19: on extracted wires at the slow corner the lane registers' worst path has
        +1.90 ns of slack at 7.30 ns (+1.51 ns before the stronger drivers)
+
+The retention plan (revision R) was read in the same way twice: after
+release 1.1, when H3 was shown and the plan held back until revision B had
+landed, and after release 1.3, when four more items were settled before its
+first script. Its runs are recorded as runs 21 to 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H3
+     - the coring's last stage (threshold and magnitude registers to the
+       output registers) has about 26 levels at 7.575 ns; the minimum, a
+       12 x 4 product with rounding and a 12-bit add come to about 35, and
+       only a folded two-product form fits, at about 1,980 cells against the
+       2,005 instances that the revision may touch
+     - high
+     - one schedule-clock stage before the output registers, so the latency
+       becomes 10W + 82 (within 12W + 24)
+     - run 21: every run of the bench passes at 10W + 82 with a latency
+       slack of 302 cycles; run 22: the two stages synthesized alone; run 24:
+       sign-off's slack check
+   * - T1
+     - round 1 adds about 233 flops on existing clock nets; the frozen table
+       keeps the clock tree, the project's comparison failed any clock net
+       whose pins changed, and the tree was built in clusters of eight, so a
+       new sink on a full leaf breaks the fanout limit and a distant one the
+       clock-pin slew
+     - medium
+     - the new flops and the new leaf cells are listed under the frozen
+       table's exceptions with their reason; the comparison accepts an added
+       clock sink only where it is a new flop and an added tree cell only
+       where it is a listed new leaf cell; a flop joins a leaf with at most
+       seven sinks, beside one of its sinks, and the rest hang on 29 new leaf
+       cells, each a copy of an existing leaf's cell on that leaf's input net;
+       leaf fanout, clock-pin slew and skew reported
+     - run 23: the comparison passes (75 pins joined, 29 leaf cells) and
+       fails on a broken copy; leaf fanout at most 8, clock-pin slew at most
+       0.156 ns at the slow corner, new sinks -0.030 to +0.128 ns from their
+       tree's mean; run 24: sign-off's frozen, electrical and clocks checks
+       (a first layout with a sink 170 um from its leaf's other sinks failed
+       the clock slew at the typical corner, 170.6 ps against 150)
+   * - T2
+     - with only the minimum before the added register, the last stage
+       holds the 12 x 4 product, its rounding and the add, about 27 to 29
+       levels against about 26, and the stage before holds fewer than 10
+     - medium
+     - the arithmetic is split: the threshold stage forms the base value
+       beside m = min(|d|, t), and the retain stage forms the one sum
+       (16 base +/- m retain + 8 or 7) >> 4; the coring synthesized alone
+       before the round, with the retain stage's late launch and the round's
+       wire budget given as latency
+     - run 22: threshold stage 22 levels (+2.264 ns), retain stage 21 levels
+       (+2.594 ns against the launch's 0.3 ns); run 23: routed +0.275 ns in
+       the round; run 24: sign-off's slack check
+   * - T3
+     - the core chains hold 1,719 or 1,720 flops, and about 217 new core
+       flops at the east end would sit in the bands of two or three chains,
+       while the floorplan check fails chains more than one flop apart
+     - low
+     - every core chain takes its share by band (30 to 32 flops) through
+       one link east of the macro rows, and the 16 shadow flops join the
+       ring-clock chain
+     - run 23: chains at 1,750 and 1,751 flops and 1,655 on the ring clock;
+       the floorplan check and the scan flush (6,279 shifts, 0 mismatches)
+   * - T4
+     - an active retain flop on the free clock without an enable reloads
+       from the shadow at every edge, so a host shift while ring_busy is 0
+       changes retain in mid-stripe, and the crossing loses its qualifier
+     - low
+     - the retain fields belong to the coring group's active copy in the
+       settings unit and are clocked by the coring clock gate's output that
+       the copy enables; the layout joins them to that gate's tree
+     - run 24: sign-off's crossings check; run 21: the host-shift runs with
+       retain set (ring_reset, ring_commit); run 23: the routed netlist equal
+       to the patched RTL

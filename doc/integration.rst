@@ -27,6 +27,17 @@ Release 1.3 adds the square derivative, bnr_square, for a square slot at
 137 MHz (see Square derivative below); the three grades of revision B are
 unchanged.
 
+Release 1.4 adds revision R, bnr_retain, the 132 MHz product with per-plane
+detail retention (specification, section Revision R). Only bnr_retain carries
+retention; the three grades of revision B and the square derivative keep
+revision B's function. For a top, bnr_retain differs from bnr_b in three
+things: the settings map is 1,648 bits long and not 1,632, with the four
+retain fields at bits 1632 to 1647 and every other field in place; each quad
+leaves one cycle later, 10W + 82 cycles gap-free; and the timing views are
+its own, since the round added 1,972 cells. Pins, pin order, outline, port
+budgets, power grid, throughput and the clock tree's existing cells are
+bnr_b's. With all four retain fields at 0, bnr_retain gives bnr_b's output.
+
 For a top that used release 1.0 or 1.1, nothing changes at the ports: pins,
 pin order, port budgets, latency and throughput are the same. The timing
 views are new, since three cells were added and six nets routed again, so
@@ -239,8 +250,9 @@ short:
   in_sos is ignored, with its stripe, and the block gives no sign of it
   (section Idle cycles, and the Serrana-BNR interface, section Stream in).
 
-Each quad leaves 10W + 81 cycles after it entered, plus one cycle for each
-frozen edge in between, and the output shows the input's gaps, delayed. A
+Each quad leaves 10W + 81 cycles after it entered (10W + 82 in bnr_retain),
+plus one cycle for each frozen edge in between, and the output shows the
+input's gaps, delayed. A
 gap-free stream therefore leaves within 12W + 24 cycles, the latency by which
 the write DMA schedules (Serrana-BNR specification, section Latency). The
 output has no backpressure, so demosaic must take every beat with out_valid
@@ -260,7 +272,9 @@ host
 #. raises ring_update for one edge, which sets ring_busy,
 #. waits for ring_busy at 0.
 
-A load takes 1632 x 40 ns = 65.3 us. Each unit copies the new settings at its
+A load takes 1632 x 40 ns = 65.3 us. bnr_retain's map is 1,648 bits long, so
+its host shifts 1,648 bits (65.9 us); a host that shifts 1,632 bits into
+bnr_retain leaves every field 16 bits off. Each unit copies the new settings at its
 own boundary of the first stripe that starts after the request, or at once if
 no stripe is in flight, and ring_busy falls once all three have copied. Shifts
 and updates are ignored while ring_busy is 1. ring_out shows bit 0 of the

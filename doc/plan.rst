@@ -1522,22 +1522,28 @@ Netlist and layout
 
 Revision R's golden netlist is revision B's golden netlist with the new
 cells spliced in by a script. The changed registers' fan-in cones are taken
-from a small synthesis of the patched coring, cut at registers and the
-unit's inputs, and connected by register and net name. The equivalence
+from small syntheses of the three changed units (ring, settings, coring), cut
+at registers and the units' inputs, and connected by register and net name.
+The retain stage's base value is revision B's output, so those registers
+take the cones that fed the output registers in revision B. The equivalence
 checker proves the result equal to the patched RTL, and it is files.synth
 of bnr_retain, so sign-off's equivalence check compares two netlists that
 differ only by the layout's buffers and sizes.
 
 The layout round on bnr_b's final database places the new cells in free
-sites beside their fan-in and fan-out with every existing cell fixed, and
-routes only new and changed nets. The new flops are scan flops. The 16
+sites beside their fan-in and fan-out with every existing cell locked, and
+routes only new and changed nets. The retain stage and the last marker flops
+stand in a box around the output registers at the east edge, so the long
+wires between the threshold registers and the output registers fall in the
+threshold stage, which has the margin. The new flops are scan flops. The 16
 shadow flops join the ring-clock chain, and the core-clock flops are spread
 over the seven core-clock chains so that these stay within one flop of each
-other, with the new links through the east end. Each new flop joins a leaf
-of its own clock that has at most seven sinks, or a new leaf buffer beside
-an existing leaf, driven from that leaf's input net, so that the kit's
-fanout limit of 8 and the clock pin slew limit hold. No existing clock-tree
-cell changes or moves. The round is limited as revision B's: at most 2,005
-instances touched against the released base (revision B's three included),
-no existing cell moved more than 20 um, and no macro, pin or supply wire
-changed.
+other, each group linked through one link east of the macro rows. Each new
+flop joins a leaf of its own clock that has at most seven sinks and stands
+beside it, or a new leaf cell, a copy of an existing leaf's buffer or
+inverter driven from that leaf's input net, so that the kit's fanout limit of
+8 and the clock pin slew limit hold and the new flops see as many stages as
+their neighbours. No existing clock-tree cell changes or moves. The round is
+limited as revision B's: at most 2,005 instances touched against the released
+base (revision B's three included), no existing cell moved more than 20 um,
+and no macro, pin or supply wire changed.

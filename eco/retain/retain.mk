@@ -141,3 +141,8 @@ retain-own-checks: retain retain-check retain-check-broken equivalence-retain-go
 	$(MAKE) reset-check RESET_CHECK_RTL="$(RETAIN_RTL_FILES)" CHECKS_DIR=$(RETAIN_DIR)/checks/rtl
 	$(MAKE) reset-check RESET_CHECK_RTL=$(RETAIN_LAYOUT)/bnr.v CHECKS_DIR=$(RETAIN_LAYOUT)/checks
 	$(MAKE) check-floorplan CHECK_DEF=$(RETAIN_LAYOUT)/bnr.def CHECK_LOG=$(RETAIN_LAYOUT)/logs/check_floorplan.log
+
+$(PICTURE_DIR)/retain_routed.png: $(RETAIN_LAYOUT)/bnr.def flow/picture_routed.tcl
+	$(call routed_picture,$(RETAIN_LAYOUT)/bnr.def,$@)
+
+picture: $(PICTURE_DIR)/retain_routed.png
