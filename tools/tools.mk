@@ -16,6 +16,10 @@ HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 # may spend cell area on the new logic for setup
 SETUP_REPAIR_CONFIG ?= -area_per_period 30
 
+# Revision R's setup repair only sizes and buffers, moves no cell and does not place the
+# die again, so that the round keeps every existing cell where it is
+SETUP_REPAIR_OPTIONS ?= -sequence {size buffer} -skip_cell_moves -skip_placing_again
+
 # Four-state run of a file list, a top and a seed, with plusargs after it
 SIMULATION_THREADS ?= 2
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
