@@ -88,7 +88,7 @@ $(RETAIN_LAYOUT)/bnr.def: $(RETAIN_START)/bnr.def $(RETAIN_EDITS) eco/retain/rou
 	mkdir -p $(RETAIN_LAYOUT)/logs
 	RETAIN_OUT=$(RETAIN_LAYOUT) RETAIN_START_ODB=$(RETAIN_START)/bnr.odb RETAIN_BASE_DEF=$(FINAL_DIR)/bnr.def \
 	  RETAIN_EDITS=$(RETAIN_EDITS) RETAIN_DENSITY=$(RETAIN_DENSITY) RETAIN_FENCE_WIDTH=$(RETAIN_FENCE_WIDTH) \
-	  SETUP_REPAIR_CONFIG="$(SETUP_REPAIR_CONFIG)" PYTHON=$(PYTHON) $(ROUTER) eco/retain/round1.tcl > $(RETAIN_LAYOUT)/logs/round1.log 2>&1 || \
+	  SETUP_REPAIR_CONFIG="$(SETUP_REPAIR_CONFIG)" SETUP_REPAIR_OPTIONS="$(SETUP_REPAIR_OPTIONS)" PYTHON=$(PYTHON) $(ROUTER) eco/retain/round1.tcl > $(RETAIN_LAYOUT)/logs/round1.log 2>&1 || \
 	  (tail -20 $(RETAIN_LAYOUT)/logs/round1.log; exit 1)
 	grep -E '^eco: ' $(RETAIN_LAYOUT)/logs/round1.log
 	$(call stream_gds,$(RETAIN_LAYOUT)/bnr.def,$(RETAIN_LAYOUT)/bnr.gds,$(RETAIN_LAYOUT)/logs/stream_gds.log)

@@ -1031,7 +1031,7 @@ if {[info exists ::env(SETUP_REPAIR_CONFIG)] && $::env(SETUP_REPAIR_CONFIG) ne "
   set_opt_config {*}$::env(SETUP_REPAIR_CONFIG)
 }
 set locked [lock_existing]
-repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_cell_moves -skip_placing_again
+repair_timing -setup -skip_last_gasp {*}$::env(SETUP_REPAIR_OPTIONS)
 unlock $locked
 place_new_cells 20
 check_placement -verbose
@@ -1077,7 +1077,7 @@ for {set pass 0} {$pass < 3 && [slack_ns [sta::worst_slack_scene [scene_named fu
   set before_repair_nets [net_table]
   size_slow_drivers 0.4
   set locked [lock_existing]
-  repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_cell_moves -skip_placing_again -setup_margin 0.05
+  repair_timing -setup -skip_last_gasp {*}$::env(SETUP_REPAIR_OPTIONS) -setup_margin 0.05
   unlock $locked
   size_new_cells 0.3
   place_new_cells 20
