@@ -302,6 +302,7 @@ if arguments.edits:
     input_ports = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\w+);", golden_text, re.M))
     out_quad_loads = {net: golden_registers[f"u_coring.out_quad[{bit}]"] for bit, net in revision_b_out_quad.items()}
 
+    # The layout names nets and new cells as the base's database does, with escaped brackets
     def layout_net(net):
         name = net.lstrip("\\")
         return name.replace("[", "\\[").replace("]", "\\]")
@@ -325,7 +326,7 @@ if arguments.edits:
         fail(f"no reference for net {net}")
 
     edits = {
-        "cells": [{"name": name.lstrip("\\"), "master": kind,
+        "cells": [{"name": layout_net(name), "master": kind,
                    "pins": {pin: reference(net) for pin, net in connections.items()}}
                   for kind, name, connections in new_cells],
         "rewire": [{"cell": name.lstrip("\\"), "pin": "D", "net": reference(net)} for name, net in rewired.items()],

@@ -355,12 +355,12 @@ foreach inst $new_cells {
 # otherwise drew them west with the retain line into the free sites between the macros.
 set anchored {}
 foreach {pattern anchor} {
-  {u_settings.coring\[10[5-7][0-9]\]*} {u_settings.coring[1055]$_DFF_PP0_}
-  {u_ring.shadow\[16[3-4][0-9]\]*} {u_ring.shadow[1631]$_SDFF_PP0_}
+  {^u_settings\.coring\\\[10[5-7][0-9]\\\]} {u_settings.coring[1055]$_DFF_PP0_}
+  {^u_ring\.shadow\\\[16[3-4][0-9]\\\]} {u_ring.shadow[1631]$_SDFF_PP0_}
 } {
   set place_of_anchor [center [find_inst $anchor]]
   foreach inst $new_cells {
-    if {![string match $pattern [$inst getName]]} continue
+    if {![regexp $pattern [$inst getName]]} continue
     lassign [dict get $neighbours $inst] fixed moving
     dict set neighbours $inst [list [concat $fixed [lrepeat 4 $place_of_anchor]] $moving]
     lappend anchored $inst
