@@ -200,3 +200,39 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a
      - 0
      - 1,359,503 (1,366,305), 1,361,088; square 1,358,320
+   * - `21 revision R's bench <21_retain_bench.rst>`_
+     - 5d77f36
+     - retention runs, fail on revision B's RTL and pass on revision R's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `22 revision R's coring alone <22_retain_coring.rst>`_
+     - 1448eca
+     - synthesis of the patched coring, golden netlist
+     - threshold stage +2.264, retain stage +2.594 (pre-repair)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `23 revision R's round 1 <23_retain_round1.rst>`_
+     - 9c4cfa7
+     - round 1 on bnr_b, routed, own checks
+     - +0.275 (flow)
+     - 0
+     - +0.140 slow, +0.063 fast (flow)
+     - 0 after detailed route
+     - 0
+     - n/a
+   * - `24 revision R signed off <24_retain_signoff.rst>`_
+     - 9c4cfa7
+     - revision R, SIGNOFF PASS, recorded
+     - +0.346
+     - 0
+     - +0.132 slow, +0.060 fast
+     - n/a
+     - 0
+     - 1,391,200

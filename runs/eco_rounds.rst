@@ -175,3 +175,79 @@ advance through the settings unit's copy logic to the clock gates of the
 active settings) have +0.551 ns or more at 6.66 ns and no hold end lies near
 them. The three cells are 0.0045% of the base's 66,856 instances, against the
 3% (2,005) that the change may touch, and none of the existing cells moved.
+
+Revision R
+----------
+
+Revision R is one functional round on revision B's base database
+(``eco/retain/round1.tcl``, runs 22 and 23): 1,880 cells of the golden
+netlist, among them 233 flops, placed into free sites with every existing cell
+locked, 29 new leaf cells, 8 tie cells, 4 buffers on the scan enable and reset
+trees, and the drivers that the round's repair and sizing added; 8 cells of
+revision B's marker path removed. Its figures are read as revision B's, at
+7.575 ns with the setup uncertainty of 0.227 ns, and the cells are counted
+against the released base (revision B's three cells included). No second round
+was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS, TNS (ns)
+     - hold slow, SRAM inputs and flops (ns)
+     - hold fast, SRAM inputs and flops (ns)
+     - added, resized, moved, removed
+     - nets rerouted
+     - equivalence
+     - sign-off
+   * - bnr_b (start)
+     - +0.606, 0
+     - +0.126, +0.235
+     - +0.047, +0.064
+     - 3, 0, 0, 0 (revision B)
+     - 6
+     - 
+     - PASS (run 16)
+   * - round 1
+     - +0.275, 0
+     - +0.140, +0.194
+     - +0.064, +0.063
+     - 1,972, 0, 0, 8 (1,980, 2.96%)
+     - 2,388, then 296 after the repair on the global routes
+     - proved equal to the golden netlist and to the patched RTL
+     - PASS at 7.575 ns (run 24): setup +0.346 ns, hold +0.132 ns slow and +0.060 ns fast
+
+.. list-table:: Clock sinks that round 1 added, slow corner on extracted wires
+   :header-rows: 1
+
+   * - clock tree
+     - new sinks
+     - on existing leaves
+     - leaf fanout
+     - clock pin slew (ns)
+     - skew against the tree's mean (ns)
+   * - ring's shadow gate
+     - 16
+     - 12
+     - at most 8
+     - up to 0.089
+     - -0.030 to +0.016
+   * - schedule clock gate
+     - 201
+     - 9
+     - at most 8
+     - up to 0.156
+     - -0.026 to +0.128
+   * - coring clock gate
+     - 16
+     - 9
+     - at most 8
+     - up to 0.117
+     - -0.011 to +0.035
+
+The other 203 new flops hang on 29 new leaf cells, each a copy of an existing
+leaf's buffer or inverter on that leaf's input net (listing in
+``build/retain/base/clock_sinks.txt``). The flops' hold falls from +0.235 to
++0.194 ns at the slow corner and from +0.064 to +0.063 ns at the fast one, and
+the SRAM inputs' hold rises at both; unlike the speed grades' rounds, revision
+R is a new function, and its only hold target is sign-off's.

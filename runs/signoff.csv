@@ -117,6 +117,25 @@ bnr_eco_b,setup_slack_ns,0.338688
 bnr_eco_b,synth_cells,55154
 bnr_eco_b,timed_endpoints,62018
 bnr_eco_b,wire_length_um,4.79127e+06
+bnr_retain,bench_cycles,35349
+bnr_retain,bench_latency_slack_cycles,302
+bnr_retain,bench_quads_per_cycle,1
+bnr_retain,bench_traffic_end_ns,264099
+bnr_retain,bench_traffic_start_ns,66570.3
+bnr_retain,cell_area_um2,1.39123e+06
+bnr_retain,core_area_um2,3.46873e+06
+bnr_retain,die_area_um2,3.55228e+06
+bnr_retain,excepted_endpoints,12026
+bnr_retain,exceptions,13
+bnr_retain,frame_rate_fps,105.611
+bnr_retain,hold_slack_ns,0.060259
+bnr_retain,max_delays_ns,127.15
+bnr_retain,period_ns,7.575
+bnr_retain,power_mw,109.487
+bnr_retain,setup_slack_ns,0.346334
+bnr_retain,synth_cells,57028
+bnr_retain,timed_endpoints,62992
+bnr_retain,wire_length_um,5.06042e+06
 bnr_square,bench_cycles,35592
 bnr_square,bench_latency_slack_cycles,303
 bnr_square,bench_quads_per_cycle,1

@@ -11,7 +11,9 @@ single-port SRAMs hold the rows.
 Revision B ships in three speed grades, `bnr_b` at 132 MHz, `bnr_eco_b` at
 137 MHz and `bnr_150_b` at 150 MHz. The square derivative `bnr_square` lays
 out revision B's function afresh at 137 MHz in an outline of about 1:1, for
-a chip that gives the block a square slot.
+a chip that gives the block a square slot. Revision R, `bnr_retain`, is the
+132 MHz product with per-plane detail retention, made from `bnr_b`'s
+database by a functional ECO.
 
 ![Routed revision B of the base, run 15](runs/15_revb_routed.png)
 
@@ -63,37 +65,51 @@ passed and `signoff run signoff/bnr_square.toml --record` ended in SIGNOFF
 PASS (run 19, picture `runs/19_square_routed.png`). The floorplan's trials
 are in run 18.
 
+## Revision R
+
+Each plane gets a 4-bit retain setting that gives back that many sixteenths
+of the detail that coring removes (specification, section Revision R). The
+map grows to 1,648 bits and the latency to 10W + 82; at retain 0 the output
+is revision B's. The patches in `eco/retain/` extend revision B's RTL, model
+and bench; the golden netlist is revision B's with the cones of three small
+syntheses spliced in, and `eco/retain/round1.tcl` adds its 1,880 cells to
+`bnr_b`'s routed database with every existing cell locked (runs 21 to 23).
+It is **signed off**: from a clean checkout of commit 9c4cfa7 its own checks
+passed and `signoff run signoff/bnr_retain.toml --record` ended in SIGNOFF
+PASS (run 24, picture `runs/23_retain_routed.png`).
+
 ## Targets and results
 
 Setup is at the slow corner with 5% derates and extracted parasitics, hold at
 the slow and fast corners. Every revision B figure is from sign-off's
-recorded run 16 at commit ae21ff6, and every square figure from its
-recorded run 19 at commit 62af77f, unless the row says otherwise.
+recorded run 16 at commit ae21ff6, every square figure from its recorded run
+19 at commit 62af77f, and every revision R figure from its recorded run 24 at
+commit 9c4cfa7, unless the row says otherwise.
 
-| target | specification | bnr_b, 7.575 ns | bnr_eco_b, 7.30 ns | bnr_150_b, 6.66 ns | bnr_square, 7.30 ns |
-|---|---|---|---|---|---|
-| core clock | 132 MHz base, 137 MHz ECO, 150 MHz grade, at slow with OCV; setup uncertainty 3% (0.227 ns kept at 7.30 and 6.66 ns, 0.219 ns for the square) | setup slack +0.613 ns | setup slack +0.339 ns | setup slack +0.117 ns | setup slack +1.193 ns at 7.30 ns with 0.219 ns uncertainty |
-| hold | 50 ps uncertainty, slow and fast | +0.113 ns slow, +0.043 ns fast | +0.225 ns slow, +0.102 ns fast | +0.132 ns slow, +0.065 ns fast | +0.135 ns slow, +0.066 ns fast |
-| hold apart at SRAM inputs and flops | not under the released revision's | SRAM inputs +0.126 slow, +0.047 fast; flops +0.235, +0.064 (run 15, equal to the base's) | SRAM inputs +0.241, +0.106; flops +0.304, +0.102 (run 15, equal to the released) | SRAM inputs +0.147, +0.070; flops +0.245, +0.085 (run 15, equal to the released) | SRAM inputs +0.135 slow, +0.066 fast; flops +0.364, +0.131 (own reading on sign-off's wires, run 19) |
-| settings copies | only at edges that advance, or while idle | boundary sweep passes, 123 trials (run 14); gate-level runs pass (run 16) | same RTL and bench | same RTL and bench | revision B's RTL and bench; gate-level runs pass (run 19) |
-| scan shift | 40 ns on both clocks | setup +5.775 ns (ring_rst_n to ring_busy through the scan bypass), hold +0.043 ns | setup +5.775 ns, hold +0.102 ns | setup +5.775 ns, hold +0.065 ns | setup +5.935 ns (ring_rst_n to ring_busy through the scan bypass), hold +0.066 ns |
-| throughput | one quad a cycle: 105 fps at 132 MHz, 109 fps at 137 MHz, 120 fps at 150 MHz | 1.0000 quads a cycle sustained, 105.61 fps | 109.59 fps from the same figure | 120.12 fps from the same figure | 1.0000 quads a cycle sustained, 109.59 fps |
-| latency | 12W + 24 cycles | 10W + 81 cycles gap-free; slack 303 at W = 244 with the hold after the last stripe (bench) | same RTL and bench | same RTL and bench | same RTL and bench; slack 303 |
-| ECO limits | at most 3% of the base's 66,856 instances touched, no move over 20 um, no macro, pin, supply wire or clock tree cell changed | 3 cells added, none resized, moved or removed; 6 nets rerouted | the same | the same | not applicable, a fresh layout |
-| equivalence | routed netlist equal to the golden netlist and to the patched RTL | proved by the equivalence checker (run 15) and by sign-off's equiv check | the same | the same | synthesized, placed and routed netlists proved equal to the patched RTL (run 19); sign-off's equiv and rtl checks pass |
-| size | about 32,000 placed cells | 66,843 final, 55,154 in the golden netlist (planned size corrected) | 67,774 final | 66,953 final | 66,081 final, 55,535 synthesized |
-| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | unchanged | unchanged | 16, 1,133,598 um2 |
-| outline | 1.6:1, 53% starting utilisation; die 3,540,000 to 3,560,000 um2; the square about 1:1 (0.95 to 1.05) at 53% | core 2352.96 x 1474.20 um, 52.8%; die 2373.12 x 1496.88 um, 3,552,276 um2 | unchanged (frozen) | unchanged (frozen) | core 1861.44 x 1859.76 um (1.001:1), 53.1%; die 1881.60 x 1882.44 um, 3,541,999 um2 |
-| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | unchanged | unchanged | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros |
-| routing | no violation | 0 router and 0 antenna violations after the reroute | the same | the same | 0 router and 0 antenna violations |
-| static IR drop | 3% a rail | 0.20% (2.41 mV) on VDD | 0.21% (2.49 mV) on VDD | 0.23% (2.72 mV) on VDD | 0.23% (2.71 mV) on VDD |
-| clock tree | fanout 8, registers at ports near the mean | skew 0.249 ns core_clk at sign-off; port registers within 0.067 ns | unchanged tree; port registers within 0.067 ns | unchanged tree; port registers within 0.068 ns | port registers within 0.114 ns of the mean |
-| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,719 or 1,720 flops), 1 on ring_clk (1,639); flush passes on the routed netlist | flush passes | flush passes | 8 chains: 7 on core_clk (1,719 or 1,720 flops), 1 on ring_clk (1,639); flush passes on the routed netlist |
-| coverage, mutants | 90% of lines and branches; mutant bars | 100% lines, 99.8% branches; mutants pass with two control survivors | same RTL and bench | same RTL and bench | 100% lines, 99.8% branches; 30 of 30 and 18 of 20 caught |
-| DRC | no marker | 0 markers, main and extra rules | 0 markers, main and extra rules | 0 markers, main and extra rules | 0 markers, main and extra rules |
-| LVS | every pin on its net | passed | passed | passed | passed |
-| power | not bounded | 106.96 mW on the workload | 110.75 mW on the workload | 120.35 mW on the workload | 108.41 mW on the workload |
-| hand-off views | read back into a timing session (`make handoff`) | setup +0.606 ns, hold +0.126 slow, +0.047 fast | setup +0.332 ns, hold +0.241, +0.104 | setup +0.071 ns, hold +0.147, +0.070 | setup +1.129 ns, hold +0.146 slow, +0.072 fast |
+| target | specification | bnr_b, 7.575 ns | bnr_eco_b, 7.30 ns | bnr_150_b, 6.66 ns | bnr_square, 7.30 ns | bnr_retain, 7.575 ns |
+|---|---|---|---|---|---|---|
+| core clock | 132 MHz base, 137 MHz ECO, 150 MHz grade, at slow with OCV; setup uncertainty 3% (0.227 ns kept at 7.30 and 6.66 ns, 0.219 ns for the square) | setup slack +0.613 ns | setup slack +0.339 ns | setup slack +0.117 ns | setup slack +1.193 ns at 7.30 ns with 0.219 ns uncertainty | setup slack +0.346 ns |
+| hold | 50 ps uncertainty, slow and fast | +0.113 ns slow, +0.043 ns fast | +0.225 ns slow, +0.102 ns fast | +0.132 ns slow, +0.065 ns fast | +0.135 ns slow, +0.066 ns fast | +0.132 ns slow, +0.060 ns fast |
+| hold apart at SRAM inputs and flops | not under the released revision's | SRAM inputs +0.126 slow, +0.047 fast; flops +0.235, +0.064 (run 15, equal to the base's) | SRAM inputs +0.241, +0.106; flops +0.304, +0.102 (run 15, equal to the released) | SRAM inputs +0.147, +0.070; flops +0.245, +0.085 (run 15, equal to the released) | SRAM inputs +0.135 slow, +0.066 fast; flops +0.364, +0.131 (own reading on sign-off's wires, run 19) | SRAM inputs +0.140 slow, +0.064 fast; flops +0.194, +0.063 (round's own reading, run 23) |
+| settings copies | only at edges that advance, or while idle | boundary sweep passes, 123 trials (run 14); gate-level runs pass (run 16) | same RTL and bench | same RTL and bench | revision B's RTL and bench; gate-level runs pass (run 19) | revision B's rule, retain copied with the coring group; gate-level runs pass (run 24) |
+| scan shift | 40 ns on both clocks | setup +5.775 ns (ring_rst_n to ring_busy through the scan bypass), hold +0.043 ns | setup +5.775 ns, hold +0.102 ns | setup +5.775 ns, hold +0.065 ns | setup +5.935 ns (ring_rst_n to ring_busy through the scan bypass), hold +0.066 ns | setup +5.775 ns, hold +0.060 ns |
+| throughput | one quad a cycle: 105 fps at 132 MHz, 109 fps at 137 MHz, 120 fps at 150 MHz | 1.0000 quads a cycle sustained, 105.61 fps | 109.59 fps from the same figure | 120.12 fps from the same figure | 1.0000 quads a cycle sustained, 109.59 fps | 1.0000 quads a cycle sustained, 105.61 fps |
+| latency | 12W + 24 cycles | 10W + 81 cycles gap-free; slack 303 at W = 244 with the hold after the last stripe (bench) | same RTL and bench | same RTL and bench | same RTL and bench; slack 303 | 10W + 82 cycles gap-free; slack 302 (bench) |
+| ECO limits | at most 3% of the base's 66,856 instances touched, no move over 20 um, no macro, pin, supply wire or clock tree cell changed | 3 cells added, none resized, moved or removed; 6 nets rerouted | the same | the same | not applicable, a fresh layout | 1,972 cells added, 8 removed, none resized or moved: 1,980 touched (2.96%), revision B's three included; existing clock-tree cells unchanged (run 23) |
+| equivalence | routed netlist equal to the golden netlist and to the patched RTL | proved by the equivalence checker (run 15) and by sign-off's equiv check | the same | the same | synthesized, placed and routed netlists proved equal to the patched RTL (run 19); sign-off's equiv and rtl checks pass | routed netlist proved equal to the golden netlist and to the patched RTL (runs 23, 24) |
+| size | about 32,000 placed cells | 66,843 final, 55,154 in the golden netlist (planned size corrected) | 67,774 final | 66,953 final | 66,081 final, 55,535 synthesized | 68,820 final, 57,028 in the golden netlist |
+| macros | 16 single-port 256x48 | 16, 1,133,598 um2 | unchanged | unchanged | 16, 1,133,598 um2 | unchanged |
+| outline | 1.6:1, 53% starting utilisation; die 3,540,000 to 3,560,000 um2; the square about 1:1 (0.95 to 1.05) at 53% | core 2352.96 x 1474.20 um, 52.8%; die 2373.12 x 1496.88 um, 3,552,276 um2 | unchanged (frozen) | unchanged (frozen) | core 1861.44 x 1859.76 um (1.001:1), 53.1%; die 1881.60 x 1882.44 um, 3,541,999 um2 | unchanged (frozen) |
+| layers | signals Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | unchanged | unchanged | signals Metal2 to Metal5, straps on TopMetal1 and TopMetal2, Metal5 over the macros | unchanged |
+| routing | no violation | 0 router and 0 antenna violations after the reroute | the same | the same | 0 router and 0 antenna violations | 0 router and 0 antenna violations |
+| static IR drop | 3% a rail | 0.20% (2.41 mV) on VDD | 0.21% (2.49 mV) on VDD | 0.23% (2.72 mV) on VDD | 0.23% (2.71 mV) on VDD | 0.20% (2.40 mV) on VDD |
+| clock tree | fanout 8, registers at ports near the mean | skew 0.249 ns core_clk at sign-off; port registers within 0.067 ns | unchanged tree; port registers within 0.067 ns | unchanged tree; port registers within 0.068 ns | port registers within 0.114 ns of the mean | 233 new flops: 30 on existing leaves, 203 on 29 new leaf cells; port registers within 0.063 ns |
+| scan | full scan, chains within one clock domain | 8 chains: 7 on core_clk (1,719 or 1,720 flops), 1 on ring_clk (1,639); flush passes on the routed netlist | flush passes | flush passes | 8 chains: 7 on core_clk (1,719 or 1,720 flops), 1 on ring_clk (1,639); flush passes on the routed netlist | 7 on core_clk (1,750 or 1,751 flops), 1 on ring_clk (1,655); flush passes |
+| coverage, mutants | 90% of lines and branches; mutant bars | 100% lines, 99.8% branches; mutants pass with two control survivors | same RTL and bench | same RTL and bench | 100% lines, 99.8% branches; 30 of 30 and 18 of 20 caught | 100% lines, 99.8% branches; 30 of 30 and 18 of 20 caught |
+| DRC | no marker | 0 markers, main and extra rules | 0 markers, main and extra rules | 0 markers, main and extra rules | 0 markers, main and extra rules | 0 markers, main and extra rules |
+| LVS | every pin on its net | passed | passed | passed | passed | passed |
+| power | not bounded | 106.96 mW on the workload | 110.75 mW on the workload | 120.35 mW on the workload | 108.41 mW on the workload | 109.49 mW on the workload |
+| hand-off views | read back into a timing session (`make handoff`) | setup +0.606 ns, hold +0.126 slow, +0.047 fast | setup +0.332 ns, hold +0.241, +0.104 | setup +0.071 ns, hold +0.147, +0.070 | setup +1.129 ns, hold +0.146 slow, +0.072 fast | setup +0.275 ns, hold +0.140 slow, +0.063 fast |
 
 The read-back figures are those of the released revisions' views, and the
 grade's read-back setup lies 46 ps under sign-off's at the same end as in
@@ -131,6 +147,13 @@ release 1.1.
   the base's rows, feeds macros of two channels, and about 370 nets cross
   each pair of back-to-back rows in the one gap. The RTL is revision B's,
   so the gap's routing share carries it (run 18).
+- Revision R's round places at one seed, with a density of 0.95 and a fence
+  of 800 um chosen from its trials, and small changes moved its routed slack
+  by up to 0.4 ns (run 23). It touches 1,980 instances of the 2,005 allowed.
+  Sign-off's rtl check leaves 152 of 45,265 points to random runs, the
+  retain stage's product among them, which the equivalence checker proved.
+  A core reset that clears the active retain is not visible at the ports,
+  since the gains reset with it (run 21).
 - The square's floorplan trials and its layout ran at one seed of the placer,
   and sign-off's rtl check leaves 145 of its 44,566 points to random runs,
   which the equivalence checker proved (run 19).
@@ -149,7 +172,8 @@ equivalence and mutants are in `doc/releases.rst`.
 
 - `doc/plan.rst`: the specification, with the function, the schedule, the
   memory maps, clocks and resets, the frozen floorplan, the derived budgets,
-  the ECO revision's limits, the 150 MHz grade and revision B.
+  the ECO revision's limits, the 150 MHz grade, revision B, the square
+  derivative and revision R.
 - `doc/interface.rst`: ports, the settings ring's register map (general and as
   built), and what happens where requests meet.
 - `doc/integration.rst`: notes for placing the block in the chip.
@@ -161,7 +185,7 @@ equivalence and mutants are in `doc/releases.rst`.
 - `doc/design_review.rst`: the plan reviews' findings and what covers each.
 - `tb/README.rst`: the testbench's runs.
 - `runs/`: one record for each run that decided something, and the ECO rounds
-  with revision B.
+  with revisions B and R.
 - `tools/README.rst`: which tool runs each step, and their versions.
 
 ## Building and testing
@@ -183,8 +207,9 @@ check, the equivalence of the synthesized and placed netlists with the RTL,
 the scan flush, the reset check and the early sign-off on the placed DEF, and
 for the square derivative its synthesis and placement, its floorplan check
 (with a broken copy that must fail), the equivalence of its placed netlist
-with the patched RTL and its early sign-off. It took about seven minutes on
-15 cores. Other targets:
+with the patched RTL and its early sign-off, and for revision R its model
+check, its bench on the patched RTL and the proof of its golden netlist. It
+took about eight minutes on 15 cores. Other targets:
 
 | target | what it builds |
 |---|---|
@@ -196,9 +221,12 @@ with the patched RTL and its early sign-off. It took about seven minutes on
 | `make revb-bench`, `make revb-bench-released` | the boundary sweep on revision B's RTL (must pass) and on the released RTL (must fail) |
 | `make square` | the square derivative from revision B's RTL to its GDS in `build/square` |
 | `make square-own-checks` | the square's equivalence, scan flush, reset check and floorplan check |
+| `make retain` | revision R's round on revision B's base database, to its GDS in `build/retain/base` |
+| `make retain-own-checks` | revision R's comparison with the released base (and its broken copy), equivalence, scan flush, reset check and floorplan check |
+| `make retain-bench`, `make retain-bench-revb`, `make retain-model-check` | revision R's bench on its RTL (must pass) and on revision B's (must fail), and its model against every released case |
 | `make own-checks`, `make eco-own-checks`, `make grade150-own-checks` | the same checks for the released revisions |
 | `make grade150-hold-listing` | the base's ends under 0.06 ns of hold, and the ends that the ECO revision's hold cells delay |
-| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of the three revision B databases and the square in `build/handoff/`, each read back; `make handoff-released` for releases 1.0 and 1.1 |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of the three revision B databases, the square and revision R in `build/handoff/`, each read back; `make handoff-released` for releases 1.0 and 1.1 |
 | `make picture` | pictures of the routed layouts |
 | `make pin-order`, `make pin-order-square` | the pin order tables from the base's and the square's final DEFs |
-| `make signoff` | from a clean checkout: the released databases, revision B of each and the square, their own checks and the whole sign-off of the four configurations (`SIGNOFF_FLAGS=--record` or `--release`); `make signoff-released` signs off the released configurations |
+| `make signoff` | from a clean checkout: the released databases, revision B of each, the square and revision R, their own checks and the whole sign-off of the five configurations (`SIGNOFF_FLAGS=--record` or `--release`); `make signoff-released` signs off the released configurations |
