@@ -546,10 +546,10 @@ proc place_new_cells {displacement} {
 }
 
 # The retain stage, from its flops and the last marker flops to the output registers, is
-# fenced into a box around the output registers at the east edge. Left to the placer it spread between the threshold
-# registers and the port registers, and its last gates drove several hundred microns of
-# wire into the output registers. The long wires now fall in the threshold stage, which
-# has the margin.
+# fenced into a box around the output registers at the east edge. Left to the placer it
+# spread between the threshold registers and the port registers, and its last gates drove
+# several hundred microns of wire into the output registers. The long wires now fall in
+# the threshold stage, which has the margin.
 proc retain_stage_cells {} {
   set cells {}
   set pending {}
@@ -1055,6 +1055,7 @@ puts $out "leaf buffers [llength $leaf_buffers]: $leaf_buffers"
 puts $out "scan links: $scan_links"
 close $out
 puts [exec cat $round_dir/placed_summary.txt]
+# RETAIN_STOP=placed or global_route ends the round at that stage, for judging it
 if {[info exists ::env(RETAIN_STOP)] && $::env(RETAIN_STOP) eq "placed"} {
   exit
 }
