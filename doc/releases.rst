@@ -1,13 +1,25 @@
 Releases and released revisions
 ===============================
 
-The block has had four releases. Release 1.3 ships revision B of the three
-speed grades and the square derivative, release 1.2 shipped revision B alone,
-and releases 1.0 and 1.1 stay as the records of the base, the ECO revision
-and the 150 MHz grade that they shipped.
+The block has had five releases. Release 1.4 ships revision B of the three
+speed grades, the square derivative and revision R, release 1.3 shipped the
+first two, release 1.2 revision B alone, and releases 1.0 and 1.1 stay as the
+records of the base, the ECO revision and the 150 MHz grade that they shipped.
 
 Releases
 --------
+
+Release 1.4 is commit 94b06d7. It ships revision B of the three speed grades,
+the square derivative bnr_square and revision R bnr_retain, the 132 MHz
+product with per-plane detail retention. From a clean checkout of it,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the released databases with
+their DEF hashes, made revision B of each, the square and revision R, passed
+the own checks of all five, and ran ``signoff run`` with ``--release`` on
+``signoff/bnr_b.toml``, ``signoff/bnr_eco_b.toml``, ``signoff/bnr_150_b.toml``,
+``signoff/bnr_square.toml`` and ``signoff/bnr_retain.toml``. All five ended in
+**SIGNOFF PASS** (run 25), in 86 minutes on 15 cores, and every final DEF of
+the build equals its earlier one byte for byte. ``make handoff`` wrote and read
+back the views of the five databases.
 
 Release 1.3 is commit 8437b27. It ships revision B of the three speed grades
 and the square derivative bnr_square. From a clean checkout of it,

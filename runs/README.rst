@@ -236,3 +236,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a
      - 0
      - 1,391,200
+   * - `25 release 1.4 <25_release.rst>`_
+     - 94b06d7
+     - three revisions B, the square and revision R, SIGNOFF PASS with --release
+     - +0.613 (+0.339), +0.117 at 6.66; square +1.193 at 7.30; revision R +0.346
+     - 0
+     - +0.043 fast (+0.102), +0.065; square +0.066; revision R +0.060
+     - n/a
+     - 0
+     - 1,359,503 (1,366,305), 1,361,088; square 1,358,320; revision R 1,391,200

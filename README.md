@@ -118,7 +118,7 @@ release 1.1.
 ## Open items
 
 - Releases 1.0 and 1.1 carry the copy defect of review item H1 and stay as
-  released. Revision B corrects it in releases 1.2 and 1.3.
+  released. Revision B corrects it in releases 1.2 to 1.4.
 - The specification places the bilateral's copy only at the start of the
   stripe's first window, but the sweep found the boundary two cycles before
   the bench's derived range, inside its margin of six cycles (run 14).
@@ -160,13 +160,14 @@ release 1.1.
 
 ## Releases
 
-Release 1.3 is commit 8437b27, and it ships revision B of all three speed
-grades and the square derivative. From a clean checkout of it,
+Release 1.4 is commit 94b06d7, and it ships revision B of all three speed
+grades, the square derivative and revision R. From a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` ended in **SIGNOFF PASS** on
-`signoff/bnr_b.toml`, `signoff/bnr_eco_b.toml`, `signoff/bnr_150_b.toml` and
-`signoff/bnr_square.toml`, with the released databases rebuilt to their DEF
-hashes (run 20). The release history, the released revisions 1.0 and 1.1,
-equivalence and mutants are in `doc/releases.rst`.
+`signoff/bnr_b.toml`, `signoff/bnr_eco_b.toml`, `signoff/bnr_150_b.toml`,
+`signoff/bnr_square.toml` and `signoff/bnr_retain.toml`, with the released
+databases rebuilt to their DEF hashes (run 25). The release history, the
+released revisions 1.0 and 1.1, equivalence and mutants are in
+`doc/releases.rst`.
 
 ## Documents
 
