@@ -152,3 +152,12 @@ equivalence-retain-routed-golden: $(RETAIN_LAYOUT)/bnr.function.v $(RETAIN_GOLDE
 
 equivalence-retain-routed-rtl: $(RETAIN_LAYOUT)/bnr.function.v $(RETAIN_DIR)/sources.done
 	$(call equivalence_job,retain_routed_rtl,$(RETAIN_LAYOUT)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0},$(RETAIN_RTL_FILES))
+
+# The 137 MHz retention round's netlist against revision R's routed netlist and against the
+# golden netlist, both in function
+.PHONY: equivalence-retain-eco-routed equivalence-retain-eco-golden
+equivalence-retain-eco-routed: $(RETAIN_ECO_DIR)/round1/bnr.function.v $(RETAIN_LAYOUT)/bnr.function.v $(RETAIN_DIR)/sources.done
+	$(call netlist_job,retain_eco_routed,$(RETAIN_LAYOUT)/bnr.function.v,$(RETAIN_ECO_DIR)/round1/bnr.function.v,$(RETAIN_RTL_FILES))
+
+equivalence-retain-eco-golden: $(RETAIN_ECO_DIR)/round1/bnr.function.v $(RETAIN_GOLDEN_FUNCTION) $(RETAIN_DIR)/sources.done
+	$(call netlist_job,retain_eco_golden,$(RETAIN_GOLDEN_FUNCTION),$(RETAIN_ECO_DIR)/round1/bnr.function.v,$(RETAIN_RTL_FILES))
