@@ -88,7 +88,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
-    parser.add_argument("--touch-percent", type=float, required=True)
+    parser.add_argument("--touch-percent", type=float)
+    parser.add_argument("--spent", type=int, help="instances that earlier changes of the line touched")
+    parser.add_argument("--budget", type=int, help="instances that the line may touch in all, the earlier "
+                        "changes included; with --spent, this replaces --touch-percent")
     parser.add_argument("--move-um", type=float, required=True)
     parser.add_argument("--new-cells", help="pattern that every added cell must match; nets may then "
                         "change their connections only where they reach an added cell")
@@ -96,6 +99,8 @@ def main():
                         "base's clock nets; added flops may then join those nets and these cells' nets as sinks")
     parser.add_argument("--listing", action="store_true", help="print every cell touched and net changed")
     args = parser.parse_args()
+    if (args.spent is None) != (args.budget is None) or (args.touch_percent is None) == (args.budget is None):
+        parser.error("give --touch-percent, or --spent with --budget")
 
     try:
         base, eco = sections(args.base), sections(args.eco)
@@ -133,7 +138,12 @@ def main():
                 was = base_cells.get(name, ("",))[0]
                 now = eco_cells.get(name, ("",))[0]
                 print(f"cell {kind}: {name} {was} {now}".rstrip())
-    if share > args.touch_percent:
+    if args.budget is not None:
+        print(f"eco check: {args.spent} touched before, {args.spent + len(touched)} in all against {args.budget}")
+        if args.spent + len(touched) > args.budget:
+            misses.append(f"{len(touched)} cells touched after {args.spent}, {args.spent + len(touched)} in all, "
+                          f"over {args.budget}")
+    elif share > args.touch_percent:
         misses.append(f"{len(touched)} cells touched, {share:.2f}% of the base, over {args.touch_percent}%")
     for name, distance in sorted(moves.items(), key=lambda item: -item[1]):
         if distance > args.move_um:

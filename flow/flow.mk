@@ -17,6 +17,11 @@ export BUILD_DIR = $(FLOW_BUILD)
 export SYNTH_DIR
 export SDC_FILE
 
+# Extraction of a final DEF as sign-off makes it, where timing must agree with sign-off
+OPENROAD ?= openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
+EXTRACTOR ?= $(OPENROAD)
+extract_def = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(EXTRACTOR) flow/extract_def.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
+
 .PHONY: synth floorplan place check-floorplan placed-def placed-netlist early placed-timing groute picture picture-placed
 
 synth: $(SYNTH_DIR)/bnr.v

@@ -8,19 +8,19 @@ HANDOFF_ECO_FINAL ?= $(BUILD)/eco/final
 HANDOFF_BASE_REPORT ?= $(FLOW_BUILD)/final_report.txt
 HANDOFF_ECO_REPORT ?=
 HANDOFF_GRADE_FINAL ?= $(BUILD)/grade150/final
-HANDOFF_SCRIPTS = flow/handoff_views.tcl flow/handoff_model.tcl flow/handoff_readback_abstract.tcl \
+HANDOFF_SCRIPTS = flow/extract_def.tcl flow/handoff_views.tcl flow/handoff_model.tcl flow/handoff_readback_abstract.tcl \
   flow/handoff_readback_netlist.tcl flow/handoff_readback_timing.tcl flow/signoff_parasitics.tcl $(FLOW_SETTINGS) \
   $(TIMING_SCENES) $(SDC_FILE)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v $(HANDOFF_CORNERS:%=bnr_%.lib) $(HANDOFF_CORNERS:%=bnr_%.spef) \
   bnr_func.sdc bnr_shift.sdc readback.txt
 HANDOFF_TIMINGS = func_slow func_fast shift_slow shift_fast
-HANDOFF_LOGS = views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
+HANDOFF_LOGS = extract views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
 
 .PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b \
-        handoff-square handoff-retain
+        handoff-square handoff-retain handoff-retain-eco handoff-readback-broken
 
-handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain
+handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain handoff-retain-eco
 
 handoff-released: handoff-base handoff-eco handoff-grade150
 
@@ -60,6 +60,54 @@ handoff-retain: $(HANDOFF_DIR)/bnr_retain/readback.txt
 
 $(HANDOFF_DIR)/bnr_retain/readback.txt: $(RETAIN_LAYOUT)/bnr.gds $(HANDOFF_SCRIPTS)
 	$(call handoff_revision,bnr_retain,$(RETAIN_LAYOUT),7.575,0.227,)
+
+# Revision R at 7.30 ns, from the 137 MHz rounds' final database. Where the rounds changed no
+# cell, that is revision R's, and the layout's views must be revision R's files, the SPEF
+# apart from the date line that the extraction writes.
+HANDOFF_LAYOUT_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v
+
+handoff-retain-eco: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt
+	$(call handoff_check,bnr_retain_eco)
+	if test "$(RETAIN_ECO_LAYOUT)" = "$(RETAIN_LAYOUT)"; then \
+	  $(MAKE) --no-print-directory handoff-retain; \
+	  for view in $(HANDOFF_LAYOUT_VIEWS); do \
+	    cmp $(HANDOFF_DIR)/bnr_retain/$$view $(HANDOFF_DIR)/bnr_retain_eco/$$view || exit 1; \
+	  done; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cmp <(grep -v '^\*DATE' $(HANDOFF_DIR)/bnr_retain/bnr_$$corner.spef) \
+	        <(grep -v '^\*DATE' $(HANDOFF_DIR)/bnr_retain_eco/bnr_$$corner.spef) || exit 1; \
+	  done; \
+	  echo "handoff: bnr_retain_eco has revision R's layout views"; \
+	fi
+	cat $<
+
+$(HANDOFF_DIR)/bnr_retain_eco/readback.txt: $(RETAIN_ECO_LAYOUT)/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_retain_eco,$(RETAIN_ECO_LAYOUT),7.30,0.227,)
+
+# The read-back must fail on a negative slack, with revision R's views at 7.30 ns timed by a
+# copy of the constraints whose core clock runs at 7.0 ns, and on a loaded net without
+# parasitics, with one net taken out of the slow SPEF
+HANDOFF_BROKEN = $(HANDOFF_DIR)/work/broken
+handoff-readback-broken: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt
+	rm -rf $(HANDOFF_BROKEN)
+	mkdir -p $(HANDOFF_BROKEN)/views
+	cp $(HANDOFF_DIR)/bnr_retain_eco/bnr.v $(HANDOFF_DIR)/bnr_retain_eco/bnr_slow.spef $(HANDOFF_BROKEN)/views/
+	sed -E 's/^(create_clock -name core_clk -period )[0-9.]+/\17.0000/' $(HANDOFF_DIR)/bnr_retain_eco/bnr_func.sdc \
+	  > $(HANDOFF_BROKEN)/views/bnr_func.sdc
+	! cmp -s $(HANDOFF_DIR)/bnr_retain_eco/bnr_func.sdc $(HANDOFF_BROKEN)/views/bnr_func.sdc
+	! HANDOFF_OUT=$(HANDOFF_BROKEN)/views HANDOFF_WORK=$(HANDOFF_BROKEN) HANDOFF_MODE=func HANDOFF_CORNER=slow \
+	  $(ROUTER) flow/handoff_readback_timing.tcl > $(HANDOFF_BROKEN)/readback.log 2>&1
+	grep -q 'handoff: negative setup slack' $(HANDOFF_BROKEN)/readback.log
+	cat $(HANDOFF_BROKEN)/readback_func_slow.txt
+	@echo "the read-back failed on the views timed at 7.0 ns, as it must"
+	cp $(HANDOFF_DIR)/bnr_retain_eco/bnr_func.sdc $(HANDOFF_BROKEN)/views/
+	echo 'u_coring.retain_00832_' > $(HANDOFF_BROKEN)/dropped_nets.txt
+	$(PYTHON) eco/retain/keep_parasitics.py $(HANDOFF_DIR)/bnr_retain_eco/bnr_slow.spef $(HANDOFF_BROKEN)/views/bnr_slow.spef \
+	  $(HANDOFF_BROKEN)/dropped_nets.txt
+	! HANDOFF_OUT=$(HANDOFF_BROKEN)/views HANDOFF_WORK=$(HANDOFF_BROKEN) HANDOFF_MODE=func HANDOFF_CORNER=slow \
+	  $(ROUTER) flow/handoff_readback_timing.tcl > $(HANDOFF_BROKEN)/readback_annotation.log 2>&1
+	grep -q 'handoff: driver .* loads and no parasitics' $(HANDOFF_BROKEN)/readback_annotation.log
+	@echo "the read-back failed on parasitics without one loaded net, as it must"
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)
@@ -113,6 +161,7 @@ define handoff_revision
 	grep -q '^[[:space:]]*set_driving_cell' $(SDC_FILE)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) > $(HANDOFF_DIR)/work/$(1)/bnr_no_driver.sdc
 	! grep -n 'set_driving_cell' $(HANDOFF_DIR)/work/$(1)/bnr_no_driver.sdc
+	$(call extract_def,$(2)/bnr.def,$(HANDOFF_DIR)/$(1)/bnr.spef,$(HANDOFF_DIR)/work/$(1)/extract.log)
 	$(call handoff_session,$(1),$(2),$(3),$(4),flow/handoff_views.tcl,views)
 	grep '^sdc:' $(HANDOFF_DIR)/work/$(1)/views.log
 	for corner in $(HANDOFF_CORNERS); do \

@@ -14,13 +14,27 @@ link_design $design
 read_sdc $out_dir/${design}_$mode.sdc
 read_spef $out_dir/${design}_$corner.spef
 
-# Every driver must have its wires from the SPEF
+# Every driver that has a load must have its wires from the SPEF. The extraction writes no
+# net without wires, such as that of the unread input in_sol.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 puts $text
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]
-    || $unannotated + $partial != 0} {
-  error "handoff: drivers without parasitics, or an unread annotation report"
+if {![regexp {Found (\d+) unannotated drivers\.?\n(.*)Found (\d+) partially unannotated drivers} $text -> \
+        unannotated names partial]} {
+  error "handoff: unread annotation report"
+}
+set names [regexp -all -inline {\S+} $names]
+if {[llength $names] != $unannotated || $partial != 0} {
+  error "handoff: $unannotated drivers without parasitics and $partial in part, listed as [llength $names]"
+}
+foreach name $names {
+  set pin [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
+  set net [get_nets -of_objects $pin]
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    error "handoff: driver $name has [llength $loads] loads and no parasitics"
+  }
+  puts "readback: $name drives no load and has no parasitics"
 }
 
 # The constraints must leave no port, clock or endpoint untimed, as in the flow
@@ -46,3 +60,10 @@ puts "readback: $line"
 set out [open $::env(HANDOFF_WORK)/readback_${mode}_$corner.txt w]
 puts $out $line
 close $out
+
+# A top timed with these views must see no negative slack
+foreach {side worst} [list setup [lindex $slacks 0] hold [lindex $slacks 2]] {
+  if {$worst < 0} {
+    error "handoff: negative $side slack $worst ns in $mode at $corner"
+  }
+}

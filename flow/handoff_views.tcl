@@ -2,7 +2,6 @@
 
 source flow/settings.tcl
 source flow/timing_scenes.tcl
-source flow/signoff_parasitics.tcl
 set source_dir $::env(HANDOFF_SOURCE)
 set out_dir $::env(HANDOFF_OUT)
 set ::CORE_PERIOD $::env(CORE_PERIOD)
@@ -12,16 +11,18 @@ if {[info exists ::env(CORE_SETUP_UNCERTAINTY)] && $::env(CORE_SETUP_UNCERTAINTY
 set ::clock_tree_built 1
 read_timing_setup $source_dir/$design.odb
 
-# Abstract and netlists, ahead of extraction, which drops the router's patches. The abstract
-# closes the layers that the cells and the grid fill over the core, and keeps the shapes
-# as drawn in the margin, where the wires to the pins run.
+# Abstract and netlists. The abstract closes the layers that the cells and the grid fill
+# over the core, and keeps the shapes as drawn in the margin, where the wires to the pins run.
 write_abstract_lef -bloat_factor 1 -edge_detail [expr {max($core_margin_x, $core_margin_y)}] $out_dir/$design.lef
 write_verilog $out_dir/$design.v
 write_verilog -include_pwr_gnd $out_dir/${design}_pwr.v
 
-# Parasitics as sign-off extracts them. The nominal file is the typical view, and the slow
-# and fast views scale its capacitance to the maximum and minimum RC corners.
-extract_as_signoff $out_dir/$design.spef
+# Parasitics as sign-off extracts them, from the final DEF by the extraction that sign-off
+# runs. The nominal file is the typical view, and the slow and fast views scale its
+# capacitance to the maximum and minimum RC corners.
+if {![file exists $out_dir/$design.spef]} {
+  error "handoff: no extracted $out_dir/$design.spef"
+}
 read_corner_parasitics $out_dir/$design.spef
 file rename -force $out_dir/$design.spef $out_dir/${design}_typ.spef
 

@@ -1,0 +1,21 @@
+# Parasitics of a final DEF as sign-off extracts them, in OpenROAD: the kit's LEFs, the DEF,
+# the technology LEF's cut resistances, the rules' first model. The 137 MHz retention rounds
+# and the hand-off views take these, since the router's own extraction read revision R's
+# retain stage 71 ps slower than sign-off.
+
+source flow/settings.tcl
+source flow/signoff_parasitics.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+
+set tech [[ord::get_db] getTech]
+foreach {layer ohms} [lef_cut_resistances $tech_lef] {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
