@@ -22,7 +22,7 @@ $(RETAIN_ECO_DIR)/round1/summary.txt: $(RETAIN_ECO_START)/bnr.def $(RETAIN_ECO_S
 	mkdir -p $(RETAIN_ECO_DIR)/round1
 	RETAIN_ECO_OUT=$(RETAIN_ECO_DIR)/round1 RETAIN_ECO_START=$(RETAIN_ECO_START) RETAIN_ECO_SPEF=$(RETAIN_ECO_SPEF) \
 	  $(ROUTER) eco/retain_eco/round1.tcl > $(RETAIN_ECO_DIR)/round1/round1.log 2>&1 || \
-	  (tail -30 $(RETAIN_ECO_DIR)/round1/round1.log; exit 1)
+	  (tail -30 $(RETAIN_ECO_DIR)/round1/round1.log; rm -f $@; exit 1)
 	grep -E '^(eco|round 1): ' $(RETAIN_ECO_DIR)/round1/round1.log
 
 $(RETAIN_ECO_DIR)/round1/bnr.function.v: $(RETAIN_ECO_DIR)/round1/summary.txt
@@ -63,8 +63,19 @@ $(GRADE_DIR)/correlation/signoff.spef: $(GRADE_FINAL_DIR)/bnr.def flow/extract_d
 grade150-correlation: $(GRADE_DIR)/correlation/signoff.spef $(GRADE_FINAL_DIR)/bnr.def $(CORRELATION_SCRIPTS)
 	$(call correlation,$(GRADE_DIR)/correlation/paths,$(GRADE_FINAL_DIR),$(GRADE_DIR)/correlation/signoff.spef,6.66,u_core_reset.second_stage*/Q,u_level0.g_macro?3?.u_macro.address?1?*/RESET_B)
 
-.PHONY: retain-eco retain-eco-check retain-eco-check-broken retain-eco-own-checks
+.PHONY: retain-eco retain-eco-check retain-eco-check-broken retain-eco-round-broken retain-eco-own-checks
 retain-eco: $(RETAIN_ECO_DIR)/round1/summary.txt retain
+
+# The round must stop and list the ends when a reading misses its aim: at 7.20 ns the retain
+# stage has about 30 ps less than the aim
+retain-eco-round-broken: $(RETAIN_ECO_START)/bnr.def $(RETAIN_ECO_SPEF) eco/retain_eco/round1.tcl $(GRADE_COMMON)
+	rm -rf $(RETAIN_ECO_DIR)/round1_broken
+	mkdir -p $(RETAIN_ECO_DIR)/round1_broken
+	! RETAIN_ECO_OUT=$(RETAIN_ECO_DIR)/round1_broken RETAIN_ECO_START=$(RETAIN_ECO_START) RETAIN_ECO_SPEF=$(RETAIN_ECO_SPEF) \
+	  RETAIN_ECO_PERIOD=7.20 $(ROUTER) eco/retain_eco/round1.tcl > $(RETAIN_ECO_DIR)/round1_broken/round1.log 2>&1
+	grep -q 'ends miss the aim' $(RETAIN_ECO_DIR)/round1_broken/round1.log
+	grep -m3 '^setup func_slow' $(RETAIN_ECO_DIR)/round1_broken/summary.txt
+	@echo "round 1 stopped on the ends under its aim at 7.20 ns, as it must"
 
 # Against revision R's final DEF: every cell added, removed, resized or moved and the largest
 # move, on top of what the comparison with the released base counted before
@@ -86,5 +97,5 @@ retain-eco-check-broken: retain-check $(RETAIN_ECO_START)/bnr.def eco/retain_eco
 
 # Revision R's own checks hold for the same layout; the round adds its equivalence proofs and
 # the comparison with revision R's final DEF
-retain-eco-own-checks: retain-eco retain-own-checks retain-eco-check retain-eco-check-broken \
+retain-eco-own-checks: retain-eco retain-own-checks retain-eco-check retain-eco-check-broken retain-eco-round-broken \
                        equivalence-retain-eco-routed equivalence-retain-eco-golden
