@@ -551,7 +551,7 @@ first script. Its runs are recorded as runs 21 to 24.
        levels against about 26, and the stage before holds fewer than 10
      - medium
      - the arithmetic is split: the threshold stage forms the base value
-       beside m = min(|d|, t), and the retain stage forms the one sum
+       beside m = min(abs(d), t), and the retain stage forms the one sum
        (16 base +/- m retain + 8 or 7) >> 4; the coring synthesized alone
        before the round, with the retain stage's late launch and the round's
        wire budget given as latency
@@ -579,3 +579,70 @@ first script. Its runs are recorded as runs 21 to 24.
      - run 24: sign-off's crossings check; run 21: the host-shift runs with
        retain set (ring_reset, ring_commit); run 23: the routed netlist equal
        to the patched RTL
+
+The plan for revision R at 137 MHz, timing ECO rounds on revision R's final
+database, was read in the same way after release 1.4. Five faults were shown
+and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - at 7.30 ns the round's own extraction and the hand-off read-back
+       leave 0.000 ns on the retain stage against sign-off's +0.071 ns, and
+       the read-back does not fail on a negative slack
+     - high
+     - the gap traced arc by arc before any repair; the rounds and the
+       hand-off views take the extraction that sign-off runs; the product
+       ships only when sign-off, the round and the read-back all read setup
+       at or above 0, aiming at +0.05 ns; the read-back fails on a negative
+       slack
+     - run 26: 70 ps of the 71 in the router's extraction (short nets 3 to
+       11% heavier), 1.6 ps in the timers; round and read-back +0.070 ns,
+       sign-off +0.071 ns; the read-back fails on views timed at 7.0 ns
+       (-0.230 ns); run 27: sign-off's slack check
+   * - U2
+     - the stock repair with its 0.05 ns margin acts on the round's own
+       reading and has no instance cap (1,023 and 153 instances in earlier
+       rounds)
+     - high
+     - the round decides on the readings of U1 and would size or buffer
+       named cells on the listed ends; no stock repair
+     - run 27: round 1 lists no end under +0.05 ns and changes nothing
+   * - U3
+     - the comparison with the released base counts resizes and moves only
+       among the base's cells, so 40 instances touched could pass as 10
+     - high
+     - a second comparison against revision R's final DEF counts every cell
+       added, removed, resized or moved and the largest move, with 1,980
+       plus that count at or below 2,005
+     - run 27: 0 touched, 1,980 in all; a broken copy with one of revision
+       R's cells resized and one moved 25 um counts both and fails on the
+       move
+   * - U4
+     - ``[frozen]`` placement fails any moved start cell while the rounds
+       allow moves of 20 um, and the comparison measured base cells' moves
+       alone
+     - medium
+     - base cells stay locked; a moved or resized cell of revision R is
+       listed under ``except`` with its reason; moves bounded by the
+       comparison of U3; a buffer preferred where an upsize would move a
+       neighbour
+     - run 27: no cell moved or resized (comparison of U3); sign-off refuses
+       a frozen start equal to the final layout, so the table starts from
+       revision B's base DEF as bnr_retain's does, and placement and clock
+       tree pass against it
+   * - U5
+     - the rounds' hold repair to 0.06 ns sits 0 to 4 ps from revision R's
+       worst fast end and once spent 1,023 instances
+     - low
+     - no hold repair with a margin; an end under 0 is mended alone and
+       counted
+     - run 27: hold +0.060 ns fast and +0.132 ns slow in the round and at
+       sign-off, no end under 0, no hold cell added

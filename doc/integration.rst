@@ -38,6 +38,29 @@ its own, since the round added 1,972 cells. Pins, pin order, outline, port
 budgets, power grid, throughput and the clock tree's existing cells are
 bnr_b's. With all four retain fields at 0, bnr_retain gives bnr_b's output.
 
+Release 1.5 adds bnr_retain_eco, revision R at 137 MHz for the 108 fps
+sensor mode. Its timing round on revision R's final database found nothing
+to repair, so one layout serves both clocks: bnr_retain at 132 MHz and
+bnr_retain_eco at 137 MHz have the same GDS, LEF, netlists and SPEF, and
+differ only in their constraints and Liberty views, each written at its own
+period. A top picks the views of the clock that it runs.
+
+.. list-table:: Views of revision R's layout
+   :header-rows: 1
+
+   * - product
+     - core clock
+     - SDC and Liberty
+     - GDS, LEF, netlists, SPEF
+   * - bnr_retain
+     - 132 MHz, 7.575 ns
+     - build/handoff/bnr_retain
+     - revision R's layout
+   * - bnr_retain_eco
+     - 137 MHz, 7.30 ns
+     - build/handoff/bnr_retain_eco
+     - the same files (the SPEF apart from its date line)
+
 For a top that used release 1.0 or 1.1, nothing changes at the ports: pins,
 pin order, port budgets, latency and throughput are the same. The timing
 views are new, since three cells were added and six nets routed again, so
@@ -442,11 +465,23 @@ The three revisions have views of their own (make handoff writes them to
 build/handoff/bnr_b, bnr_eco_b and bnr_150_b, and make handoff-released those
 of releases 1.0 and 1.1 to bnr, bnr_eco and bnr_150), each from its own
 routed layout at its own core period. The timing models therefore differ by revision: the
-grade's slow view gives clock-to-output arcs of 1.459 to 2.056 ns on the
-stream outputs and a minimum core period of 6.589 ns, against 1.458 to
-2.450 ns and 6.969 ns for the base. A top built for the grade must
+grade's slow view gives clock-to-output arcs of 1.450 to 2.062 ns on the
+stream outputs and a minimum core period of 6.545 ns, against 1.449 to
+2.463 ns and 6.963 ns for revision B of the base. A top built for the grade must
 take the grade's views, not the base's, because the added buffers change the
 arcs of the ports that they touch.
+
+Revision R's views at 7.30 ns follow the same rules with its own insertion
+delay, L = 2.210 ns at sign-off (its new flops moved the mean from the base's
+2.129 ns). A stream input's setup arc may then be at most
+7.30 - 0.227 - 2.9 - 2.210 = 1.963 ns and a stream output's clock-to-output
+arc at most 2.210 + 7.30 - 0.227 - 3.3 = 5.983 ns at the slow corner. The
+slow view of bnr_retain_eco gives clock-to-output arcs of 1.456 to 2.497 ns on
+the stream outputs and a minimum core period of 7.230 ns, 70 ps under the
+clock, which is the retain stage's slack. Every view is written from the
+parasitics that sign-off extracts (run 26 in runs/), so its read-back agrees
+with sign-off within 2 ps at that stage; views of releases up to 1.4 were
+written from the router's extraction and read up to 71 ps slower.
 
 Square derivative
 -----------------

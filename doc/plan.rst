@@ -1412,7 +1412,7 @@ and G0 and needs no clamp. retain(p) = 0 gives revision B's function
 exactly, so every case of the released bench is still valid with the retain
 fields at 0. The threshold can exceed 12 bits (up to 4095 x 255 / 16), so m
 is taken against t saturated to 4095, and a threshold of 4096 or more gives
-m = |d|.
+m = abs(d).
 
 Two samples of one plane with t = 40 show the three usual settings. In the
 first the detail is inside the threshold (E1 = 970, G0 = 1000, d = 30, so
@@ -1499,7 +1499,7 @@ the arithmetic across the two stages.
      - out_quad and markers (free clock)
      -
 
-The base value is revision B's output, G0 - t or G0 + t when |d| > t and E1
+The base value is revision B's output, G0 - t or G0 + t when abs(d) > t and E1
 otherwise. The output stage forms::
 
     out = (16 x base + m x retain + 8) >> 4     for d >= 0
@@ -1547,3 +1547,35 @@ their neighbours. No existing clock-tree cell changes or moves. The round is
 limited as revision B's: at most 2,005 instances touched against the released
 base (revision B's three included), no existing cell moved more than 20 um,
 and no macro, pin or supply wire changed.
+
+Revision R at 137 MHz
+---------------------
+
+bnr_retain_eco is revision R's function at 137 MHz (7.30 ns), for a camera in
+the 108 fps sensor mode that wants retention. Its RTL, golden netlist, model,
+bench and cases are revision R's, and it is made from revision R's final
+database by timing ECO rounds under the rules of the 137 MHz revision. Every
+target of the 137 MHz revision holds: 7.30 ns with 0.227 ns of setup
+uncertainty (3.1% of the period), hold with 50 ps at the slow and fast
+corners, the same port delays in ns, shift at 40 ns, 109.6 fps at one quad a
+cycle and the latency of revision R (10W + 82 cycles gap-free).
+
+The rounds may touch 25 instances. Against the released base's 66,856, the
+line may touch 2,005 (3%), and revision B and revision R's round 1 used
+1,980. Each round counts every cell that it adds, removes, resizes or moves
+against revision R's final DEF, and moves none more than 20 um. Function,
+floorplan, macros, pins, supply grid and clock tree stay as they are, so
+only sizes, buffers, inverter pairs and swaps of like pins may differ.
+
+Revision R's retain stage is its worst setup end, with +0.346 ns at 7.575 ns
+in sign-off, so it keeps +0.346 - 0.275 = +0.071 ns at 7.30 ns. The rounds
+and the hand-off views time on the extraction that sign-off runs, since the
+router's own reads that stage 70 ps slower (run 26). A round repairs only
+setup ends under +0.05 ns at the slow corner and hold ends under 0, by named
+cells, and no stock repair with a margin runs. Round 1 found none, so
+bnr_retain_eco is revision R's final layout with a second sign-off at
+7.30 ns: one layout serves both clocks, with timing views of its own at each.
+Sign-off's frozen check refuses a start equal to the final layout, so
+bnr_retain_eco's frozen table starts from revision B's base database, as
+bnr_retain's does, and the comparison with revision R's final DEF stands for
+a table on revision R's layout.

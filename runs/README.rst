@@ -245,3 +245,21 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a
      - 0
      - 1,359,503 (1,366,305), 1,361,088; square 1,358,320; revision R 1,391,200
+   * - `26 the retain stage read by the round and by sign-off <26_retain_eco_correlation.rst>`_
+     - ef3c947
+     - revision R's final database timed at 7.30 ns by two timers on two extractions
+     - (-0.000 round, +0.071 sign-off; +0.070 after the fix)
+     - 0
+     - +0.132 slow, +0.060 fast
+     - n/a
+     - n/a
+     - 1,391,200
+   * - `27 revision R at 137 MHz <27_retain_eco_round1.rst>`_
+     - 6163390
+     - round 1 on revision R's final database, nothing to repair, SIGNOFF PASS at 7.30 ns, recorded
+     - (+0.071)
+     - 0
+     - +0.132 slow, +0.060 fast
+     - n/a (no change)
+     - 0
+     - 1,391,200

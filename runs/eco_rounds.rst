@@ -35,7 +35,7 @@ revision. Cells are counted against the base's 66,856 instances besides fill
      -
      -
      - PASS at 7.575 ns (runs 8 and 9)
-   * - `1 <10_eco_round1.rst>`_
+   * - `1 <10_eco_round1.rst>`__
      - aed7d18
      - +0.332, 0
      - +0.241, +0.304
@@ -94,7 +94,7 @@ and +0.064 ns).
      -
      -
      - fails at 6.66 ns
-   * - `1 <12_grade150_round1.rst>`_
+   * - `1 <12_grade150_round1.rst>`__
      - f85ce5a (437d2f1 gives the same DEF)
      - +0.071, 0
      - +0.147, +0.245
@@ -251,3 +251,46 @@ leaf's buffer or inverter on that leaf's input net (listing in
 +0.194 ns at the slow corner and from +0.064 to +0.063 ns at the fast one, and
 the SRAM inputs' hold rises at both; unlike the speed grades' rounds, revision
 R is a new function, and its only hold target is sign-off's.
+
+Revision R at 7.30 ns
+---------------------
+
+The rounds to 137 MHz work on revision R's final database
+(``eco/retain_eco/``), read on wires that OpenROAD extracts from the final
+DEF as sign-off does (run 26), at 7.30 ns with 0.227 ns of setup uncertainty.
+Revision B and revision R's round 1 touched 1,980 of the 2,005 instances
+allowed against the released base, so these rounds may touch 25. A round's
+instances touched are counted against revision R's final DEF, every cell
+added, removed, resized or moved included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS, TNS (ns)
+     - hold slow, SRAM inputs and flops (ns)
+     - hold fast, SRAM inputs and flops (ns)
+     - added, resized, moved, removed
+     - equivalence
+     - sign-off
+   * - bnr_retain (start)
+     - +0.070, 0
+     - +0.132, +0.199
+     - +0.060, +0.065
+     - 1,980 against the released base
+     - 
+     - PASS at 7.575 ns (run 24)
+   * - round 1
+     - +0.070, 0
+     - +0.132, +0.199
+     - +0.060, +0.065
+     - 0, 0, 0, 0 (1,980 in all)
+     - netlist proved equal to revision R's routed netlist and to the golden
+       netlist
+     - PASS at 7.30 ns (run 27): setup +0.071 ns, hold +0.132 ns slow and
+       +0.060 ns fast
+
+Round 1 reads every mode and corner and lists the setup ends under its aim of
++0.05 ns at the slow corner and the hold ends under 0 anywhere. It listed
+none, so it changed nothing, and the 137 MHz product is revision R's final
+layout signed off a second time. Its largest move is 0 um.

@@ -136,6 +136,26 @@ bnr_retain,setup_slack_ns,0.346334
 bnr_retain,synth_cells,57028
 bnr_retain,timed_endpoints,62992
 bnr_retain,wire_length_um,5.06042e+06
+bnr_retain_eco,bench_cycles,35681
+bnr_retain_eco,bench_latency_slack_cycles,302
+bnr_retain_eco,bench_quads_per_cycle,1
+bnr_retain_eco,bench_traffic_end_ns,256902
+bnr_retain_eco,bench_traffic_start_ns,66568.7
+bnr_retain_eco,cell_area_um2,1.39123e+06
+bnr_retain_eco,core_area_um2,3.46873e+06
+bnr_retain_eco,die_area_um2,3.55228e+06
+bnr_retain_eco,eco_frame_rate_fps,109.589
+bnr_retain_eco,excepted_endpoints,12026
+bnr_retain_eco,exceptions,13
+bnr_retain_eco,frame_rate_fps,109.589
+bnr_retain_eco,hold_slack_ns,0.060259
+bnr_retain_eco,max_delays_ns,126.6
+bnr_retain_eco,period_ns,7.3
+bnr_retain_eco,power_mw,113.26
+bnr_retain_eco,setup_slack_ns,0.071333
+bnr_retain_eco,synth_cells,57028
+bnr_retain_eco,timed_endpoints,62992
+bnr_retain_eco,wire_length_um,5.06042e+06
 bnr_square,bench_cycles,35592
 bnr_square,bench_latency_slack_cycles,303
 bnr_square,bench_quads_per_cycle,1
