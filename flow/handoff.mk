@@ -20,7 +20,7 @@ HANDOFF_LOGS = extract views $(HANDOFF_CORNERS:%=model_%) readback_abstract read
 .PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b \
         handoff-square handoff-retain handoff-retain-eco handoff-readback-broken
 
-handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain handoff-retain-eco
+handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain handoff-retain-eco handoff-readback-broken
 
 handoff-released: handoff-base handoff-eco handoff-grade150
 
@@ -66,10 +66,10 @@ $(HANDOFF_DIR)/bnr_retain/readback.txt: $(RETAIN_LAYOUT)/bnr.gds $(HANDOFF_SCRIP
 # apart from the date line that the extraction writes.
 HANDOFF_LAYOUT_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v
 
-handoff-retain-eco: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt
+handoff-retain-eco: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt \
+                    $(if $(filter $(RETAIN_LAYOUT),$(RETAIN_ECO_LAYOUT)),$(HANDOFF_DIR)/bnr_retain/readback.txt)
 	$(call handoff_check,bnr_retain_eco)
 	if test "$(RETAIN_ECO_LAYOUT)" = "$(RETAIN_LAYOUT)"; then \
-	  $(MAKE) --no-print-directory handoff-retain; \
 	  for view in $(HANDOFF_LAYOUT_VIEWS); do \
 	    cmp $(HANDOFF_DIR)/bnr_retain/$$view $(HANDOFF_DIR)/bnr_retain_eco/$$view || exit 1; \
 	  done; \
