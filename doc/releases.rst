@@ -1,13 +1,26 @@
 Releases and released revisions
 ===============================
 
-The block has had five releases. Release 1.4 ships revision B of the three
-speed grades, the square derivative and revision R, release 1.3 shipped the
-first two, release 1.2 revision B alone, and releases 1.0 and 1.1 stay as the
-records of the base, the ECO revision and the 150 MHz grade that they shipped.
+The block has had six releases. Release 1.5 ships revision B of the three
+speed grades, the square derivative, revision R and revision R at 137 MHz,
+release 1.4 the first three of these, release 1.3 the first two and release
+1.2 revision B alone. Releases 1.0 and 1.1 stay as the records of the base,
+the ECO revision and the 150 MHz grade that they shipped.
 
 Releases
 --------
+
+Release 1.5 is commit aaa49a4. It ships what release 1.4 shipped and adds
+bnr_retain_eco, revision R at 137 MHz, which is revision R's layout with a
+second sign-off at 7.30 ns. From a clean checkout of it,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the released databases with
+their DEF hashes, made revision B of each, the square, revision R and its
+137 MHz round, passed the own checks of all six, and ran ``signoff run``
+with ``--release`` on each of their configurations. All six ended in
+**SIGNOFF PASS** (run 28), in 98 minutes on 15 cores, and every final DEF of
+the build equals its earlier one byte for byte. ``make handoff`` wrote and
+read back the views of the six databases, now with the parasitics that
+sign-off extracts.
 
 Release 1.4 is commit 94b06d7. It ships revision B of the three speed grades,
 the square derivative bnr_square and revision R bnr_retain, the 132 MHz

@@ -263,3 +263,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a (no change)
      - 0
      - 1,391,200
+   * - `28 release 1.5 <28_release.rst>`_
+     - aaa49a4
+     - six products, SIGNOFF PASS with --release
+     - +0.613 (+0.339), +0.117 at 6.66; square +1.193 at 7.30; revision R +0.346 (+0.071)
+     - 0
+     - +0.043 fast (+0.102), +0.065; square +0.066; revision R +0.060 (+0.060)
+     - n/a
+     - 0
+     - 1,359,503 (1,366,305), 1,361,088; square 1,358,320; revision R 1,391,200

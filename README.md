@@ -59,8 +59,8 @@ full are in `doc/releases.rst`.
 Outline, macros, layers, pins, clock tree, full scan and the frozen floorplan
 hold for every product as the specification sets them; their figures are in
 `doc/releases.rst`. The hand-off read-back gives setup, then hold at slow and
-fast, from the views that `make handoff` writes, which since run 26 carry the
-parasitics that sign-off extracts.
+fast, from the views that `make handoff` wrote at release 1.5 (run 28), which
+since run 26 carry the parasitics that sign-off extracts.
 
 ## Open items
 
@@ -86,10 +86,10 @@ The full list with its reasons is in `doc/releases.rst`, section Open items.
 
 ## Releases
 
-Release 1.4 is commit 94b06d7 and ships the first five products; from a clean
+Release 1.5 is commit aaa49a4 and ships all six products. From a clean
 checkout `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS on each
-of their configurations, with every earlier final DEF rebuilt to its hash
-(run 25). `bnr_retain_eco` was signed off after it (run 27). The release
+of their configurations, with every earlier final DEF rebuilt to its hash,
+and `make handoff` read back the views of all six (run 28). The release
 history is in `doc/releases.rst`.
 
 ## Building and testing
