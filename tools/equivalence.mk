@@ -161,3 +161,28 @@ equivalence-retain-eco-routed: $(RETAIN_ECO_DIR)/round1/bnr.function.v $(RETAIN_
 
 equivalence-retain-eco-golden: $(RETAIN_ECO_DIR)/round1/bnr.function.v $(RETAIN_GOLDEN_FUNCTION) $(RETAIN_DIR)/sources.done
 	$(call netlist_job,retain_eco_golden,$(RETAIN_GOLDEN_FUNCTION),$(RETAIN_ECO_DIR)/round1/bnr.function.v,$(RETAIN_RTL_FILES))
+
+# The low-power derivative's synthesized, placed and routed netlists against the low-power
+# RTL, with its own synthesis stages as hints
+.PHONY: equivalence-lp equivalence-lp-synth equivalence-lp-placed equivalence-lp-final equivalence-lp-retain
+equivalence-lp: equivalence-lp-synth equivalence-lp-placed equivalence-lp-final
+
+equivalence-lp-synth equivalence-lp-placed equivalence-lp-final equivalence-lp-retain: SYNTH_DIR = $(LP_SYNTH)
+
+equivalence-lp-synth: $(LP_SYNTH)/bnr.v $(LP_DIR)/sources.done
+	$(call equivalence_job,lp_synth,$(LP_SYNTH)/bnr.v,,,$(LP_RTL_FILES))
+
+equivalence-lp-placed: $(LP_LAYOUT)/6_detailed_place.function.v $(LP_DIR)/sources.done
+	$(call equivalence_job,lp_placed,$(LP_LAYOUT)/6_detailed_place.function.v,--remove-port scan_out,constants: {scan_en: 0},$(LP_RTL_FILES))
+
+equivalence-lp-final: $(LP_FINAL)/bnr.function.v $(LP_DIR)/sources.done
+	$(call equivalence_job,lp_final,$(LP_FINAL)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0},$(LP_RTL_FILES))
+
+# The low-power RTL against revision R's, through the low-power synthesized netlist, which
+# equivalence-lp-synth proves equal to the low-power RTL. Registers that the gates no longer
+# load in cycles whose value is unused hold other values than revision R's, so this job
+# may end in a difference; its exit status and verdict are recorded, and it passes only
+# when it ran to a verdict.
+equivalence-lp-retain: $(LP_SYNTH)/bnr.v $(RETAIN_DIR)/sources.done
+	-$(call equivalence_job,lp_retain,$(LP_SYNTH)/bnr.v,,,$(RETAIN_RTL_FILES))
+	grep -q 'Verdict' $(EQUIVALENCE_DIR)/lp_retain/run.log
