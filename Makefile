@@ -20,6 +20,7 @@ include eco/revb/bench.mk
 include eco/retain/retain.mk
 include eco/retain/bench.mk
 include eco/retain_eco/retain_eco.mk
+include flow/lp/lp.mk
 include flow/square/square.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
@@ -44,7 +45,8 @@ signoff-rtl-revb: revb-sources
 
 ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-floorplan equivalence scan-flush reset-check early \
     square-place square-check-floorplan square-check-floorplan-broken equivalence-square-placed square-early \
-    retain-model-check retain-bench equivalence-retain-golden
+    retain-model-check retain-bench equivalence-retain-golden \
+    lp-place lp-check-floorplan equivalence-lp-placed lp-early
 
 # Whole sign-off from a clean checkout: the released databases (the base to its GDS, the
 # 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each,
