@@ -12,10 +12,5 @@ foreach lef $cell_lefs {
 }
 read_def $::env(EXTRACT_DEF)
 
-set tech [[ord::get_db] getTech]
-foreach {layer ohms} [lef_cut_resistances $tech_lef] {
-  [$tech findLayer $layer] setResistance $ohms
-}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+extract_as_signoff $::env(EXTRACT_SPEF)
