@@ -51,8 +51,8 @@ ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-flo
 # Whole sign-off from a clean checkout: the released databases (the base to its GDS, the
 # 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each,
 # the square derivative from revision B's RTL, revision R on revision B's base database and
-# revision R at 137 MHz on revision R's, the project's own checks on the six and the sign-off
-# command on each. SIGNOFF_FLAGS
+# revision R at 137 MHz on revision R's, the low-power derivative from revision R's RTL, the
+# project's own checks on the seven and the sign-off command on each. SIGNOFF_FLAGS
 # takes --record or --release. signoff-released signs off the released revisions as
 # releases 1.0 and 1.1 shipped them.
 SIGNOFF_CORES ?= 12
@@ -63,7 +63,8 @@ own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) reset-check
 	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
-signoff: revb revb-own-checks square square-own-checks retain retain-own-checks retain-cases retain-eco retain-eco-own-checks
+signoff: revb revb-own-checks square square-own-checks retain retain-own-checks retain-cases retain-eco retain-eco-own-checks \
+         lp lp-own-checks
 	status=0; \
 	signoff run signoff/bnr_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_eco_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -71,6 +72,7 @@ signoff: revb revb-own-checks square square-own-checks retain retain-own-checks 
 	signoff run signoff/bnr_square.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_retain.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_retain_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-released: gds own-checks eco eco-own-checks grade150 grade150-own-checks
