@@ -202,3 +202,8 @@ lp-own-checks: lp equivalence-lp
 	$(MAKE) reset-check RESET_CHECK_RTL="$(LP_RTL_FILES)" CHECKS_DIR=$(LP_DIR)/checks/rtl
 	$(MAKE) reset-check RESET_CHECK_RTL=$(LP_FINAL)/bnr.v CHECKS_DIR=$(LP_DIR)/checks/final
 	$(MAKE) lp-power-windows
+
+# Spare groups of the routed derivative: cells, spacing, and each spare flop's chain position
+.PHONY: lp-spare-report
+lp-spare-report: $(LP_FINAL)/bnr.def flow/lp/spare_report.py
+	$(PYTHON) flow/lp/spare_report.py $(LP_FINAL)/bnr.v $(LP_FINAL)/bnr.def | tee $(LP_DIR)/spare_report.txt
