@@ -18,9 +18,10 @@ HANDOFF_TIMINGS = func_slow func_fast shift_slow shift_fast
 HANDOFF_LOGS = extract views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
 
 .PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b \
-        handoff-square handoff-retain handoff-retain-eco handoff-readback-broken
+        handoff-square handoff-retain handoff-retain-eco handoff-readback-broken handoff-lp handoff-stream-broken
 
-handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain handoff-retain-eco handoff-readback-broken
+handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain handoff-retain-eco handoff-readback-broken \
+         handoff-lp handoff-stream-broken
 
 handoff-released: handoff-base handoff-eco handoff-grade150
 
@@ -108,6 +109,37 @@ handoff-readback-broken: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt
 	  $(ROUTER) flow/handoff_readback_timing.tcl > $(HANDOFF_BROKEN)/readback_annotation.log 2>&1
 	grep -q 'handoff: driver .* loads and no parasitics' $(HANDOFF_BROKEN)/readback_annotation.log
 	@echo "the read-back failed on parasitics without one loaded net, as it must"
+
+# The low-power derivative at 7.30 ns, from its own final database. It replaces
+# bnr_retain_eco in the same slot, so the read-back also holds its insertion delay L at the
+# stream port registers within 0.05 ns of bnr_retain_eco's 2.210 ns, and its slow view's
+# stream arcs to the bounds that a top built for that L sees.
+HANDOFF_L_REFERENCE = 2.210
+HANDOFF_L_TOLERANCE = 0.05
+HANDOFF_STREAM_SCRIPTS = flow/handoff_insertion.tcl flow/handoff_stream_bounds.tcl
+
+handoff-lp: $(HANDOFF_DIR)/bnr_lp/readback.txt $(HANDOFF_STREAM_SCRIPTS)
+	$(call handoff_check,bnr_lp)
+	$(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_insertion.tcl,readback_insertion,\
+	  HANDOFF_L_REFERENCE=$(HANDOFF_L_REFERENCE) HANDOFF_L_TOLERANCE=$(HANDOFF_L_TOLERANCE))
+	$(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream,\
+	  HANDOFF_L_REFERENCE=$(HANDOFF_L_REFERENCE))
+	cat $< $(HANDOFF_DIR)/work/bnr_lp/readback_insertion.txt $(HANDOFF_DIR)/work/bnr_lp/readback_stream.txt
+
+$(HANDOFF_DIR)/bnr_lp/readback.txt: $(LP_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_lp,$(LP_FINAL),7.30,0.227,$(LP_LAYOUT)/final_report.txt)
+
+# The insertion check must fail against a reference 0.3 ns off, and the bounds check with
+# an L of 4.2 ns, which leaves a stream input's setup arc no time at all
+handoff-stream-broken: handoff-lp
+	mkdir -p $(HANDOFF_DIR)/work/bnr_lp/broken
+	! $(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_insertion.tcl,readback_insertion_broken,\
+	  HANDOFF_L_REFERENCE=2.5 HANDOFF_L_TOLERANCE=$(HANDOFF_L_TOLERANCE) HANDOFF_WORK=$(HANDOFF_DIR)/work/bnr_lp/broken)
+	grep -q 'handoff: insertion delay L moved' $(HANDOFF_DIR)/work/bnr_lp/readback_insertion_broken.log
+	! $(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream_broken,\
+	  HANDOFF_L_REFERENCE=4.2 HANDOFF_WORK=$(HANDOFF_DIR)/work/bnr_lp/broken)
+	grep -q 'handoff: .* stream arcs over their bounds' $(HANDOFF_DIR)/work/bnr_lp/readback_stream_broken.log
+	@echo "the insertion and stream checks failed on their bad inputs, as they must"
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)

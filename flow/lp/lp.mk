@@ -207,3 +207,9 @@ lp-own-checks: lp equivalence-lp
 .PHONY: lp-spare-report
 lp-spare-report: $(LP_FINAL)/bnr.def flow/lp/spare_report.py
 	$(PYTHON) flow/lp/spare_report.py $(LP_FINAL)/bnr.v $(LP_FINAL)/bnr.def | tee $(LP_DIR)/spare_report.txt
+
+# Clock trees of bnr_retain_eco's layout and the derivative's, side by side
+.PHONY: lp-clock-tree-report
+lp-clock-tree-report: $(LP_FINAL)/bnr.def flow/lp/clock_tree_report.py
+	$(PYTHON) flow/lp/clock_tree_report.py $(RETAIN_DIR)/base/bnr.v $(RETAIN_DIR)/base/bnr.def --title bnr_retain_eco
+	$(PYTHON) flow/lp/clock_tree_report.py $(LP_FINAL)/bnr.v $(LP_FINAL)/bnr.def --title bnr_lp
