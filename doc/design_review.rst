@@ -646,3 +646,73 @@ and the plan was fixed.
        counted
      - run 27: hold +0.060 ns fast and +0.132 ns slow in the round and at
        sign-off, no end under 0, no hold cell added
+
+The plan for derivative L, a low-power layout of revision R at 137 MHz in the
+released slot, was read in the same way after release 1.5, with power figures
+from sign-off's power check on release 1.5's bnr_retain_eco with the
+streaming and idle windows. Five faults were shown and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - the power goal fixed neither corner nor window, so the whole-run
+       figure (113.26 mW, of which 9,608 of 35,681 cycles are ring load and
+       tail) could pass on idle savings alone while the streaming window
+       kept 127.61 mW
+     - high
+     - the locked goal is sign-off's power on the streaming window at the
+       typical corner in func, at most 110 mW; the idle window has its own
+       target of 15 mW, and the whole run is reported beside both
+     - run 29 measures bnr_retain_eco on each window; run 31: sign-off's
+       power check and goals on bnr_lp, and the idle check of ``make
+       lp-power-windows``, which fails on bnr_retain_eco's idle window
+       (88.50 mW)
+   * - P2
+     - two planned levers, macro enables and the shadow chain's gate, are
+       already in revision R
+     - medium
+     - both dropped; the levers are the idle stop of the schedule clock and
+       clock gates on register groups that hold while streaming, each
+       estimated from its flops and measured load fraction before the RTL
+       changed
+     - run 29: breakdown, load fractions and estimates; run 31: the final
+       breakdown beside it
+   * - P3
+     - spare scan flops with tied pins outside the chains fail the floorplan
+       check and the full-scan target
+     - medium
+     - each spare flop is a chain member, D tied low, clock from a nearby
+       leaf of core_clk, scan enable from the nearest branch of the scan_en
+       tree, chains balanced within one flop
+     - the floorplan and scan check and the scan flush through every chain
+       on the routed layout (run 30), sign-off (run 31)
+   * - P4
+     - a region resized from the low-power netlist moves a macro row, and
+       revision R's netlist already starts at 54.1%, the top of the base
+       check's band
+     - medium
+     - channel heights stay as the macro rows fix them; the derivative's
+       starting utilisation, 52.8%, is derived from its own netlist in the
+       specification and the check holds it within one point
+     - the floorplan check on bnr_lp's placed and final DEFs (runs 30 and
+       31)
+   * - P5
+     - a top closed on bnr_retain_eco's views (L = 2.210 ns) with less
+       margin than the change of L that a new gate level brings (revision
+       R's 233 flops alone moved L by 81 ps) fails after the swap; and
+       0.219 ns of setup uncertainty was 8 ps kinder than the 0.227 ns of
+       the product replaced
+     - low
+     - L at the stream port registers within 0.05 ns of 2.210 ns and the
+       stream arcs within the integration notes' bounds, both checked on the
+       read-back views and seen to fail on bad inputs; the locked clock
+       keeps 0.227 ns
+     - ``make handoff-lp`` and ``make handoff-stream-broken`` (run 32);
+       sign-off's slack check (run 31)

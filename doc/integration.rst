@@ -61,6 +61,12 @@ period. A top picks the views of the clock that it runs.
      - build/handoff/bnr_retain_eco
      - the same files (the SPEF apart from its date line)
 
+Release 1.6 adds bnr_lp, revision R's function at 137 MHz in a new layout
+built for power, which drops into bnr_retain_eco's slot (see Low-power
+derivative below). A top swaps it for bnr_retain_eco with the same pins, pin
+order, outline, supply grid, settings map, latency and port budgets, and
+takes its own views.
+
 For a top that used release 1.0 or 1.1, nothing changes at the ports: pins,
 pin order, port budgets, latency and throughput are the same. The timing
 views are new, since three cells were added and six nets routed again, so
@@ -542,3 +548,44 @@ static drop of 0.23% (2.71 mV) on VDD and 0.17% (2.01 mV) on VSS (run 19), so
 the levels above have 2.77% up to those straps, as for the other revisions.
 Each strap is 1861 um long, so the hand estimate for feeding it from both
 ends is about 6 mV at its middle at the square's 90 mA over 24 straps.
+
+Low-power derivative
+--------------------
+
+bnr_lp replaces bnr_retain_eco in the same slot. Its function is revision
+R's at 137 MHz, cycle for cycle at the ports, with one difference a top may
+see: out_quad is defined only while out_valid is 1, and while out_valid is 0
+it shows what the stopped pipeline holds, not what bnr_retain_eco would show.
+The die (2373.12 x 1496.88 um), pins and pin order (doc/pin_order.rst), the
+supply straps and the settings map of 1,648 bits are bnr_retain_eco's, and
+so are the port budgets in ns, the latency of 10W + 82 cycles and the
+throughput of one quad a cycle. Its views are its own (make handoff writes
+them to build/handoff/bnr_lp), because the netlist, the placement and the
+clock tree are new.
+
+Its insertion delay at the slow corner, read back from its views, is 2.225
+ns at the 105 stream port registers and 2.244 ns over all core_clk
+registers, against bnr_retain_eco's 2.246 and 2.210 ns measured the same
+way. L at the stream port registers is therefore within 0.05 ns of the
+2.210 ns that the notes above give, and a top closed on bnr_retain_eco with
+its stream registers clocked at the block's clock pin arrival plus 2.210 ns
+keeps its budgets. The slow view's stream arcs lie within the bounds for that
+L: a stream input's setup arc is at most 0.203 ns against 7.30 - 0.227 - 2.9
+- 2.210 = 1.963 ns, and a stream output's clock-to-output arc at most 2.102
+ns against 2.210 + 7.30 - 0.227 - 3.3 = 5.983 ns. The slow view's minimum
+core period is 7.090 ns. make handoff checks both figures on every build and
+fails when L moves by more than 0.05 ns or an arc passes its bound.
+
+On the workload at the typical corner, bnr_lp takes 107.79 mW while
+streaming, 7.74 mW while idle (reset to the first input quad, with the ring
+load) and 78.17 mW over the whole run, against bnr_retain_eco's 127.61,
+88.50 and 113.26 mW. The static drop of the supply grid stays under the 3%
+limit (specification, section Low-power derivative, and run 31).
+
+The block carries 72 spare groups for a later metal-only change, each with a
+nand, a nor, an inverter, a mux, an and-or, a buffer and one scan flop,
+spread over the standard-cell area 150 to 280 um apart. Their places and the
+spare flops' chain positions are listed by make lp-spare-report and in the
+specification. The spare flops are ordinary members of the scan chains, so a
+tester sees the same chain lengths as for any other flop.
+

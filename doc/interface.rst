@@ -180,6 +180,13 @@ gap-free, within 12W + 24 cycles. out_valid is 0 between stripes and in
 reset. Revision R's coring has one more stage, so there each quad leaves
 10W + 82 cycles after its input quad, by the same rule.
 
+out_quad carries a quad only while out_valid is 1, and its value while
+out_valid is 0 is not defined. In the other products it follows the running
+pipeline then. bnr_lp stops its schedule clock while the block is idle, so
+there it holds what the stopped pipeline last computed, which can differ from
+revision R's value in the same cycle. Every valid beat, marker and out_valid
+of bnr_lp is revision R's, cycle for cycle.
+
 Settings ring
 -------------
 

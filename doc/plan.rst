@@ -1579,3 +1579,248 @@ Sign-off's frozen check refuses a start equal to the final layout, so
 bnr_retain_eco's frozen table starts from revision B's base database, as
 bnr_retain's does, and the comparison with revision R's final DEF stands for
 a table on revision R's layout.
+
+Low-power derivative
+--------------------
+
+bnr_lp is revision R's function at 137 MHz (7.30 ns) in a layout of its own,
+built from RTL for power, that drops into the slot of bnr_retain_eco: the
+base's outline, pins and pin order, macro rows, channels and supply grid,
+and timing views whose insertion delay stays within 0.05 ns of
+bnr_retain_eco's. Every target of the 137 MHz retention product holds, with
+0.227 ns of setup uncertainty. Its RTL is revision R's with one more patch
+(``flow/lp/rtl.patch``), applied after revision B's and revision R's; the
+bench, cases and model are revision R's.
+
+Power is judged on two windows of the workload, at the typical corner in
+func. While streaming (first input quad to last output quad) the limit is
+110 mW, and while idle (reset to the first input quad, which holds the ring
+load) it is 15 mW. bnr_retain_eco takes 127.61 and 88.50 mW on them (run 29),
+because nearly every flop is clocked in every cycle, whether it loads or
+not, and the schedule clock runs on once the block has drained.
+
+Idle stop
+~~~~~~~~~
+
+The schedule clock gate opens only for an edge that advances the schedule of
+a running grid or starts a stripe: its enable is advance AND (NOT idle OR
+stripe_start), where idle is the period grid at rest (grid_run at 0). In
+revision R the enable is advance alone, which is 1 while idle, so the whole
+schedule is clocked with nothing to do. Nothing else changes: the hold count,
+the input and output registers and the settings unit stay on the free clock,
+and the edge that samples an accepted in_sos pulses as before, so a stripe
+started while idle enters exactly as in revision R.
+
+This restates two statements of the sections Idle cycles and Core reset alone
+for bnr_lp. Once the block is idle, from the start of period H + 11 unless
+another stripe has started, every edge is frozen until an accepted in_sos, as
+after an idle sample. After a core reset the schedule clock stays stopped
+until the first accepted in_sos, instead of running while the block is idle.
+The registers behind it keep the values that they had when it stopped (the
+reset values where they have a reset), and no output depends on them before
+a stripe has filled them. Settings copies while idle are made by the
+settings unit on the free clock and are unchanged.
+
+out_valid and the output markers are unchanged cycle for cycle. out_quad is
+defined only while out_valid is 1. While out_valid is 0 it shows what the
+stopped pipeline holds, which may differ from revision R's out_quad in the
+same cycle; a top must not read it then.
+
+Clock gates by register group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that hold in some advancing cycles while streaming have a clock
+gate of their own, the wrapper around sg13g2_slgcp_1 with scan_en as test
+enable. Each gate takes core_clk, the same level as the schedule gate, with
+advance AND the group's load condition as its enable, so gated clocks never
+cascade. The condition is revision R's own load condition of the group, or,
+where revision R loaded every cycle, the cycle in which the value is used
+later: a read capture loads only in the cycle that returns a read, and the
+write data and hit registers only for a commit or a buffer hit. Each enable
+leaves its launching flop in the cycle before the gated edge and reaches the
+gate's latch while core_clk is low, and sign-off times it at 7.30 ns with the
+gate's own insertion delay.
+
+.. list-table:: Gated register groups, with the load fraction over the 26,107
+   advancing cycles of the workload's running schedule
+   :header-rows: 1
+   :widths: 34 7 7 36 10
+
+   * - group
+     - gates
+     - flops
+     - enable, besides advance
+     - load fraction
+   * - level-0 read capture
+     - 12
+     - 576
+     - the macro returns a reduce or output read
+     - 0.220
+   * - level-0 row write data
+     - 4
+     - 192
+     - a G0 quad is written to the macro row
+     - 0.224
+   * - coarse write buffer entries (address and data)
+     - 16
+     - 896
+     - a push into the entry, or a commit that shifts it
+     - 0.122
+   * - coarse read capture
+     - 4
+     - 192
+     - the macro returns a read that missed the buffer
+     - 0.417
+   * - coarse hit data
+     - 4
+     - 192
+     - a picked read hits the buffer
+     - 0.000
+   * - coarse hit data, late
+     - 4
+     - 192
+     - the read of the cycle before hit the buffer
+     - 0.000
+   * - coarse write data
+     - 4
+     - 192
+     - a commit
+     - 0.126
+   * - window lanes
+     - 5
+     - 240
+     - a read returns for the lane
+     - 0.168
+   * - window tails
+     - 1
+     - 84
+     - the column stage's plane 0
+     - 0.250
+   * - window frame requests
+     - 1
+     - 63
+     - the frame tick
+     - 0.250
+   * - window request descriptor
+     - 1
+     - 25
+     - the request step starts
+     - 0.002
+   * - detail G2 holds, A and B
+     - 2
+     - 96
+     - a G2 word returns for the source
+     - 0.077
+   * - detail G2 tail
+     - 1
+     - 36
+     - a shift of plane 0
+     - 0.112
+   * - detail source planes, A and B
+     - 8
+     - 192
+     - a shift of that plane into that source
+     - 0.105
+   * - expand lanes
+     - 4
+     - 192
+     - an R1 word returns for the lane
+     - 0.168
+   * - expand vertical sums
+     - 1
+     - 208
+     - phase 2 of the frame
+     - 0.250
+   * - expand frame requests
+     - 1
+     - 52
+     - the frame tick
+     - 0.250
+
+That is 73 gates over 3,620 flops. The bench's other runs reach the hit
+registers, which the workload does not. With the schedule gate (6,876 flops),
+the three settings gates (1,648) and the shadow gate (1,648), 13,792 of the
+13,979 flops are behind a gate; the rest, on the free clock, are the stream
+registers, the hold count, the synchronisers and the spare flops. The
+fractions are counted by ``make lp-load-fractions`` and are equal on
+revision R's RTL and the low-power RTL.
+
+Equivalence
+~~~~~~~~~~~
+
+The low-power RTL is not equivalent to revision R's by a register-matched
+proof: the macros' clock pins and the registers behind the schedule gate see
+edges in revision R that they do not see while idle, and the gated registers
+hold other values in cycles whose value is not used. The equivalence checker
+ends in a difference (``make equivalence-lp-retain``; 4,771 points differ,
+the first the clock pin of a level-0 macro). The evidence that the function
+is revision R's is therefore the locked bench on the low-power RTL and on its
+netlists, with mutants and coverage as sign-off runs them. The synthesized,
+placed and routed netlists are proved equal to the low-power RTL.
+
+Layout
+~~~~~~
+
+The floorplan is the base's, by the base's scripts: outline, macro rows and
+orientations, channels (north 105.84 um, spine 355.32 um, south 240.36 um),
+pins and supply grid. The low-power netlist has 1,231,988 um2 of cells with
+flops counted as scan flops, which starts at 52.8% of the 2,335,136 um2 that
+the macros leave free in the core of 2352.96 x 1474.20 um, against revision
+R's 54.1%. The floorplan check holds the derivative to 52.8% plus or minus
+one point.
+
+Before the tree is built, each clock gate moves to the centroid of the
+registers that it clocks, and the tree builder starts each gated branch
+there with the base's settings (leaves of eight, skew limit 1.0 ns). Setup is
+repaired to the bar and hold to 0, with no margin. After detailed routing a
+power recovery stage times the routed database on the wires as sign-off
+extracts them, sizes cells down on paths with slack where setup stays at
++0.05 ns or more, mends hold to 0 on the same wires, and routes the changed
+nets again.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 72 spare groups for a later metal-only change, 576 cells
+or 0.87% of the instances. A group is one each of sg13g2_nand2_1,
+sg13g2_nor2_1, sg13g2_inv_1, sg13g2_mux2_1, sg13g2_a21o_1 and sg13g2_buf_1,
+whose inputs a tie-low cell of the group holds and whose outputs are open, and
+one sg13g2_sdfrbpq_1. The groups stand on the free standard-cell area,
+picked by farthest-point spreading on a 20 um grid outside macros, halos,
+fences and blockages, so neighbouring groups are 150 to 280 um apart (median
+170 um). They are fixed after detailed placement, and the gates are kept out
+of every repair.
+
+Every flop must be a scan flop in a chain, so each spare flop is one: D tied
+low, reset released by a tie-high cell, scan enable from the nearest branch
+of the scan_en tree and its clock from core_clk, where the tree builder gives
+it a nearby leaf (about 6 uW each while clocked). The stitch takes them in
+like any other flop, and the chains stay balanced within one flop (1,760 and
+1,761 on core_clk). ``make lp-spare-report`` lists each group's place and its
+flop's chain and position; the positions are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - chain
+     - positions of the spare flops, from scan_in
+   * - 0
+     - 6, 62, 86, 110, 132, 156, 819, 994, 1048, 1097, 1241, 1358, 1436, 1470,
+       1515, 1567
+   * - 1
+     - 441, 988, 1531
+   * - 2
+     - 50, 170, 207, 249, 568, 987, 1023, 1125, 1165, 1261, 1270, 1303, 1490,
+       1732
+   * - 3
+     - 393, 483, 587, 667, 739, 887, 932, 992
+   * - 4
+     - 43, 204, 996, 1048, 1514, 1591, 1657
+   * - 5
+     - 123, 187, 764, 837, 859, 913, 1090, 1288, 1520
+   * - 6
+     - 96, 130, 297, 633, 688, 736, 853, 915, 1043, 1075, 1139, 1407, 1534,
+       1747, 1755
+   * - 7
+     - none (ring_clk)
