@@ -159,7 +159,7 @@ LP_WINDOW_VARS = -D product=bnr_lp -D design=flow/lp/design.json -D layout=$(LP_
                  -D gds=$(LP_FINAL)/bnr.gds -D synth=$(LP_SYNTH)/bnr.v
 .PHONY: lp-power-windows lp-power-streaming retain-eco-power-windows lp-power-breakdown
 
-lp-power-windows: lp
+lp-power-windows: lp $(RETAIN_DIR)/cases.done
 	signoff run signoff/power_idle.toml $(LP_WINDOW_VARS) --only power -j $(NUM_THREADS) > $(LP_LOGS)/power_idle.log 2>&1 || \
 	  (tail -20 $(LP_LOGS)/power_idle.log; exit 1)
 	signoff run signoff/power_whole.toml $(LP_WINDOW_VARS) --only power -j $(NUM_THREADS) > $(LP_LOGS)/power_whole.log 2>&1 || \
@@ -167,7 +167,7 @@ lp-power-windows: lp
 	$(PYTHON) flow/lp/power_limit.py $(BUILD)/signoff/bnr_lp-whole/report.json --max-mw 1000 --label "bnr_lp whole run"
 	$(PYTHON) flow/lp/power_limit.py $(BUILD)/signoff/bnr_lp-idle/report.json --max-mw $(LP_IDLE_LIMIT_MW) --label "bnr_lp idle"
 
-lp-power-streaming: lp
+lp-power-streaming: lp $(RETAIN_DIR)/cases.done
 	signoff run signoff/bnr_lp.toml --only power -j $(NUM_THREADS) > $(LP_LOGS)/power_streaming.log 2>&1 || \
 	  (tail -20 $(LP_LOGS)/power_streaming.log; exit 1)
 	$(PYTHON) flow/lp/power_limit.py $(BUILD)/signoff/bnr_lp/report.json --max-mw 110 --label "bnr_lp streaming"
