@@ -272,3 +272,30 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a
      - 0
      - 1,359,503 (1,366,305), 1,361,088; square 1,358,320; revision R 1,391,200
+   * - `29 power breakdown of bnr_retain_eco <29_lp_breakdown.rst>`_
+     - 3070d78
+     - sign-off's power check on the streaming and idle windows, load fractions of 18 register groups
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 127.61 mW streaming, 88.50 mW idle
+   * - `30 low-power derivative <30_lp_layout.rst>`_
+     - e6ff45b
+     - bnr_lp from RTL to GDS, power recovery, power on three windows
+     - (+0.158)
+     - 0
+     - +0.084 slow, +0.035 fast
+     - 1,626 tracks at global route
+     - 0
+     - 1,373,314
+   * - `31 bnr_lp signed off <31_lp_signoff.rst>`_
+     - 8112acb
+     - SIGNOFF PASS at 7.30 ns, recorded; 107.79 mW streaming, 7.74 mW idle
+     - (+0.210)
+     - 0
+     - +0.121 slow, +0.036 fast
+     - n/a (routed)
+     - 0
+     - 1,373,314

@@ -117,6 +117,25 @@ bnr_eco_b,setup_slack_ns,0.338688
 bnr_eco_b,synth_cells,55154
 bnr_eco_b,timed_endpoints,62018
 bnr_eco_b,wire_length_um,4.79127e+06
+bnr_lp,bench_cycles,35681
+bnr_lp,bench_latency_slack_cycles,302
+bnr_lp,bench_quads_per_cycle,1
+bnr_lp,bench_traffic_end_ns,256902
+bnr_lp,bench_traffic_start_ns,66568.7
+bnr_lp,cell_area_um2,1.37331e+06
+bnr_lp,core_area_um2,3.46873e+06
+bnr_lp,die_area_um2,3.55228e+06
+bnr_lp,excepted_endpoints,12026
+bnr_lp,exceptions,13
+bnr_lp,frame_rate_fps,109.589
+bnr_lp,hold_slack_ns,0.036173
+bnr_lp,max_delays_ns,126.6
+bnr_lp,period_ns,7.3
+bnr_lp,power_mw,107.791
+bnr_lp,setup_slack_ns,0.209503
+bnr_lp,synth_cells,53068
+bnr_lp,timed_endpoints,63248
+bnr_lp,wire_length_um,4.76135e+06
 bnr_retain,bench_cycles,35349
 bnr_retain,bench_latency_slack_cycles,302
 bnr_retain,bench_quads_per_cycle,1

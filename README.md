@@ -8,7 +8,7 @@ bilateral at level 1, coring by a per-plane noise profile at level 0) and
 rebuilds the image, with a fixed latency and no backpressure. Sixteen 256x48
 single-port SRAMs hold the rows.
 
-The block ships as six products with the same ports, pins and power grid:
+The block ships as seven products with the same ports, pins and power grid:
 
 | product | core clock | function | layout | status |
 |---|---|---|---|---|
@@ -18,6 +18,7 @@ The block ships as six products with the same ports, pins and power grid:
 | `bnr_square` | 137 MHz | revision B | laid out afresh in a square outline | signed off (run 19) |
 | `bnr_retain` | 132 MHz | revision R, per-plane detail retention | `bnr_b` with a functional ECO | signed off (run 24) |
 | `bnr_retain_eco` | 137 MHz | revision R | `bnr_retain`'s layout itself, as its timing round found nothing to repair | signed off (run 27) |
+| `bnr_lp` | 137 MHz | revision R | laid out afresh for power in `bnr_retain_eco`'s slot, with clock gates by register group, the schedule clock stopped while idle and spare cells | signed off (run 31) |
 
 Releases 1.0 and 1.1 shipped the base, the 137 MHz revision and the 150 MHz
 grade with a defect that revision B corrects: a settings update can land one
@@ -25,42 +26,61 @@ edge early when the read DMA pauses right after a stripe change (review item
 H1). A top that keeps them should raise updates only while the block is idle
 (integration notes, section Settings ring).
 
-![Routed revision R, run 23](runs/23_retain_routed.png)
+![Routed bnr_lp, run 31](runs/31_lp_routed.png)
 
-Revision R's routed layout (run 23; the same DEF at commit 6163390), which
-serves `bnr_retain` and `bnr_retain_eco`, supply straps and fill left out: six
-macro rows in facing pairs around three channels, stream in on the west edge,
-stream out on the east edge, ring, clocks, resets and scan on the south edge.
+The routed low-power derivative (run 31, commit 8112acb), supply straps and
+fill left out: six macro rows in facing pairs around three channels, stream
+in on the west edge, stream out on the east edge, ring, clocks, resets and
+scan on the south edge. Every product has this floorplan but the square.
 
 ## Targets and results
 
 Setup is at the slow corner with 5% derates and extracted parasitics, hold at
 the slow and fast corners, figures from sign-off's recorded runs: revision B
 run 16 (commit ae21ff6), the square run 19 (62af77f), `bnr_retain` run 24
-(9c4cfa7) and `bnr_retain_eco` run 27 (6163390). The figures by product in
-full are in `doc/releases.rst`.
+(9c4cfa7), `bnr_retain_eco` run 27 (6163390) and `bnr_lp` run 31 (8112acb).
+The specification sets the core clock at 132, 137 or 150 MHz with 3% setup
+uncertainty (0.227 ns at every period, 0.219 ns for the square), hold with
+50 ps at both corners, scan shift at 40 ns on both clocks, and no negative
+slack in the hand-off views that a top times with.
 
-| target | specification | `bnr_b` | `bnr_eco_b` | `bnr_150_b` | `bnr_square` | `bnr_retain` | `bnr_retain_eco` |
-|---|---|---|---|---|---|---|---|
-| core clock | 132 MHz, 137 MHz, 150 MHz at slow with OCV; setup uncertainty 3% (0.227 ns at every period, 0.219 ns for the square) | +0.613 ns at 7.575 ns | +0.339 ns at 7.30 ns | +0.117 ns at 6.66 ns | +1.193 ns at 7.30 ns | +0.346 ns at 7.575 ns | +0.071 ns at 7.30 ns |
-| hold | 50 ps uncertainty, slow and fast | +0.113, +0.043 ns | +0.225, +0.102 ns | +0.132, +0.065 ns | +0.135, +0.066 ns | +0.132, +0.060 ns | +0.132, +0.060 ns |
-| scan shift | 40 ns on both clocks (setup; hold) | +5.775; +0.043 ns | +5.775; +0.102 ns | +5.775; +0.065 ns | +5.935; +0.066 ns | +5.775; +0.060 ns | +5.775; +0.060 ns |
-| frame rate | 105 fps at 132 MHz, 109 at 137, 120 at 150 | 105.61 fps | 109.59 fps | 120.12 fps | 109.59 fps | 105.61 fps | 109.59 fps |
-| latency | within 12W + 24 cycles | 10W + 81, slack 303 | 10W + 81, slack 303 | 10W + 81, slack 303 | 10W + 81, slack 303 | 10W + 82, slack 302 | 10W + 82, slack 302 |
-| ECO limits | 3% of 66,856 (2,005) touched, moves up to 20 um | 3 touched | 3 touched | 3 touched | fresh layout | 1,980 touched | 1,980 touched (0 by its round) |
-| equivalence | routed netlist equal to the reference | proved (run 15) | proved | proved | proved (run 19) | proved (runs 23, 24) | proved (run 27) |
-| size | about 32,000 placed cells (corrected in the plan) | 66,843 cells | 67,774 | 66,953 | 66,081 | 68,820 | 68,820 |
-| static IR drop | 3% a rail | 0.20% VDD | 0.21% | 0.23% | 0.23% | 0.20% | 0.21% |
-| power on the workload | not bounded | 106.96 mW | 110.75 mW | 120.35 mW | 108.41 mW | 109.49 mW | 113.26 mW |
-| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| coverage, mutants | 90% lines and branches; mutant bars | 100%, 99.8%; 30/30, 18/20 | same RTL and bench | same RTL and bench | 100%, 99.8%; 30/30, 18/20 | 100%, 99.8%; 30/30, 18/20 | 100%, 99.8%; 30/30, 18/20 |
-| hand-off read-back | no negative slack | +0.612; +0.114, +0.043 ns | +0.338; +0.226, +0.102 ns | +0.116; +0.132, +0.065 ns | +1.191; +0.135, +0.066 ns | +0.345; +0.132, +0.060 ns | +0.070; +0.132, +0.060 ns |
+| product | setup | hold, slow and fast | shift, setup and hold | hand-off read-back |
+|---|---|---|---|---|
+| `bnr_b` | +0.613 ns at 7.575 ns | +0.113, +0.043 ns | +5.775, +0.043 ns | +0.612; +0.114, +0.043 ns |
+| `bnr_eco_b` | +0.339 ns at 7.30 ns | +0.225, +0.102 ns | +5.775, +0.102 ns | +0.338; +0.226, +0.102 ns |
+| `bnr_150_b` | +0.117 ns at 6.66 ns | +0.132, +0.065 ns | +5.775, +0.065 ns | +0.116; +0.132, +0.065 ns |
+| `bnr_square` | +1.193 ns at 7.30 ns | +0.135, +0.066 ns | +5.935, +0.066 ns | +1.191; +0.135, +0.066 ns |
+| `bnr_retain` | +0.346 ns at 7.575 ns | +0.132, +0.060 ns | +5.775, +0.060 ns | +0.345; +0.132, +0.060 ns |
+| `bnr_retain_eco` | +0.071 ns at 7.30 ns | +0.132, +0.060 ns | +5.775, +0.060 ns | +0.070; +0.132, +0.060 ns |
+| `bnr_lp` | +0.210 ns at 7.30 ns | +0.121, +0.036 ns | +5.484, +0.036 ns | +0.210; +0.122, +0.036 ns |
 
-Outline, macros, layers, pins, clock tree, full scan and the frozen floorplan
-hold for every product as the specification sets them; their figures are in
-`doc/releases.rst`. The hand-off read-back gives setup, then hold at slow and
-fast, from the views that `make handoff` wrote at release 1.5 (run 28), which
-since run 26 carry the parasitics that sign-off extracts.
+The specification asks for 105 fps at 132 MHz, 109 at 137 MHz and 120 at
+150 MHz, latency within 12W + 24 cycles (revision B takes 10W + 81 cycles
+gap-free and revision R 10W + 82, so the slack is 303 and 302 cycles at
+W = 128), about 32,000 placed cells (a figure the plan corrected), a static drop of at most 3% a rail, and for `bnr_lp`
+at most 110 mW while streaming and 15 mW while idle. The power figures of
+the six released products are averages over the workload's whole run, about
+a quarter of which is the ring load before the stream; while streaming
+`bnr_retain_eco` takes 127.61 mW (run 29).
+
+| product | frame rate, latency slack | cells | IR drop | power, whole run | power, streaming and idle |
+|---|---|---|---|---|---|
+| `bnr_b` | 105.61 fps, 303 cycles | 66,843 | 0.20% | 106.96 mW | not measured |
+| `bnr_eco_b` | 109.59 fps, 303 cycles | 67,774 | 0.21% | 110.75 mW | not measured |
+| `bnr_150_b` | 120.12 fps, 303 cycles | 66,953 | 0.23% | 120.35 mW | not measured |
+| `bnr_square` | 109.59 fps, 303 cycles | 66,081 | 0.23% | 108.41 mW | not measured |
+| `bnr_retain` | 105.61 fps, 302 cycles | 68,820 | 0.20% | 109.49 mW | not measured |
+| `bnr_retain_eco` | 109.59 fps, 302 cycles | 68,820 | 0.21% | 113.26 mW | 127.61, 88.50 mW (run 29) |
+| `bnr_lp` | 109.59 fps, 302 cycles | 66,405 | 0.24% | 78.17 mW | 107.79, 7.74 mW |
+
+Every product also has DRC 0, LVS pass and no router violation, coverage of
+100% of lines and 99.8% of branches (97.8% for `bnr_lp`), its routed netlist proved equal to its
+reference, and the ECO limits where it is an ECO (revision R's line has
+touched 1,980 of 2,005 instances). Outline, macros, layers, pins, clock tree,
+full scan and the frozen floorplan hold as the specification sets them; the
+figures by product are in `doc/releases.rst`. The hand-off read-back gives
+setup, then hold at slow and fast, from the views that `make handoff` wrote
+at release 1.5 (run 28) and, for `bnr_lp`, in run 32.
 
 ## Open items
 
