@@ -264,6 +264,62 @@ the parasitics that sign-off extracts (run 26).
      - setup +0.345 ns, hold +0.132 slow, +0.060 fast
      - setup +0.070 ns, hold +0.132 slow, +0.060 fast
 
+bnr_lp's figures are from its recorded run 31 at commit 8112acb, and its
+hand-off read-back from run 32, against the targets of the 137 MHz retention
+product and its own power targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - bnr_lp, 7.30 ns
+   * - core clock
+     - 137 MHz at slow with OCV, setup uncertainty 0.227 ns
+     - setup slack +0.210 ns
+   * - hold
+     - 50 ps uncertainty, slow and fast
+     - +0.121 ns slow, +0.036 ns fast
+   * - scan shift
+     - 40 ns on both clocks
+     - setup +5.484 ns, hold +0.036 ns
+   * - frame rate, latency
+     - 109 fps; within 12W + 24 cycles
+     - 109.59 fps; 10W + 82, slack 302 cycles
+   * - power while streaming
+     - at most 110 mW, typical corner, func
+     - 107.79 mW (clock network 19.75, flops 58.95, logic 16.36, macros 12.73)
+   * - power while idle
+     - at most 15 mW, reset to the first input quad
+     - 7.74 mW, by sign-off's power check on ``signoff/power_idle.toml``
+   * - power over the whole run
+     - reported
+     - 78.17 mW
+   * - outline, floorplan
+     - the base's die, macro rows, channels, pins and grid
+     - 2373.12 x 1496.88 um, the base's scripts; starting utilisation 52.8% (band 51.8 to 53.8%)
+   * - insertion delay
+     - within 0.05 ns of bnr_retain_eco's 2.210 ns at the stream port registers
+     - 2.225 ns at the stream port registers, 2.244 ns over all registers
+   * - full scan
+     - every flop in eight chains within their domains
+     - 1,760 or 1,761 flops on each core_clk chain with 72 spare flops among them, 1,655 on ring_clk; flush clean
+   * - size
+     - about 32,000 placed cells (corrected in the plan)
+     - 66,405 cells, 13,979 flops, 78 clock gates, 576 spare cells
+   * - static IR drop
+     - 3% a rail
+     - 0.24% VDD, 0.20% VSS
+   * - DRC, LVS, routing
+     - clean
+     - 0 markers with the extra rules, passed, 0
+   * - coverage, mutants
+     - 90% lines and branches; mutant bars
+     - 100% lines, 97.8% branches; 30 of 30 and 19 of 20 caught
+   * - equivalence
+     - routed netlist equal to the low-power RTL; the low-power RTL against revision R's attempted
+     - synthesized, placed and routed netlists proved; against revision R's RTL a difference at the macros' clock pins (4,771 points), as expected
+
 Open items
 ----------
 
@@ -319,6 +375,18 @@ Open items
 - Port paths read up to 155 ps apart between the hand-off read-back and
   sign-off (shift mode's ring_rst_n to ring_busy, +5.620 against +5.775 ns),
   and that gap was not traced (run 26).
+- bnr_lp's low-power RTL is not equivalent to revision R's by the checker
+  (the schedule clock stops while idle and gated registers hold other values
+  in unused cycles), so the locked bench on its RTL and netlists is the
+  evidence that the function is revision R's. Control mutant 98 survives
+  that bench, and nine branches are not reached, eight of them the reset
+  side of assertion blocks on the schedule clock (run 31).
+- bnr_lp streams at 107.79 mW, 2.2 mW under its limit. The level-0 and
+  level-2 reduces, which work on half the rows and windows, and smaller clock
+  leaves were left as levers not taken (run 30). Its fast hold is +0.036 ns,
+  since hold was repaired to 0 without the base's margin.
+- bnr_lp's out_quad while out_valid is 0 differs from revision R's, which the
+  interface now leaves undefined for every product.
 
 Make targets
 ------------
@@ -362,14 +430,22 @@ The test command is ``make ci``. The other targets:
      - the same checks for the released revisions
    * - ``make grade150-hold-listing``
      - the base's ends under 0.06 ns of hold, and the ends that the ECO revision's hold cells delay
+   * - ``make lp``
+     - the low-power derivative from revision R's RTL and its power patch to its GDS in ``build/lp``
+   * - ``make lp-own-checks``
+     - the derivative's floorplan check on the final DEF, equivalence of its synthesized, placed and routed netlists with its RTL, scan flush, reset check, and its idle and whole-run power with the idle limit of 15 mW
+   * - ``make lp-load-fractions``, ``make retain-eco-power-windows``, ``make lp-power-breakdown``
+     - the load fractions of the gated register groups on revision R's and the low-power RTL, bnr_retain_eco's power on the streaming and idle windows (whose idle figure must fail the 15 mW limit), and the power of both layouts by class, unit and register group
+   * - ``make lp-spare-report``, ``make lp-clock-tree-report``, ``make equivalence-lp-retain``
+     - the spare groups with their chain positions, both clock trees, and the equivalence attempt of the low-power RTL against revision R's
    * - ``make handoff``
-     - GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of the six products in ``build/handoff/``, each read back; ``make handoff-readback-broken`` shows the read-back failing on a negative slack and on a loaded net without wires; ``make handoff-released`` for releases 1.0 and 1.1
+     - GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of the seven products in ``build/handoff/``, each read back; ``make handoff-readback-broken`` shows the read-back failing on a negative slack and on a loaded net without wires, and ``make handoff-stream-broken`` bnr_lp's insertion and stream checks failing on bad inputs; ``make handoff-released`` for releases 1.0 and 1.1
    * - ``make picture``
      - pictures of the routed layouts
    * - ``make pin-order``, ``make pin-order-square``
      - the pin order tables from the base's and the square's final DEFs
    * - ``make signoff``
-     - from a clean checkout: the released databases, revision B of each, the square, revision R and its 137 MHz round, their own checks and the whole sign-off of the six configurations (``SIGNOFF_FLAGS=--record`` or ``--release``); ``make signoff-released`` signs off the released configurations
+     - from a clean checkout: the released databases, revision B of each, the square, revision R and its 137 MHz round, the low-power derivative, their own checks and the whole sign-off of the seven configurations (``SIGNOFF_FLAGS=--record`` or ``--release``); ``make signoff-released`` signs off the released configurations
 
 Released revisions 1.0 and 1.1
 ------------------------------

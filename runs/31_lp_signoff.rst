@@ -137,7 +137,91 @@ load in every cycle and barely moved. The largest register groups:
 
 Against run 29's estimate of 23.2 mW, the levers saved 19.8 mW while
 streaming; the stop of the schedule clock saved 80.8 mW while idle, against
-an estimated 78 mW or more.
+an estimated 78 mW or more. Lever by lever, the flops' own power of each
+gated group fell as below, against the flop part of run 29's estimate (6 of
+its 7.64 uW a flop); the clock network's 3.04 mW and the logic's 2.09 mW
+cannot be split by group.
+
+.. list-table:: Flop power of the gated groups while streaming, mW
+   :header-rows: 1
+
+   * - lever
+     - flops
+     - bnr_retain_eco
+     - bnr_lp
+     - saved
+     - estimated
+   * - level-0 read capture
+     - 576
+     - 3.54
+     - 1.50
+     - 2.04
+     - 2.69
+   * - level-0 row write data
+     - 192
+     - 1.05
+     - 0.63
+     - 0.42
+     - 0.90
+   * - coarse write buffer entries
+     - 896
+     - 5.43
+     - 1.15
+     - 4.28
+     - 4.72
+   * - coarse read capture
+     - 192
+     - 1.20
+     - 0.71
+     - 0.49
+     - 0.68
+   * - coarse hit data, early and late
+     - 384
+     - 1.99
+     - 0.14
+     - 1.85
+     - 2.31
+   * - coarse write data
+     - 192
+     - 1.22
+     - 0.27
+     - 0.95
+     - 1.01
+   * - window lanes
+     - 240
+     - 1.26
+     - 0.33
+     - 0.93
+     - 1.20
+   * - window tails and requests
+     - 172
+     - 0.94
+     - 0.23
+     - 0.71
+     - 0.81
+   * - detail holds, tail and sources
+     - 324
+     - 1.64
+     - 0.48
+     - 1.16
+     - 1.76
+   * - expand lanes, sums and requests
+     - 452
+     - 2.42
+     - 0.83
+     - 1.59
+     - 2.13
+   * - total
+     - 3,620
+     - 20.69
+     - 6.27
+     - 14.42
+     - 18.21
+
+Every lever saved less than estimated, by 10 to 50%: a gated flop still draws
+its leakage and the internal power of a switching data pin (about 1.2 uW in
+the write buffer, more where the data changes every cycle, as the row write
+data's G0 quad does), which the estimate did not count.
 
 What failed or was not checked
 ------------------------------

@@ -101,6 +101,12 @@ at release 1.5 (run 28) and, for `bnr_lp`, in run 32.
   stands for a table on it (run 27).
 - Port paths read up to 155 ps apart between the hand-off read-back and
   sign-off (shift mode, far from the bar); that gap was not traced (run 26).
+- `bnr_lp`'s RTL is not equivalent to revision R's by the checker, since its
+  schedule clock stops while idle, so the locked bench is the evidence of its
+  function; one control mutant survives that bench (run 31).
+- `bnr_lp` streams 2.2 mW under its limit of 110 mW, with two levers not
+  taken (run 30), and its fast hold is +0.036 ns, repaired to 0 without the
+  base's margin.
 
 The full list with its reasons is in `doc/releases.rst`, section Open items.
 
@@ -119,16 +125,16 @@ project's sign-off, and the synthesis, layout, simulation and equivalence
 tools that `tools/README.rst` names, with the IHP SG13G2 kit in `$PDK_ROOT` and
 the OpenROAD flow's platform files in `$FLOW_HOME`. Results go to `build/`.
 
-The test command, which CI runs from a clean checkout in about eight minutes,
+The test command, which CI runs from a clean checkout in about ten minutes,
 is
 
     make ci
 
 It runs the model checks, the testbench with coverage and mutants through the
 sign-off command, revision B's and revision R's benches and model checks,
-synthesis and placement of the base and the square with their floorplan
-checks, equivalence proofs, the scan flush, the reset check and the early
-sign-off. `make signoff` rebuilds every product from a clean checkout, runs
+synthesis and placement of the base, the square and the low-power
+derivative with their floorplan checks, equivalence proofs, the scan flush,
+the reset check and the early sign-off. `make signoff` rebuilds every product from a clean checkout, runs
 the own checks of each and the sign-off command on each configuration
 (`SIGNOFF_FLAGS=--record` or `--release`), and `make handoff` writes and
 reads back the hand-off views. Other targets are listed in `doc/releases.rst`.
