@@ -124,6 +124,11 @@ in run 31.
 What was not done
 -----------------
 
+Power was not measured at placement or global route. Sign-off's power check
+needs the routed layout, and the flow from the clock tree to GDS took three
+minutes, so the layout's power was judged on the routed database against
+run 29's estimate, and timing at placement and global route as usual.
+
 The level-0 reduce (797 flops with its taps and live delay) and the level-2
 reduce (410) work on half of the rows and windows and were left ungated,
 since the streaming figure met its limit without them and their state across
