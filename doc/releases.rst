@@ -1,14 +1,26 @@
 Releases and released revisions
 ===============================
 
-The block has had six releases. Release 1.5 ships revision B of the three
-speed grades, the square derivative, revision R and revision R at 137 MHz,
-release 1.4 the first three of these, release 1.3 the first two and release
-1.2 revision B alone. Releases 1.0 and 1.1 stay as the records of the base,
-the ECO revision and the 150 MHz grade that they shipped.
+The block has had seven releases. Release 1.6 ships revision B of the three
+speed grades, the square derivative, revision R, revision R at 137 MHz and
+the low-power derivative bnr_lp; release 1.5 the first six of these,
+release 1.4 the first five, release 1.3 the first four and release 1.2
+revision B alone. Releases 1.0 and 1.1 stay as the records of the base, the
+ECO revision and the 150 MHz grade that they shipped.
 
 Releases
 --------
+
+Release 1.6 is commit 9027f83. It ships what release 1.5 shipped and adds
+bnr_lp, revision R's function at 137 MHz laid out afresh for power in
+bnr_retain_eco's slot. From a clean checkout of it,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt every earlier product with
+its DEF hash, built bnr_lp, passed the own checks of all seven, and ran
+``signoff run`` with ``--release`` on each of their configurations. All
+seven ended in **SIGNOFF PASS** (run 32), in 126 minutes on 15 cores, and
+every final DEF of the build equals its earlier one byte for byte.
+``make handoff`` wrote and read back the views of the seven databases and
+held bnr_lp's insertion delay and stream arcs to bnr_retain_eco's slot.
 
 Release 1.5 is commit aaa49a4. It ships what release 1.4 shipped and adds
 bnr_retain_eco, revision R at 137 MHz, which is revision R's layout with a
@@ -265,7 +277,7 @@ the parasitics that sign-off extracts (run 26).
      - setup +0.070 ns, hold +0.132 slow, +0.060 fast
 
 bnr_lp's figures are from its recorded run 31 at commit 8112acb, and its
-hand-off read-back from run 32, against the targets of the 137 MHz retention
+hand-off read-back from release 1.6 (run 32), against the targets of the 137 MHz retention
 product and its own power targets.
 
 .. list-table::
@@ -324,7 +336,7 @@ Open items
 ----------
 
 - Releases 1.0 and 1.1 carry the copy defect of review item H1 and stay as
-  released. Revision B corrects it in releases 1.2 to 1.5.
+  released. Revision B corrects it in releases 1.2 to 1.6.
 - The specification places the bilateral's copy only at the start of the
   stripe's first window, but the sweep found the boundary two cycles before
   the bench's derived range, inside its margin of six cycles (run 14).

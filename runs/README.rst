@@ -299,3 +299,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a (routed)
      - 0
      - 1,373,314
+   * - `32 release 1.6 <32_release.rst>`_
+     - 9027f83
+     - seven products, SIGNOFF PASS with --release
+     - as run 28; bnr_lp (+0.210)
+     - 0
+     - as run 28; bnr_lp +0.036 fast
+     - n/a
+     - 0
+     - as run 28; bnr_lp 1,373,314

@@ -59,7 +59,7 @@ The specification asks for 105 fps at 132 MHz, 109 at 137 MHz and 120 at
 gap-free and revision R 10W + 82, so the slack is 303 and 302 cycles at
 W = 128), about 32,000 placed cells (a figure the plan corrected), a static drop of at most 3% a rail, and for `bnr_lp`
 at most 110 mW while streaming and 15 mW while idle. The power figures of
-the six released products are averages over the workload's whole run, about
+the other six products are averages over the workload's whole run, about
 a quarter of which is the ring load before the stream; while streaming
 `bnr_retain_eco` takes 127.61 mW (run 29).
 
@@ -80,7 +80,7 @@ touched 1,980 of 2,005 instances). Outline, macros, layers, pins, clock tree,
 full scan and the frozen floorplan hold as the specification sets them; the
 figures by product are in `doc/releases.rst`. The hand-off read-back gives
 setup, then hold at slow and fast, from the views that `make handoff` wrote
-at release 1.5 (run 28) and, for `bnr_lp`, in run 32.
+at release 1.6 (run 32).
 
 ## Open items
 
@@ -112,11 +112,11 @@ The full list with its reasons is in `doc/releases.rst`, section Open items.
 
 ## Releases
 
-Release 1.5 is commit aaa49a4 and ships all six products. From a clean
+Release 1.6 is commit 9027f83 and ships all seven products. From a clean
 checkout `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS on each
-of their configurations, with every earlier final DEF rebuilt to its hash,
-and `make handoff` read back the views of all six (run 28). The release
-history is in `doc/releases.rst`.
+of their configurations in 126 minutes, with every earlier final DEF rebuilt
+to its hash, and `make handoff` read back the views of all seven (run 32).
+The release history is in `doc/releases.rst`.
 
 ## Building and testing
 
