@@ -21,11 +21,13 @@ include eco/retain/retain.mk
 include eco/retain/bench.mk
 include eco/retain_eco/retain_eco.mk
 include flow/lp/lp.mk
+include flow/mbist/mbist.mk
 include flow/square/square.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
 include flow/handoff.mk
 include tests/checks.mk
+include tests/sram_model/sram_model.mk
 
 # Reference model and memory schedule
 model-check:

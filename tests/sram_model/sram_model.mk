@@ -1,0 +1,55 @@
+# Own check of the SRAM model against the kit's model, and of its faults under March C-
+
+.PHONY: mbist-model-check mbist-model-check-broken
+
+MODEL_CHECK_DIR ?= $(BUILD)/mbist/model_check
+MODEL_CHECK_SECONDS ?= 60
+MODEL_CHECK_SEED ?= 1
+
+# One run without a fault, then each class in a macro of the bench (9 set by parameter, 3 and 14
+# taken from the instance path)
+MODEL_CHECK_RUNS = none stuck_at:9 transition:3 address:14 coupling:9
+
+# The broken copy reads nothing on a write-through
+BROKEN_MODEL_EDIT = s/read_data <= written | stuck;/;/
+
+# Runs of model $(1) in folder $(2). Each passes only with exit 0 and the PASS line. A run with
+# an unknown class must end in the model's error.
+define model_check
+	mkdir -p $(2); \
+	printf '%s\n' -DFUNCTIONAL -DBNR_SRAM_MODEL_NAME=bnr_sram_model_under_test $(KIT_SRAM_MODELS) $(1) \
+	  tests/sram_model/sram_model_tb.sv > $(2)/files.f; \
+	result=0; \
+	for run in $(MODEL_CHECK_RUNS) unknown:9; do \
+	  class=$${run%%:*}; \
+	  plusargs=$$(test $$class = none || echo "+sram_fault=$$class +sram_fault_macro=$${run##*:}"); \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_CHECK_SECONDS) $(call simulate,$(2)/files.f,sram_model_tb,$(MODEL_CHECK_SEED)) $$plusargs \
+	    > $(2)/$$class.log 2>&1; \
+	  status=$$?; \
+	  echo "sram model check $${plusargs:-without a fault}: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if test $$class = unknown; then \
+	    grep -m 1 -o "sram model .*unknown fault class.*" $(2)/$$class.log; \
+	    test $$status -ne 0 && test $$status -ne 124 && grep -q "unknown fault class 'unknown'" $(2)/$$class.log \
+	      || { result=1; break; }; \
+	  else \
+	    grep -E '^(sram model|random traffic|march|counters|SRAM MODEL|[0-9]+ ns:)' $(2)/$$class.log \
+	      | grep -v ' 0 failed reads$$' | head -30; \
+	    test $$status -eq 0 && grep -q '^SRAM MODEL PASS$$' $(2)/$$class.log || { result=1; break; }; \
+	  fi; \
+	done; \
+	test $$result -eq 0
+endef
+
+mbist-model-check:
+	$(call model_check,tb/bnr_sram_model.sv,$(MODEL_CHECK_DIR))
+	@echo "sram model check passed"
+
+mbist-model-check-broken:
+	rm -rf $(MODEL_CHECK_DIR)/broken
+	mkdir -p $(MODEL_CHECK_DIR)/broken
+	sed '$(BROKEN_MODEL_EDIT)' tb/bnr_sram_model.sv > $(MODEL_CHECK_DIR)/broken/bnr_sram_model.sv
+	! cmp -s tb/bnr_sram_model.sv $(MODEL_CHECK_DIR)/broken/bnr_sram_model.sv
+	! { $(call model_check,$(MODEL_CHECK_DIR)/broken/bnr_sram_model.sv,$(MODEL_CHECK_DIR)/broken); }
+	grep -q 'model reads' $(MODEL_CHECK_DIR)/broken/none.log
+	@echo "sram model check of the model without write-through failed, as it must"
