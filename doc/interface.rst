@@ -2,7 +2,7 @@ Serrana-BNR interface
 =====================
 
 The block has one stream input, one stream output, a settings ring and the
-scan ports. This page gives what is seen at each port and in each register,
+scan ports, and revision T (bnr_mbist) three ports of a memory self-test. This page gives what is seen at each port and in each register,
 enough to verify the block from outside. The function and the schedule behind
 it are in the specification (Serrana-BNR specification, sections Function and
 Schedule).
@@ -118,6 +118,21 @@ table (Serrana-BNR pin order), which is generated from the base's final DEF.
      - 1
      - ring_clk
      - shifts and updates are ignored while 1
+   * - mbist_start
+     - in
+     - 1
+     - core_clk
+     - revision T only: a rising edge requests a memory self-test
+   * - mbist_done
+     - out
+     - 1
+     - core_clk
+     - revision T only: the test has ended; 1 until mbist_start is seen low
+   * - mbist_fail
+     - out
+     - 1
+     - core_clk
+     - revision T only: a macro failed the test; final while mbist_done is 1
    * - scan_en
      - in
      - 1
@@ -466,6 +481,42 @@ new stripe and every later one leave with the new retain. A pause at the
 boundary moves the copy to the next edge that advances and changes nothing
 in the output.
 
+Memory self-test
+----------------
+
+In revision T a rising edge of mbist_start runs March C- over all 16 macros
+(Serrana-BNR specification, section Revision T). Cycles below are counted
+from cycle 0, the first cycle in which the port shows mbist_start at 1
+after a cycle at 0, with the block idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - seen at the ports
+   * - 0
+     - mbist_start rises; an in_sos with in_valid in this cycle or before is
+       accepted, and the test then waits for the block to be idle
+   * - 1 to 5,128
+     - in_valid is ignored, so an in_sos starts nothing; out_valid is 0
+   * - 2 to 5,128
+     - mbist_fail is 0 until a macro fails, then 1
+   * - 5,129
+     - mbist_done rises and mbist_fail is final; an in_sos is accepted
+   * - f + 2
+     - mbist_done falls, where f is the first cycle with mbist_start at 0
+       after cycle 5,128
+
+A test requested while the block is busy runs as if cycle 0 were the cycle
+in which the block becomes idle, 11W + 129 cycles after the last stripe's
+in_eos (section Stream in), so mbist_done rises 11W + 5,258 cycles after
+that in_eos. mbist_fail holds its value after
+the test until the next test begins or a core reset. With mbist_start at 0
+in cycle 5,128 mbist_done is 1 in cycle 5,129 alone. The macros' contents
+are undefined after a test, and the next stripe is processed as after
+power-up. In the other products these ports do not exist.
+
 Ports in reset
 --------------
 
@@ -496,6 +547,13 @@ Ports in reset
    * - scan_out
      - 0 in mode func
      - 0 in mode func
+   * - mbist_start (core)
+     - ignored; a level held through the reset is no edge
+     - a rise from the last reset cycle to this one is an edge, and the test
+       begins in the next cycle unless an in_sos came in this one
+   * - mbist_done, mbist_fail (core)
+     - 0
+     - 0 until a test ends or fails
 
 The core reset synchroniser releases two core_clk edges after core_rst_n
 rises, and the ring's two ring_clk edges after ring_rst_n rises. A reset of
@@ -564,3 +622,21 @@ Where requests meet
        and the host sends the update again
    * - scan_en at 1 in mode func
      - not allowed; clock gates open and flops shift
+   * - mbist_start rises while a stripe is in flight (revision T)
+     - the test waits until the block is idle, then runs
+   * - mbist_start rises in the same cycle as an in_sos, or after it
+       while the stripe is not yet idle (revision T)
+     - the stripe is accepted whole, and the test follows its drain
+   * - in_sos while a test runs (revision T)
+     - ignored, with the beats that follow it until an accepted in_sos
+   * - in_sos in the cycle in which mbist_done rises (revision T)
+     - the stripe is accepted whole
+   * - mbist_start falls while a test runs (revision T)
+     - the test runs to its end; mbist_done is then 1 for one cycle
+   * - mbist_start rises again while a test runs (revision T)
+     - ignored
+   * - core_rst_n while a test runs (revision T)
+     - the test stops; mbist_done and mbist_fail are 0 and the macros'
+       contents undefined; a start held through the reset starts nothing
+   * - ring_rst_n while a test runs (revision T)
+     - the test runs on and its result stands

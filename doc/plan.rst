@@ -1824,3 +1824,195 @@ flop's chain and position; the positions are these:
        1747, 1755
    * - 7
      - none (ring_clk)
+
+
+Revision T
+----------
+
+bnr_mbist is bnr_lp's function (revision R at 137 MHz with the low-power
+design and spare cells) with a memory self-test of the 16 macros, laid out
+afresh in the released slot with three more pins. Scan reaches the flops
+around a macro but not its 12,288 bit cells, so without it a part with a
+faulty array passes production test. The test runs in mode func at the
+functional clock, from the tester or from the camera's own controller. Its
+RTL is bnr_lp's with one more patch (``flow/mbist/rtl.patch``), applied
+after revision B's, revision R's and the low-power patch.
+
+Test sequence
+~~~~~~~~~~~~~
+
+The test is March C- over the 256 words of every macro, all 16 macros in
+step, one operation a cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - element
+     - addresses
+     - operations on each word
+     - operations
+   * - 0
+     - up
+     - write 0
+     - 256
+   * - 1
+     - up
+     - read 0, write 1
+     - 512
+   * - 2
+     - up
+     - read 1, write 0
+     - 512
+   * - 3
+     - down
+     - read 0, write 1
+     - 512
+   * - 4
+     - down
+     - read 1, write 0
+     - 512
+   * - 5
+     - up
+     - read 0
+     - 256
+
+It runs twice, first on a solid background, where 0 is a word of zeros, and
+then on a checkerboard, where 0 is a word whose bits alternate (bit i is
+i mod 2 at even addresses) and is inverted at odd addresses. 1 is the
+inverse of 0. That is 5,120 operations at each macro, 2,560 reads and 2,560
+writes, which detect stuck-at, transition, address-decoder and inversion
+coupling faults between neighbouring words.
+
+The test takes 5,129 cycles from the rising edge of mbist_start to
+mbist_done, 37.4 us at 7.30 ns: one cycle for the start register, one for
+the decision, one to launch the sequencers, 5,120 operations and six cycles
+until the last read's compare is in the result. The port timing is given
+in the interface (Serrana-BNR interface, section Memory self-test).
+
+Start and priority
+~~~~~~~~~~~~~~~~~~
+
+The test starts on a rising edge of mbist_start, a cycle at 1 after a cycle
+at 0, where the cycle at 1 is the first cycle after the core reset's
+synchronised release or later. The start register samples the port without
+a reset, so a level held through a core reset is no edge, and a rise in the
+first cycle after the release is one. The request waits until the block is
+idle (the period grid at rest, as in section Idle cycles) and begins in the
+first such cycle in which the input register holds no in_sos. An in_sos on
+the port in the same cycle as the edge, or before it, is therefore taken
+first and the test follows the stripe's drain. From the cycle in which the
+test begins until it ends the stream input is refused, so an in_sos then is
+ignored with the beats that follow it, and out_valid stays 0. A rising edge
+while a test runs is ignored.
+
+A drop of mbist_start in mid-test stops nothing: the test runs to its end,
+mbist_done is then 1 for one cycle and mbist_fail holds the result. A core
+reset stops the test at once and clears both outputs, and the macros'
+contents are then undefined. A ring reset leaves the test running.
+
+After a test the macro contents are undefined, which the block already
+tolerates after power-up: a stripe that starts while the block is idle
+reads only words written since its start. Entries still in the coarse write buffers when a test
+begins are committed while it runs and their writes are lost, which is
+harmless for the same reason.
+
+Structure
+~~~~~~~~~
+
+The control (``bnr_mbist_control``) sits near the centre of the spine. It
+holds the start register, the request, the running flag and the two output
+registers, and sends one registered launch net to the three channel
+sequencers (``bnr_mbist_sequencer``): one in the north channel for the six
+even level-0 macros, one in the spine for the six odd ones and one in the
+south channel for the four coarse macros. The three run the same sequence in
+step from the same launch. Each sends its operation as an enable, a write,
+an 8-bit address and two word bits, which form a 48-bit word at the macro
+(bit i takes the first bit for even i and the second for odd i), so the
+word never crosses a macro row. Back to the control go only each channel's
+busy and fail bits, so the test adds three nets across rows 2 and 3 (launch,
+busy and fail of the north channel).
+
+Each macro's operation is selected by the channel's busy flag in front of
+the registers that drive its pins: the request registers of a level-0 macro
+and the registered access pick of a coarse macro. The select is static for
+the whole test and sits before the pin registers, so the register-to-pin
+paths do not change, and the access pick keeps one cycle with one more mux
+level in front of its registers. The level-0 write data registers are shared
+by three macros of two channels and take their test word from the spine's
+sequencer, which is in step with the north's.
+
+A test read returns two cycles after its operation leaves the sequencer:
+one cycle in the pin registers and one in the macro. The macro's own read
+capture then loads it, and in the next cycle the compare stage of that
+macro (``bnr_mbist_compare``) compares the capture with the expected word
+that followed the read and sets the macro's sticky fail flag on any
+difference. The compare masks the capture outside test reads, so that it
+does not toggle while streaming. A channel's fail bit is the OR of its
+flags, and mbist_fail is the OR of the channel bits.
+
+Macro access
+~~~~~~~~~~~~
+
+The test reaches each macro through its functional port, so every test
+access is timed by the same Liberty arcs as a functional one, at speed. The
+macros' own BIST port stays tied off for three reasons. In the macro's
+Liberty, A_DOUT has arcs from A_CLK only and A_BIST_EN has no setup or hold
+arc, while the simulation model launches a read through that port from
+A_BIST_CLK, so such a read would simulate but never be timed. The
+datasheet also forbids an access in the cycle before or after A_BIST_EN
+changes, which a select in front of the pin registers avoids.
+
+Clocks during a test
+~~~~~~~~~~~~~~~~~~~~
+
+bnr_lp stops the schedule clock while idle, and the macros and their pin
+registers are behind it. The running flag is therefore ORed into the
+schedule gate's enable, so the macros stay on their branch and the test
+pulses the schedule clock in every cycle, as revision R does while idle.
+The schedule then sees an idle block with no input and stands still, as in
+revision R. The test terms of the group gates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - group
+     - test term ORed into the enable
+   * - level-0 read capture
+     - a test read returns from the macro's channel
+   * - level-0 row write data
+     - the spine's sequencer sends a write
+   * - coarse read capture
+     - a test read returns
+   * - coarse write data
+     - the sequencer sends a write
+
+Test reads never reach the functional capture-valid terms, which follow the
+functional requests alone, so no functional reader takes a test read. Every
+new enable is timed at 7.30 ns like the others.
+
+The new flops are behind a gate of their own in each channel, open from the
+launch until the channel is done, so they are clocked only during a test.
+The control's seven flops stay on the free clock, since they must see the
+start edge.
+
+Results and diagnosis
+~~~~~~~~~~~~~~~~~~~~~
+
+mbist_fail shows the OR of the 16 flags while a test runs, so it may rise
+before the end, and it is final when mbist_done rises. It
+then holds until the next test begins or a core reset. The flags are scan
+flops, so a tester unloads them by a shift after a failing test to find the
+macro. Macro index i is level-0 macro i for i below 12 and coarse macro
+i - 12 above; their chain positions follow the layout and are listed in
+section Revision T layout.
+
+Equivalence with bnr_lp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With mbist_start tied to 0 the control never leaves its reset state, the
+sequencers never start and the selects stay on the functional path, so
+revision T's RTL is bnr_lp's with logic that never acts. The equivalence
+checker is asked to prove this (``make equivalence-mbist-lp``); its outcome
+is given in runs/.
