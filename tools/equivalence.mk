@@ -186,3 +186,28 @@ equivalence-lp-final: $(LP_FINAL)/bnr.function.v $(LP_DIR)/sources.done
 equivalence-lp-retain: $(LP_SYNTH)/bnr.v $(RETAIN_DIR)/sources.done
 	-$(call equivalence_job,lp_retain,$(LP_SYNTH)/bnr.v,,,$(RETAIN_RTL_FILES))
 	grep -q 'Verdict' $(EQUIVALENCE_DIR)/lp_retain/run.log
+
+# Revision T's synthesized, placed and routed netlists against its RTL, with its own synthesis
+# stages as hints
+.PHONY: equivalence-mbist equivalence-mbist-synth equivalence-mbist-placed equivalence-mbist-final equivalence-mbist-lp
+equivalence-mbist: equivalence-mbist-synth equivalence-mbist-placed equivalence-mbist-final
+
+equivalence-mbist-synth equivalence-mbist-placed equivalence-mbist-final equivalence-mbist-lp: SYNTH_DIR = $(MBIST_SYNTH)
+
+equivalence-mbist-synth: $(MBIST_SYNTH)/bnr.v $(MBIST_DIR)/sources.done
+	$(call equivalence_job,mbist_synth,$(MBIST_SYNTH)/bnr.v,,,$(MBIST_RTL_FILES))
+
+equivalence-mbist-placed: $(MBIST_LAYOUT)/6_detailed_place.function.v $(MBIST_DIR)/sources.done
+	$(call equivalence_job,mbist_placed,$(MBIST_LAYOUT)/6_detailed_place.function.v,--remove-port scan_out,constants: {scan_en: 0},$(MBIST_RTL_FILES))
+
+equivalence-mbist-final: $(MBIST_FINAL)/bnr.function.v $(MBIST_DIR)/sources.done
+	$(call equivalence_job,mbist_final,$(MBIST_FINAL)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0},$(MBIST_RTL_FILES))
+
+# Revision T with mbist_start tied low against bnr_lp's RTL, through revision T's synthesized
+# netlist without its three test ports, which equivalence-mbist-synth proves equal to its RTL.
+# The job may end in a difference or without an answer; its exit status and verdict are
+# recorded, and it passes only when it ran to a verdict.
+equivalence-mbist-lp: $(MBIST_SYNTH)/bnr.v $(LP_DIR)/sources.done flow/mbist/tie_test_ports.py
+	$(PYTHON) flow/mbist/tie_test_ports.py $(MBIST_SYNTH)/bnr.v --out $(MBIST_SYNTH)/bnr.tied.v
+	-$(call equivalence_job,mbist_lp,$(MBIST_SYNTH)/bnr.tied.v,,,$(LP_RTL_FILES))
+	grep -q 'Verdict' $(EQUIVALENCE_DIR)/mbist_lp/run.log
