@@ -21,10 +21,10 @@ model = ["tb/bnr_sram_model.sv"]
 # The 137 MHz products' setup uncertainty of 0.227 ns
 [[mode]]
 name = "func"
-sdc = ["constraints/bnr.sdc"]
+sdc = ["constraints/bnr_mbist.sdc"]
 vars = { CORE_PERIOD = "7.30", CORE_SETUP_UNCERTAINTY = "0.227" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bnr.sdc"]
+sdc = ["constraints/bnr_mbist.sdc"]
 vars = { CORE_PERIOD = "7.30" }

@@ -8,6 +8,7 @@ CHECK_SEED ?= 1
 SCAN_NETLIST ?= $(FLOW_BUILD)/6_detailed_place.v
 SCAN_STITCH_LOG ?= $(FLOW_BUILD)/logs/scan_stitch.log
 RESET_CHECK_RTL ?= $(RTL_FILES)
+RESET_CHECK_DEFINES ?=
 
 # Kit views
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -22,6 +23,7 @@ BROKEN_SCAN_FIRST ?= 4000
 BROKEN_SCAN_SECOND ?= 9000
 BROKEN_RESET_FILE = bnr_coring.sv
 BROKEN_RESET_LINE = out_sos <= 1'b0;
+BROKEN_RESET_SHOWS = out_sos x
 
 # One run in folder $(1) of file list $(2) and top $(3), with plusargs $(4). It passes only
 # with exit 0 and the line '$(5) PASS', so a missing input, a crash or a time-out fails.
@@ -52,7 +54,7 @@ endef
 # Reset check of RTL files $(1) in folder $(2)
 define reset_check
 	mkdir -p $(2); \
-	printf '%s\n' -DFUNCTIONAL $(addprefix -v ,$(KIT_CELL_MODELS)) $(KIT_SRAM_MODELS) $(1) \
+	printf '%s\n' -DFUNCTIONAL $(RESET_CHECK_DEFINES) $(addprefix -v ,$(KIT_CELL_MODELS)) $(KIT_SRAM_MODELS) $(1) \
 	  tests/reset_check/reset_check_tb.sv > $(2)/files.f; \
 	$(call check_run,$(2),$(2)/files.f,reset_check_tb,,RESET CHECK)
 endef
@@ -72,7 +74,8 @@ scan-flush-broken:
 reset-check:
 	$(call reset_check,$(RESET_CHECK_RTL),$(CHECKS_DIR)/reset_check)
 
-# The check of a copy of the RTL whose out_sos has no reset value must report it
+# The check of a copy of the RTL whose out_sos (or another output's register) has no reset
+# value must report it
 reset-check-broken:
 	rm -rf $(CHECKS_DIR)/reset_check_broken/rtl
 	mkdir -p $(CHECKS_DIR)/reset_check_broken/rtl
@@ -80,5 +83,5 @@ reset-check-broken:
 	sed -i "/^ *$(BROKEN_RESET_LINE)$$/d" $(CHECKS_DIR)/reset_check_broken/rtl/$(BROKEN_RESET_FILE)
 	! cmp -s $(filter %/$(BROKEN_RESET_FILE),$(RESET_CHECK_RTL)) $(CHECKS_DIR)/reset_check_broken/rtl/$(BROKEN_RESET_FILE)
 	! { $(call reset_check,$(addprefix $(CHECKS_DIR)/reset_check_broken/rtl/,$(notdir $(RESET_CHECK_RTL))),$(CHECKS_DIR)/reset_check_broken); }
-	grep -q 'out_sos x' $(CHECKS_DIR)/reset_check_broken/run.log
-	@echo "reset check of the RTL without the out_sos reset failed, as it must"
+	grep -q '$(BROKEN_RESET_SHOWS)' $(CHECKS_DIR)/reset_check_broken/run.log
+	@echo "reset check of the RTL without the reset of '$(BROKEN_RESET_LINE)' failed, as it must"

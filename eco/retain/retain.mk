@@ -138,8 +138,8 @@ retain-check-broken: $(RETAIN_LAYOUT)/bnr.def eco/retain/break_clock.py
 retain-own-checks: retain retain-check retain-check-broken equivalence-retain-golden equivalence-retain-routed-golden \
                    equivalence-retain-routed-rtl
 	$(MAKE) scan-flush SCAN_NETLIST=$(RETAIN_LAYOUT)/bnr.v SCAN_STITCH_LOG=$(RETAIN_LAYOUT)/logs/round1.log CHECKS_DIR=$(RETAIN_LAYOUT)/checks
-	$(MAKE) reset-check RESET_CHECK_RTL="$(RETAIN_RTL_FILES)" CHECKS_DIR=$(RETAIN_DIR)/checks/rtl
-	$(MAKE) reset-check RESET_CHECK_RTL=$(RETAIN_LAYOUT)/bnr.v CHECKS_DIR=$(RETAIN_LAYOUT)/checks
+	$(MAKE) reset-check RESET_CHECK_DEFINES=-DPRODUCT_LATENCY_PAST_10W=82 RESET_CHECK_RTL="$(RETAIN_RTL_FILES)" CHECKS_DIR=$(RETAIN_DIR)/checks/rtl
+	$(MAKE) reset-check RESET_CHECK_DEFINES=-DPRODUCT_LATENCY_PAST_10W=82 RESET_CHECK_RTL=$(RETAIN_LAYOUT)/bnr.v CHECKS_DIR=$(RETAIN_LAYOUT)/checks
 	$(MAKE) check-floorplan CHECK_DEF=$(RETAIN_LAYOUT)/bnr.def CHECK_LOG=$(RETAIN_LAYOUT)/logs/check_floorplan.log
 
 $(PICTURE_DIR)/retain_routed.png: $(RETAIN_LAYOUT)/bnr.def flow/picture_routed.tcl

@@ -199,8 +199,8 @@ lp-power-breakdown:
 lp-own-checks: lp equivalence-lp
 	$(MAKE) lp-check-floorplan CHECK_DEF=$(LP_FINAL)/bnr.def LP_CHECK_LOG=$(LP_LOGS)/check_floorplan_final.log
 	$(MAKE) scan-flush SCAN_NETLIST=$(LP_FINAL)/bnr.v SCAN_STITCH_LOG=$(LP_LOGS)/scan_stitch.log CHECKS_DIR=$(LP_DIR)/checks
-	$(MAKE) reset-check RESET_CHECK_RTL="$(LP_RTL_FILES)" CHECKS_DIR=$(LP_DIR)/checks/rtl
-	$(MAKE) reset-check RESET_CHECK_RTL=$(LP_FINAL)/bnr.v CHECKS_DIR=$(LP_DIR)/checks/final
+	$(MAKE) reset-check RESET_CHECK_DEFINES=-DPRODUCT_LATENCY_PAST_10W=82 RESET_CHECK_RTL="$(LP_RTL_FILES)" CHECKS_DIR=$(LP_DIR)/checks/rtl
+	$(MAKE) reset-check RESET_CHECK_DEFINES=-DPRODUCT_LATENCY_PAST_10W=82 RESET_CHECK_RTL=$(LP_FINAL)/bnr.v CHECKS_DIR=$(LP_DIR)/checks/final
 	$(MAKE) lp-power-windows
 
 # Spare groups of the routed derivative: cells, spacing, and each spare flop's chain position

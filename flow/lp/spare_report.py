@@ -7,8 +7,10 @@ import math
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from scan_chains import chain_positions, read_netlist  # noqa: E402
 
 
 def main():
@@ -17,51 +19,15 @@ def main():
     parser.add_argument("def_file")
     arguments = parser.parse_args()
 
-    text = open(arguments.netlist).read()
-    flops = {}
+    cells, flops, loads = read_netlist(arguments.netlist)
     groups = collections.defaultdict(list)
-    loads = collections.defaultdict(list)
-    cells = {}
-    for master, name, body in INSTANCE.findall(text):
-        name = name.lstrip("\\").strip()
-        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body.replace("\n", " "))}
-        cells[name] = (master, pins)
-        for pin, net in pins.items():
-            loads[net].append((name, pin))
+    for name, (master, pins) in cells.items():
         match = re.match(r"(spare_\d+)_", name)
         if match:
             groups[match.group(1)].append(master)
-        if master.startswith("sg13g2_sdf"):
-            flops[name] = pins
     if not groups:
         sys.exit("no spare cells in " + arguments.netlist)
-
-    # The next flop of a chain: through the buffers, inverters and delay cells that repair put
-    # on the scan path, to the SCD pin that the net reaches
-    def next_flop(net):
-        frontier = [net]
-        seen = set()
-        while frontier:
-            current = frontier.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for name, pin in loads.get(current, []):
-                master, pins = cells[name]
-                if pin == "SCD" and name in flops:
-                    return name
-                if pin == "A" and re.match(r"sg13g2_(buf|dlygate|inv)", master):
-                    frontier.append(pins.get("X") or pins.get("Y"))
-        return None
-
-    position = {}
-    for chain in range(8):
-        name = next_flop(f"scan_in[{chain}]")
-        index = 0
-        while name is not None and name not in position:
-            position[name] = (chain, index)
-            index += 1
-            name = next_flop(flops[name].get("Q"))
+    position = chain_positions(cells, flops, loads)
 
     places = {}
     for line in open(arguments.def_file):

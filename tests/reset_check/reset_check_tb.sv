@@ -1,6 +1,12 @@
 // Four-state reset check of the control outputs, from an all-X start
 `timescale 1ns / 1ps
 
+// Latency past 10W of the product under check (the interface's section Stream out): 81 cycles,
+// and 82 in revision R and the products built on it
+`ifndef PRODUCT_LATENCY_PAST_10W
+`define PRODUCT_LATENCY_PAST_10W 81
+`endif
+
 module reset_check_tb;
 
   localparam real CORE_PERIOD_NS = 7.575;
@@ -15,7 +21,7 @@ module reset_check_tb;
   localparam int WIDTH = 128;
   localparam int HEIGHT = 16;
   localparam int QUADS = WIDTH * HEIGHT;
-  localparam int LATENCY = 10 * WIDTH + 77;
+  localparam int LATENCY = 10 * WIDTH + `PRODUCT_LATENCY_PAST_10W;
 
   // A stripe followed by a pause waits 128 idle cycles for the next in_sos before it drains
   localparam int GAP_HOLD = 128;
@@ -52,6 +58,11 @@ module reset_check_tb;
   logic        scan_mode = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
+`ifdef MBIST_PORTS
+  logic        mbist_start = 1'b0;
+  logic        mbist_done;
+  logic        mbist_fail;
+`endif
 
   bnr dut (
     .core_clk    (core_clk),
@@ -75,6 +86,11 @@ module reset_check_tb;
     .ring_update (ring_update),
     .ring_out    (ring_out),
     .ring_busy   (ring_busy),
+`ifdef MBIST_PORTS
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail),
+`endif
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (scan_in),
@@ -124,6 +140,13 @@ module reset_check_tb;
     if (scan_out !== 8'd0) begin
       fail($sformatf("%s: scan_out %b in mode func", when, scan_out));
     end
+`ifdef MBIST_PORTS
+    if ($isunknown({mbist_done, mbist_fail})) begin
+      fail($sformatf("%s: mbist_done %b, mbist_fail %b", when, mbist_done, mbist_fail));
+    end else if (core_rst_n === 1'b0 && {mbist_done, mbist_fail} != 2'b0) begin
+      fail($sformatf("%s: mbist_done or mbist_fail is 1 in core reset", when));
+    end
+`endif
   endtask
 
   task automatic check_ring(string when);

@@ -1,0 +1,31 @@
+# Power and static drop of revision T while its memory self-test runs: the window of the test
+# phase in the workload run, after the traffic. Reported, not bounded. Judged with --only power,ir.
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+name = "bnr_mbist-test"
+design = "flow/mbist/design.json"
+
+[files]
+synth = "build/mbist/synth/bnr.v"
+def = "build/mbist/final/bnr.def"
+gds = "build/mbist/final/bnr.gds"
+
+# The macro's own model, as in bnr_mbist's configuration, which the bench's counters need
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/bnr_sram_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bnr_mbist.sdc"]
+vars = { CORE_PERIOD = "7.30", CORE_SETUP_UNCERTAINTY = "0.227" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bnr_mbist.sdc"]
+vars = { CORE_PERIOD = "7.30" }
+
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+from_ns = "mbist_start_ns"
+to_ns = "mbist_end_ns"
