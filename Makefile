@@ -22,6 +22,7 @@ include eco/retain/bench.mk
 include eco/retain_eco/retain_eco.mk
 include flow/lp/lp.mk
 include flow/mbist/mbist.mk
+include flow/mbist/bench.mk
 include flow/square/square.mk
 include tools/equivalence.mk
 include flow/pin_order.mk

@@ -498,6 +498,8 @@ after a cycle at 0, with the block idle.
    * - 0
      - mbist_start rises; an in_sos with in_valid in this cycle or before is
        accepted, and the test then waits for the block to be idle
+   * - 0 and 1
+     - mbist_fail still shows the last test's result
    * - 1 to 5,128
      - in_valid is ignored, so an in_sos starts nothing; out_valid is 0
    * - 2 to 5,128
@@ -505,15 +507,18 @@ after a cycle at 0, with the block idle.
    * - 5,129
      - mbist_done rises and mbist_fail is final; an in_sos is accepted
    * - f + 2
-     - mbist_done falls, where f is the first cycle with mbist_start at 0
-       after cycle 5,128
+     - mbist_done falls, where f is the first cycle from 5,128 on with
+       mbist_start at 0
 
 A test requested while the block is busy runs as if cycle 0 were the cycle
 in which the block becomes idle, 11W + 129 cycles after the last stripe's
 in_eos (section Stream in), so mbist_done rises 11W + 5,258 cycles after
 that in_eos. mbist_fail holds its value after
 the test until the next test begins or a core reset. With mbist_start at 0
-in cycle 5,128 mbist_done is 1 in cycle 5,129 alone. The macros' contents
+in cycle 5,128 mbist_done is 1 in cycle 5,129 alone. While a test waits for
+the block to be idle, stripes are accepted as usual, so a stream without idle
+cycles delays it; a drop or another rise of mbist_start meanwhile neither
+cancels it nor asks for a second test. The macros' contents
 are undefined after a test, and the next stripe is processed as after
 power-up. In the other products these ports do not exist.
 

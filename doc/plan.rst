@@ -232,8 +232,9 @@ stripe s has ended.
 After the stripe's last input row and the hold that follows it (see Idle
 cycles), the block keeps the period count running on its own until the last
 output quad has left. Its last quad reaches the output register in cycle
-E1_DELAY + 7 of period H + 10, and the block is idle from the start of period
-H + 11 unless another stripe has started.
+E1_DELAY + 7 of period H + 10 (E1_DELAY + 8 in revision R and the products
+built on it, whose coring has one more stage), and the block is idle from the
+start of period H + 11 unless another stripe has started.
 
 G2(0) is made in window 0, together with B1(0), which reads only G2(0). A
 separate window for G2(0) in periods 6 and 7 would overlap the previous

@@ -8,15 +8,12 @@ package bnr_sram_model_pkg;
 
 endpackage
 
-`ifndef BNR_SRAM_MODEL_NAME
-`define BNR_SRAM_MODEL_NAME RM_IHPSG13_1P_256x48_c2_bm_bist
-`endif
 
 // Behaves as the kit's functional model, and counts every access of its macro index in the
 // package. The index comes from the instance path (level-0 macros 0 to 11, coarse macros 12 to
 // 15). One instance, chosen by plusargs, can carry one cell or decoder fault, which acts only
 // while the package's faults_armed is set.
-module `BNR_SRAM_MODEL_NAME #(
+module RM_IHPSG13_1P_256x48_c2_bm_bist #(
   parameter int MACRO_INDEX = -1
 ) (
   input  wire        A_CLK,

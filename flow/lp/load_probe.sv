@@ -25,7 +25,7 @@ module bnr_load_probe;
     names[6] = "coarse write data (4 x 48)";                flops[6] = 192;
     names[7] = "window lanes (5 x 48)";                     flops[7] = 240;
     names[8] = "window tails";                              flops[8] = 84;
-    names[9] = "window frame requests";                     flops[9] = 62;
+    names[9] = "window frame requests";                     flops[9] = 63;
     names[10] = "window request descriptor";                flops[10] = 25;
     names[11] = "detail G2 holds (2 x 48)";                 flops[11] = 96;
     names[12] = "detail G2 tail";                           flops[12] = 36;

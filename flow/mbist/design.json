@@ -72,16 +72,16 @@
     "plusargs": [
       "+test=workload +cases=build/retain/cases",
       "+test=stripe_ends +cases=build/retain/cases",
-      "+test=narrow +cases=build/retain/cases",
-      "+test=core_reset +cases=build/retain/cases",
+      "+test=narrow +cases=build/retain/cases +sram_fault=stuck_at +sram_fault_macro=2",
+      "+test=core_reset +cases=build/retain/cases +sram_fault=transition +sram_fault_macro=7 +sram_fault_bit=0",
       "+test=ring_reset +cases=build/retain/cases",
       "+test=ring_commit +cases=build/retain/cases",
       "+test=ring_reset_sweep +cases=build/retain/cases",
       "+test=identity +cases=build/retain/cases",
       "+test=random_config +seed=1 +cases=build/retain/cases",
-      "+test=random_config +seed=2 +cases=build/retain/cases",
+      "+test=random_config +seed=2 +cases=build/retain/cases +sram_fault=address +sram_fault_macro=11 +sram_fault_word=3 +sram_fault_alias=250",
       "+test=stall +cases=build/retain/cases",
-      "+test=overlap +cases=build/retain/cases"
+      "+test=overlap +cases=build/retain/cases +sram_fault=coupling +sram_fault_macro=14 +sram_fault_word=200 +sram_fault_bit=47"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,7 +17,9 @@ BROKEN_MODEL_EDIT = s/read_data <= written | stuck;/;/
 # an unknown class must end in the model's error.
 define model_check
 	mkdir -p $(2); \
-	printf '%s\n' -DFUNCTIONAL -DBNR_SRAM_MODEL_NAME=bnr_sram_model_under_test $(KIT_SRAM_MODELS) $(1) \
+	sed 's/^module RM_IHPSG13_1P_256x48_c2_bm_bist /module bnr_sram_model_under_test /' $(1) > $(2)/model_under_test.sv; \
+	! cmp -s $(1) $(2)/model_under_test.sv || { echo "sram model check: no module to rename in $(1)"; exit 1; }; \
+	printf '%s\n' -DFUNCTIONAL $(KIT_SRAM_MODELS) $(2)/model_under_test.sv \
 	  tests/sram_model/sram_model_tb.sv > $(2)/files.f; \
 	result=0; \
 	for run in $(MODEL_CHECK_RUNS) unknown:9; do \
