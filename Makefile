@@ -49,13 +49,15 @@ signoff-rtl-revb: revb-sources
 ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-floorplan equivalence scan-flush reset-check early \
     square-place square-check-floorplan square-check-floorplan-broken equivalence-square-placed square-early \
     retain-model-check retain-bench equivalence-retain-golden \
-    lp-place lp-check-floorplan equivalence-lp-placed lp-early
+    lp-place lp-check-floorplan equivalence-lp-placed lp-early \
+    mbist-model-check mbist-bench mbist-place mbist-check-floorplan equivalence-mbist-placed mbist-early
 
 # Whole sign-off from a clean checkout: the released databases (the base to its GDS, the
 # 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each,
 # the square derivative from revision B's RTL, revision R on revision B's base database and
-# revision R at 137 MHz on revision R's, the low-power derivative from revision R's RTL, the
-# project's own checks on the seven and the sign-off command on each. SIGNOFF_FLAGS
+# revision R at 137 MHz on revision R's, the low-power derivative from revision R's RTL,
+# revision T from the low-power RTL, the project's own checks on the eight and the sign-off
+# command on each. SIGNOFF_FLAGS
 # takes --record or --release. signoff-released signs off the released revisions as
 # releases 1.0 and 1.1 shipped them.
 SIGNOFF_CORES ?= 12
@@ -67,7 +69,7 @@ own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
 signoff: revb revb-own-checks square square-own-checks retain retain-own-checks retain-cases retain-eco retain-eco-own-checks \
-         lp lp-own-checks
+         lp lp-own-checks mbist mbist-own-checks
 	status=0; \
 	signoff run signoff/bnr_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_eco_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -76,6 +78,7 @@ signoff: revb revb-own-checks square square-own-checks retain retain-own-checks 
 	signoff run signoff/bnr_retain.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_retain_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bnr_mbist.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-released: gds own-checks eco eco-own-checks grade150 grade150-own-checks

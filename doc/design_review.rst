@@ -716,3 +716,66 @@ streaming and idle windows. Five faults were shown and the plan was fixed.
        keeps 0.227 ns
      - ``make handoff-lp`` and ``make handoff-stream-broken`` (run 32);
        sign-off's slack check (run 31)
+
+The plan for revision T, a March C- memory self-test of the 16 macros on
+bnr_lp's function in the released slot, was read in the same way after
+release 1.6, with the SRAM's Liberty, model and datasheet. Four faults were
+shown and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - core reset released, no stripe, mbist_start at 1: the schedule
+       gate's enable advance AND (NOT idle OR stripe_start) stays 0, since
+       in_sos is refused during the test, so none of the 5,120 accesses
+       reaches a macro; opening that gate alone leaves the level-0 and
+       coarse capture and write-data gates closed
+     - high
+     - a test-running term in the schedule gate's enable and in the enables
+       of those groups; test reads kept out of the capture-valid terms;
+       the enables timed at 7.30 ns
+     - the bench's count of 5,120 accesses (2,560 reads, 2,560 writes) at
+       each macro in every test and its fault-free passes; the bench fails
+       a copy whose level-0 capture gate lacks its test term; sign-off's
+       slack check (run 34)
+   * - T2
+     - bnr_lp's configuration has twelve runs, sign-off's bench allows no
+       more and no reach into the design, and a ring reset alone in
+       mid-test and a start in the first cycle after each reset were not
+       planned
+     - high
+     - the cases are phases appended to the twelve runs after their own
+       checks; faults come from the project's SRAM model by plusargs, armed
+       by the bench, none by default; the two cases added
+     - the patched bench on the RTL and netlists, with coverage and mutants
+       (run 34); the model's own check against the kit's model and its
+       broken copy (run 33)
+   * - T3
+     - a broadcast of the test's address and controls from the spine's
+       centre adds 13 to 61 nets across rows 2 and 3, where about 640 nets
+       already meet about 650 adjusted tracks
+     - medium
+     - a sequencer in each channel, started by one registered net, words
+       formed at each macro from two bits; only the launch, the channel's
+       busy and fail, and the spine's write bit to the shared write-data
+       registers cross the rows
+     - the crossing count on the placed DEFs, 681 in bnr_lp and 628 in
+       bnr_mbist, four of them from the test (run 33)
+   * - T4
+     - mbist_start held at 1 through a core reset: in the first cycle after
+       the release the block is idle, so the test may start, while an in_sos
+       in that cycle must be accepted whole
+     - medium
+     - a start is a rise of mbist_start seen after the release (the start
+       register samples the port without a reset), and an in_sos in the
+       input register wins over a test in the same cycle
+     - the bench's phases with mbist_start held through a core reset, and
+       with a rise in the first cycle after each reset with and without an
+       in_sos; the bench fails a copy that takes the held level as a start

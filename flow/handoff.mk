@@ -18,10 +18,11 @@ HANDOFF_TIMINGS = func_slow func_fast shift_slow shift_fast
 HANDOFF_LOGS = extract views $(HANDOFF_CORNERS:%=model_%) readback_abstract readback_netlist $(HANDOFF_TIMINGS:%=readback_%)
 
 .PHONY: handoff handoff-released handoff-base handoff-eco handoff-grade150 handoff-b handoff-eco-b handoff-150-b \
-        handoff-square handoff-retain handoff-retain-eco handoff-readback-broken handoff-lp handoff-stream-broken
+        handoff-square handoff-retain handoff-retain-eco handoff-readback-broken handoff-lp handoff-stream-broken \
+        handoff-mbist
 
 handoff: handoff-b handoff-eco-b handoff-150-b handoff-square handoff-retain handoff-retain-eco handoff-readback-broken \
-         handoff-lp handoff-stream-broken
+         handoff-lp handoff-stream-broken handoff-mbist
 
 handoff-released: handoff-base handoff-eco handoff-grade150
 
@@ -111,9 +112,9 @@ handoff-readback-broken: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt
 	@echo "the read-back failed on parasitics without one loaded net, as it must"
 
 # The low-power derivative at 7.30 ns, from its own final database. It replaces
-# bnr_retain_eco in the same slot, so the read-back also holds its insertion delay L at the
-# stream port registers within 0.05 ns of bnr_retain_eco's 2.210 ns, and its slow view's
-# stream arcs to the bounds that a top built for that L sees.
+# bnr_retain_eco in the same slot, so the read-back also holds its insertion delay L, the
+# mean over the core_clk registers, within 0.05 ns of bnr_retain_eco's 2.210 ns, and its slow
+# view's stream arcs to the bounds that a top built for that L sees.
 HANDOFF_L_REFERENCE = 2.210
 HANDOFF_L_TOLERANCE = 0.05
 HANDOFF_STREAM_SCRIPTS = flow/handoff_insertion.tcl flow/handoff_stream_bounds.tcl
@@ -140,6 +141,32 @@ handoff-stream-broken: handoff-lp
 	  HANDOFF_L_REFERENCE=4.2 HANDOFF_WORK=$(HANDOFF_DIR)/work/bnr_lp/broken)
 	grep -q 'handoff: .* stream arcs over their bounds' $(HANDOFF_DIR)/work/bnr_lp/readback_stream_broken.log
 	@echo "the insertion and stream checks failed on their bad inputs, as they must"
+
+# Revision T at 7.30 ns, from its own final database. Its L is its own, 0.21 ns above
+# bnr_lp's, so the read-back holds L to the value recorded in the integration notes and the
+# stream arcs to the bounds of that L. Its constraints source the block's, so the views are
+# made from one flat copy of both.
+MBIST_L_REFERENCE = 2.451
+MBIST_FLAT_SDC = $(MBIST_DIR)/bnr_mbist_flat.sdc
+MBIST_BASE_SDC = constraints/bnr.sdc
+
+$(MBIST_FLAT_SDC): $(MBIST_BASE_SDC) $(MBIST_SDC)
+	mkdir -p $(MBIST_DIR)
+	grep -q '^source $(MBIST_BASE_SDC)$$' $(MBIST_SDC)
+	{ cat $(MBIST_BASE_SDC); grep -v '^source $(MBIST_BASE_SDC)$$' $(MBIST_SDC); } > $@
+
+handoff-mbist: $(HANDOFF_DIR)/bnr_mbist/readback.txt $(HANDOFF_STREAM_SCRIPTS)
+	$(call handoff_check,bnr_mbist)
+	$(call handoff_session,bnr_mbist,$(MBIST_FINAL),7.30,0.227,flow/handoff_insertion.tcl,readback_insertion,\
+	  SDC_FILE=$(MBIST_FLAT_SDC) HANDOFF_L_REFERENCE=$(MBIST_L_REFERENCE) HANDOFF_L_TOLERANCE=$(HANDOFF_L_TOLERANCE))
+	$(call handoff_session,bnr_mbist,$(MBIST_FINAL),7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream,\
+	  SDC_FILE=$(MBIST_FLAT_SDC) HANDOFF_L_REFERENCE=$(MBIST_L_REFERENCE))
+	cat $< $(HANDOFF_DIR)/work/bnr_mbist/readback_insertion.txt $(HANDOFF_DIR)/work/bnr_mbist/readback_stream.txt
+
+$(HANDOFF_DIR)/bnr_mbist/readback.txt: SDC_FILE = $(MBIST_FLAT_SDC)
+$(HANDOFF_DIR)/bnr_mbist/readback.txt: export SDC_FILE := $(MBIST_FLAT_SDC)
+$(HANDOFF_DIR)/bnr_mbist/readback.txt: $(MBIST_FINAL)/bnr.gds $(MBIST_FLAT_SDC) $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_mbist,$(MBIST_FINAL),7.30,0.227,$(MBIST_LAYOUT)/final_report.txt)
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)

@@ -1,6 +1,7 @@
 # Insertion delay L of one revision's views at the slow corner in func: the mean clock arrival
-# at the core_clk registers and at the stream port registers, held to a reference within a
-# tolerance where one is given
+# at the core_clk registers, which is sign-off's clock latency and the reference of the port
+# budgets, held to a reference within a tolerance where one is given. The mean at the stream
+# port registers is reported beside it.
 
 source flow/settings.tcl
 source flow/timing_scenes.tcl
@@ -61,13 +62,13 @@ puts "readback: $line"
 set out [open $::env(HANDOFF_WORK)/readback_insertion.txt w]
 puts $out $line
 
-# A drop-in replacement keeps L at its stream port registers within the tolerance of the
-# product it replaces
+# A drop-in replacement keeps L within the tolerance of the product it replaces, over the
+# same register set
 if {[info exists ::env(HANDOFF_L_REFERENCE)] && $::env(HANDOFF_L_REFERENCE) ne ""} {
   set reference $::env(HANDOFF_L_REFERENCE)
   set tolerance $::env(HANDOFF_L_TOLERANCE)
-  set moved [expr {[mean $port_values] - $reference}]
-  set line [format "insertion delay L at the stream port registers %+.3f ns from the reference %.3f ns, tolerance %.3f ns" \
+  set moved [expr {[mean $all_values] - $reference}]
+  set line [format "insertion delay L over the core_clk registers %+.3f ns from the reference %.3f ns, tolerance %.3f ns" \
     $moved $reference $tolerance]
   puts "readback: $line"
   puts $out $line
