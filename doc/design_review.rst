@@ -755,8 +755,9 @@ shown and the plan was fixed.
        checks; faults come from the project's SRAM model by plusargs, armed
        by the bench, none by default; the two cases added
      - the patched bench on the RTL and netlists, with coverage and mutants
-       (run 34); the model's own check against the kit's model and its
-       broken copy (run 33)
+       (run 34), and its sweep of a fault through all 16 macros, which
+       catches a flag that never sets in one macro; the model's own check
+       against the kit's model and its broken copies (run 33)
    * - T3
      - a broadcast of the test's address and controls from the spine's
        centre adds 13 to 61 nets across rows 2 and 3, where about 640 nets

@@ -563,13 +563,16 @@ throughput of one quad a cycle. Its views are its own (make handoff writes
 them to build/handoff/bnr_lp), because the netlist, the placement and the
 clock tree are new.
 
-Its insertion delay at the slow corner, read back from its views, is 2.225
-ns at the 105 stream port registers and 2.244 ns over all core_clk
-registers, against bnr_retain_eco's 2.246 and 2.210 ns measured the same
-way. L at the stream port registers is therefore within 0.05 ns of the
-2.210 ns that the notes above give, and a top closed on bnr_retain_eco with
-its stream registers clocked at the block's clock pin arrival plus 2.210 ns
-keeps its budgets. The slow view's stream arcs lie within the bounds for that
+Each product's insertion delay L is the mean clock arrival at its core_clk
+registers at the slow corner, read back from its views (macros and clock
+gates left out). That is sign-off's clock latency, and the port budgets
+count from it. bnr_lp's L is 2.244 ns against bnr_retain_eco's 2.210 ns,
+within 0.05 ns; at the 105 stream port registers alone the means are 2.225
+and 2.246 ns. A top closed on bnr_retain_eco with its stream registers
+clocked at the block's clock pin arrival plus 2.210 ns therefore keeps its
+budgets. The layout record of bnr_lp (run 30) gives 2.169 ns at 107
+registers from the router's own extraction, which takes a tenth of the via
+resistance and counts the two reset synchroniser flops; it is not L. The slow view's stream arcs lie within the bounds for that
 L: a stream input's setup arc is at most 0.203 ns against 7.30 - 0.227 - 2.9
 - 2.210 = 1.963 ns, and a stream output's clock-to-output arc at most 2.102
 ns against 2.210 + 7.30 - 0.227 - 3.3 = 5.983 ns. The slow view's minimum

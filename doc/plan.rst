@@ -2007,7 +2007,7 @@ then holds until the next test begins or a core reset. The flags are scan
 flops, so a tester unloads them by a shift after a failing test to find the
 macro. Macro index i is level-0 macro i for i below 12 and coarse macro
 i - 12 above; their chain positions follow the layout and are listed in
-section Revision T layout.
+section Revision T layout below.
 
 Equivalence with bnr_lp
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2017,3 +2017,132 @@ sequencers never start and the selects stay on the functional path, so
 revision T's RTL is bnr_lp's with logic that never acts. The equivalence
 checker is asked to prove this (``make equivalence-mbist-lp``); its outcome
 is given in runs/.
+
+Revision T layout
+~~~~~~~~~~~~~~~~~
+
+The layout takes bnr_lp's stage scripts and settings with the floorplan of
+the base. The floorplan stage runs the base's floorplan script and then
+places the pins again with the three test pins, which join core_clk and the
+scan pins in the east gap of row 6 (mbist_done, mbist_fail and mbist_start at
+1495.20, 1496.16 and 1497.12 um on Metal2). Every pin stays on its side and
+in its frozen range, but the pin placer assigns the positions anew, so
+revision T has a pin order table of its own (Serrana-BNR revision T pin
+order).
+
+The synthesized netlist has 56,135 cells and 14,095 flops, 3,051 cells and
+188 flops more than bnr_lp's. Counting every flop as its scan twin the cells
+take 1,272,725 um2 at placement start, which starts at 54.5% of the
+2,335,136 um2 that the macros leave free in the core of 2352.96 x 1474.20
+um. The floorplan check holds revision T to 54.5% plus or minus one point.
+
+The self-test adds four nets across rows 2 and 3: the launch, the north
+channel's busy and fail bits, and the spine sequencer's write bit, which the
+row write-data registers placed north of the rows take. On the placed DEFs,
+681 nets cross the rows in bnr_lp and 628 in revision T (``make
+mbist-crossings``), since the placer moves other cells too.
+
+After detailed routing and power recovery one read capture of level-0 macro
+2 drove its lane select through a detour on Metal5 around the west gap of
+rows 2 and 3 (445 fF against 300 fF). An electrical ECO stage on the routed
+database (``flow/mbist/electrical_eco.tcl``) times the wires as sign-off
+extracts them, buffers the nets that miss a slew or capacitance limit,
+mends hold and routes the changed nets again; the final stage then reads its
+database.
+
+The fail flags stand in these chains, counted from scan_in. After a failing
+test a tester sets scan_mode and scan_en and shifts: the flag of macro i
+shows at scan_out of its chain after the number of shifts given, since
+scan_out shows the last flop of a chain before the first shift. ``make
+mbist-flag-report`` lists them from the routed netlist, and ``make
+mbist-unload`` runs a test with a planted fault and unloads the flags.
+
+.. list-table:: Fail flags in the scan chains
+   :header-rows: 1
+   :widths: 10 30 12 16 32
+
+   * - flag
+     - macro
+     - chain
+     - position
+     - shifts before it shows
+   * - 0
+     - level-0 macro 0
+     - 6
+     - 847
+     - 940
+   * - 1
+     - level-0 macro 1
+     - 4
+     - 1619
+     - 168
+   * - 2
+     - level-0 macro 2
+     - 6
+     - 872
+     - 915
+   * - 3
+     - level-0 macro 3
+     - 5
+     - 381
+     - 1405
+   * - 4
+     - level-0 macro 4
+     - 6
+     - 897
+     - 890
+   * - 5
+     - level-0 macro 5
+     - 5
+     - 394
+     - 1392
+   * - 6
+     - level-0 macro 6
+     - 6
+     - 850
+     - 937
+   * - 7
+     - level-0 macro 7
+     - 3
+     - 1552
+     - 234
+   * - 8
+     - level-0 macro 8
+     - 6
+     - 874
+     - 913
+   * - 9
+     - level-0 macro 9
+     - 3
+     - 1554
+     - 232
+   * - 10
+     - level-0 macro 10
+     - 6
+     - 895
+     - 892
+   * - 11
+     - level-0 macro 11
+     - 3
+     - 1613
+     - 173
+   * - 12
+     - coarse macro 0
+     - 1
+     - 1419
+     - 367
+   * - 13
+     - coarse macro 1
+     - 1
+     - 618
+     - 1168
+   * - 14
+     - coarse macro 2
+     - 1
+     - 241
+     - 1545
+   * - 15
+     - coarse macro 3
+     - 1
+     - 620
+     - 1166

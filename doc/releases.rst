@@ -310,9 +310,9 @@ product and its own power targets.
    * - outline, floorplan
      - the base's die, macro rows, channels, pins and grid
      - 2373.12 x 1496.88 um, the base's scripts; starting utilisation 52.8% (band 51.8 to 53.8%)
-   * - insertion delay
-     - within 0.05 ns of bnr_retain_eco's 2.210 ns at the stream port registers
-     - 2.225 ns at the stream port registers, 2.244 ns over all registers
+   * - insertion delay L (mean over the core_clk registers, slow view)
+     - within 0.05 ns of bnr_retain_eco's 2.210 ns
+     - 2.244 ns (2.225 ns at the 105 stream port registers)
    * - full scan
      - every flop in eight chains within their domains
      - 1,760 or 1,761 flops on each core_clk chain with 72 spare flops among them, 1,655 on ring_clk; flush clean

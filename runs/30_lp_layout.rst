@@ -109,6 +109,15 @@ The mean clock arrival at the registers at the slow corner is 2.186 ns, and
 2.169 ns at the 107 stream port registers (``make clock-report`` on the final
 layout), 41 ps under bnr_retain_eco's L of 2.210 ns.
 
+Correction after release 1.6: these figures come from the router's own
+extraction, which takes a tenth of the vias' resistance (61.6 ps of the
+difference), and the 107 registers include the two flops of the core reset
+synchroniser, which sign-off leaves out as a path-delay exception (1.9 ps).
+On the views, as sign-off extracts, L over the core_clk registers is 2.244
+ns and 2.225 ns at the 105 stream port registers; compared like for like,
+bnr_retain_eco's are 2.210 and 2.246 ns. The integration notes define L as
+the first of these.
+
 Power
 -----
 

@@ -6,13 +6,16 @@ package bnr_sram_model_pkg;
   int unsigned reads [16] = '{default: 0};
   int unsigned writes [16] = '{default: 0};
 
+  // A value of 0 to 15 moves the plusargs' fault to that macro, with its class, word and bit
+  int fault_macro_override = -1;
+
 endpackage
 
 
 // Behaves as the kit's functional model, and counts every access of its macro index in the
 // package. The index comes from the instance path (level-0 macros 0 to 11, coarse macros 12 to
-// 15). One instance, chosen by plusargs, can carry one cell or decoder fault, which acts only
-// while the package's faults_armed is set.
+// 15). One instance, chosen by plusargs or by the package's override, can carry one cell or
+// decoder fault, which acts only while the package's faults_armed is set.
 module RM_IHPSG13_1P_256x48_c2_bm_bist #(
   parameter int MACRO_INDEX = -1
 ) (
@@ -146,13 +149,11 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist #(
         $error("sram model %m: +sram_fault_bit=%0d is out of range 0 to 47", fault_bit);
         fault = FAULT_NONE;
       end
-      if (index < 0 || index != fault_macro)
-        fault = FAULT_NONE;
       fault_address = 8'(fault_word);
       alias_address = 8'(fault_alias);
     end
 
-    if (fault != FAULT_NONE)
+    if (fault != FAULT_NONE && index >= 0 && index == fault_macro)
       $display("sram model: %s fault in macro %0d (%m), word %0d bit %0d, %s", fault_name, index, fault_word,
                fault_bit, fault == FAULT_STUCK_AT ? "the bit stuck at 1" :
                fault == FAULT_TRANSITION ? "the bit cannot rise" :
@@ -167,8 +168,13 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist #(
     logic [47:0] stored;
     logic [47:0] written;
     logic [47:0] stuck;
+    int          site;
 
-    active = bnr_sram_model_pkg::faults_armed && fault != FAULT_NONE;
+    // Faulty macro
+    site = fault_macro;
+    if (bnr_sram_model_pkg::fault_macro_override >= 0 && bnr_sram_model_pkg::fault_macro_override < 16)
+      site = bnr_sram_model_pkg::fault_macro_override;
+    active = bnr_sram_model_pkg::faults_armed && fault != FAULT_NONE && index >= 0 && index == site;
     target = address;
     if (active && fault == FAULT_ADDRESS && address == alias_address)
       target = fault_address;

@@ -10,6 +10,7 @@ MBIST_BENCH_MODELS = $(filter-out $(KIT_SRAM_MODELS),$(RETAIN_BENCH_MODELS)) $(M
 # memory fault of each run that has one
 MBIST_RUNS ?= workload stripe_ends narrow core_reset ring_reset ring_commit ring_reset_sweep identity \
               random_config_1 random_config_2 stall overlap
+MBIST_FAULT_stripe_ends = +sram_fault=stuck_at +sram_fault_macro=0
 MBIST_FAULT_narrow = +sram_fault=stuck_at +sram_fault_macro=2
 MBIST_FAULT_core_reset = +sram_fault=transition +sram_fault_macro=7 +sram_fault_bit=0
 MBIST_FAULT_random_config_2 = +sram_fault=address +sram_fault_macro=11 +sram_fault_word=3 +sram_fault_alias=250
@@ -51,7 +52,7 @@ mbist-bench: $(MBIST_RTL_FILES) $(MBIST_BENCH) $(RETAIN_DIR)/cases.done
 
 # Wrong designs that the bench must fail, each an edit of one RTL file and the run that shows it
 # (Revision T's testbench, section Wrong designs)
-MBIST_BROKEN = capture_gate late_done input_open held_start fail_kept
+MBIST_BROKEN = capture_gate late_done input_open held_start fail_kept flag_lost_0 flag_lost_13
 MBIST_BROKEN_FILE_capture_gate = bnr_level0.sv
 MBIST_BROKEN_EDIT_capture_gate = s/ | test_returning_read\[m % 2\])/)/
 MBIST_BROKEN_RUN_capture_gate = workload
@@ -69,8 +70,22 @@ MBIST_BROKEN_FILE_fail_kept = bnr_mbist_control.sv
 MBIST_BROKEN_EDIT_fail_kept = /if (go) begin/,/end/ s/mbist_fail <= 1.b0;/mbist_fail <= mbist_fail;/
 MBIST_BROKEN_RUN_fail_kept = narrow
 
+# One macro's sticky flag never set, the macro found by its path fragment $(1) at run time. No
+# other run puts a fault in macro 0 or 13, so only the fault sweep of stripe_ends fails these,
+# in its test of that macro.
+mbist_flag_lost = s/flag <= 1.b1;/flag <= flag | !flag_lost();/; \
+                  s/^endmodule/  function automatic bit flag_lost();\n    string path;\n    string part;\n    path = $$sformatf("%m");\n    part = "$(1)";\n    for (int i = 0; i + part.len() <= path.len(); i++)\n      if (path.substr(i, i + part.len() - 1) == part)\n        return 1;\n    return 0;\n  endfunction\n\nendmodule/
+MBIST_BROKEN_FILE_flag_lost_0 = bnr_mbist_compare.sv
+MBIST_BROKEN_EDIT_flag_lost_0 = $(call mbist_flag_lost,u_level0.g_macro[0].)
+MBIST_BROKEN_RUN_flag_lost_0 = stripe_ends
+MBIST_BROKEN_SIGN_flag_lost_0 = mbist_fail 0 in cycle 5129 of self-test 1, expected 1
+MBIST_BROKEN_FILE_flag_lost_13 = bnr_mbist_compare.sv
+MBIST_BROKEN_EDIT_flag_lost_13 = $(call mbist_flag_lost,u_coarse.u_bank.g_macro[1].)
+MBIST_BROKEN_RUN_flag_lost_13 = stripe_ends
+MBIST_BROKEN_SIGN_flag_lost_13 = mbist_fail 0 in cycle 5129 of self-test 14, expected 1
+
 # Broken design $(1) in its own folder. It counts as caught only when its run fails on a check of
-# the design, not on a fault of the bench's own stimulus.
+# the design, not on a fault of the bench's own stimulus, and on the line that the design names.
 define mbist_broken
 	rm -rf $(MBIST_BENCH_DIR)/broken/$(1)
 	mkdir -p $(MBIST_BENCH_DIR)/broken/$(1)/rtl
@@ -82,6 +97,9 @@ define mbist_broken
 	grep 'BENCH FAIL at' $$log | head -4; \
 	if grep -q '^BENCH PASS$$' $$log || ! grep 'BENCH FAIL at' $$log | grep -qv ': bench: '; then \
 	  echo "$(1): the bench does not fail"; exit 1; \
+	fi; \
+	if test -n '$(MBIST_BROKEN_SIGN_$(1))' && ! grep -q 'BENCH FAIL at .*: $(MBIST_BROKEN_SIGN_$(1))' $$log; then \
+	  echo "$(1): the bench fails, but not with '$(MBIST_BROKEN_SIGN_$(1))'"; exit 1; \
 	fi; \
 	echo "$(1): $(MBIST_BROKEN_RUN_$(1)) fails, as it must"
 

@@ -71,7 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/retain/cases",
-      "+test=stripe_ends +cases=build/retain/cases",
+      "+test=stripe_ends +cases=build/retain/cases +sram_fault=stuck_at +sram_fault_macro=0",
       "+test=narrow +cases=build/retain/cases +sram_fault=stuck_at +sram_fault_macro=2",
       "+test=core_reset +cases=build/retain/cases +sram_fault=transition +sram_fault_macro=7 +sram_fault_bit=0",
       "+test=ring_reset +cases=build/retain/cases",

@@ -245,3 +245,8 @@ mbist-unload-broken: $(MBIST_FINAL)/bnr.def flow/mbist/flag_report.py tests/mbis
 .PHONY: mbist-unload-run
 mbist-unload-run:
 	$(call mbist_unload,$(MBIST_UNLOAD_RUN_DIR),$(MBIST_UNLOAD_FAULTS),$(MBIST_UNLOAD_FLAGS))
+
+# Picture of the routed revision, for its run record
+.PHONY: mbist-picture
+mbist-picture: $(MBIST_FINAL)/bnr.def flow/picture_routed.tcl
+	$(call routed_picture,$(MBIST_FINAL)/bnr.def,$(PICTURE_DIR)/mbist_routed.png)

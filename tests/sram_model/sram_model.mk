@@ -10,8 +10,15 @@ MODEL_CHECK_SEED ?= 1
 # taken from the instance path)
 MODEL_CHECK_RUNS = none stuck_at:9 transition:3 address:14 coupling:9
 
-# The broken copy reads nothing on a write-through
-BROKEN_MODEL_EDIT = s/read_data <= written | stuck;/;/
+# Broken copies of the model, each with its edit, the run that must fail and a line of that run's
+# log that shows why: one reads nothing on a write-through, the other ignores the fault override
+BROKEN_MODELS = write_through override
+BROKEN_MODEL_EDIT_write_through = s/read_data <= written | stuck;/;/
+BROKEN_MODEL_RUN_write_through = none
+BROKEN_MODEL_SIGN_write_through = model reads
+BROKEN_MODEL_EDIT_override = s/site = bnr_sram_model_pkg::fault_macro_override;/;/
+BROKEN_MODEL_RUN_override = stuck_at
+BROKEN_MODEL_SIGN_override = level-0 path model not flagged
 
 # Runs of model $(1) in folder $(2). Each passes only with exit 0 and the PASS line. A run with
 # an unknown class must end in the model's error.
@@ -47,11 +54,17 @@ mbist-model-check:
 	$(call model_check,tb/bnr_sram_model.sv,$(MODEL_CHECK_DIR))
 	@echo "sram model check passed"
 
+# Broken model $(1) in its own folder
+define model_check_broken
+	rm -rf $(MODEL_CHECK_DIR)/broken/$(1)
+	mkdir -p $(MODEL_CHECK_DIR)/broken/$(1)
+	sed '$(BROKEN_MODEL_EDIT_$(1))' tb/bnr_sram_model.sv > $(MODEL_CHECK_DIR)/broken/$(1)/bnr_sram_model.sv
+	! cmp -s tb/bnr_sram_model.sv $(MODEL_CHECK_DIR)/broken/$(1)/bnr_sram_model.sv
+	! { $(call model_check,$(MODEL_CHECK_DIR)/broken/$(1)/bnr_sram_model.sv,$(MODEL_CHECK_DIR)/broken/$(1)); }
+	grep -q '$(BROKEN_MODEL_SIGN_$(1))' $(MODEL_CHECK_DIR)/broken/$(1)/$(BROKEN_MODEL_RUN_$(1)).log
+	@echo "sram model check of broken model $(1) failed, as it must"
+
+endef
+
 mbist-model-check-broken:
-	rm -rf $(MODEL_CHECK_DIR)/broken
-	mkdir -p $(MODEL_CHECK_DIR)/broken
-	sed '$(BROKEN_MODEL_EDIT)' tb/bnr_sram_model.sv > $(MODEL_CHECK_DIR)/broken/bnr_sram_model.sv
-	! cmp -s tb/bnr_sram_model.sv $(MODEL_CHECK_DIR)/broken/bnr_sram_model.sv
-	! { $(call model_check,$(MODEL_CHECK_DIR)/broken/bnr_sram_model.sv,$(MODEL_CHECK_DIR)/broken); }
-	grep -q 'model reads' $(MODEL_CHECK_DIR)/broken/none.log
-	@echo "sram model check of the model without write-through failed, as it must"
+	$(foreach name,$(BROKEN_MODELS),$(call model_check_broken,$(name)))

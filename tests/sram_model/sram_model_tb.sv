@@ -81,9 +81,16 @@ module sram_model_tb;
   int unsigned accesses = 0;
   int unsigned reads = 0;
   int unsigned writes = 0;
+  int          overrides [3] = '{-1, 0, 16};
+
+  // Macro of the fault, the override's when it is 0 to 15
+  function automatic int fault_site();
+    int override = bnr_sram_model_pkg::fault_macro_override;
+    return (override >= 0 && override < 16) ? override : fault_macro;
+  endfunction
 
   function automatic bit faulty(int unit);
-    return fault_given && bnr_sram_model_pkg::faults_armed && UNIT_INDEX[unit] == fault_macro;
+    return fault_given && bnr_sram_model_pkg::faults_armed && UNIT_INDEX[unit] == fault_site();
   endfunction
 
   // Outputs of the last access
@@ -200,10 +207,11 @@ module sram_model_tb;
     access(1'b0, 1'b0, 1'b0, '0, '0, '0);
 
     for (int unit = 0; unit < UNITS; unit++) begin
-      bit flag_expected = expect_fault && UNIT_INDEX[unit] == fault_macro;
+      bit flag_expected = expect_fault && UNIT_INDEX[unit] == fault_site();
 
       $display("march %0s, %0s, faults %0s: %0s model %0d failed reads%0s", checkerboard ? "checkerboard" : "solid",
-               on_bist ? "BIST port" : "functional port", bnr_sram_model_pkg::faults_armed ? "armed" : "disarmed",
+               on_bist ? "BIST port" : "functional port",
+               bnr_sram_model_pkg::faults_armed ? $sformatf("armed in macro %0d", fault_site()) : "disarmed",
                UNIT_NAME[unit], march_flags[unit], flag_expected ? ", a fault expected" : "");
       if ((march_flags[unit] != 0) != flag_expected) begin
         errors++;
@@ -248,6 +256,16 @@ module sram_model_tb;
     march_both(1'b0);
     bnr_sram_model_pkg::faults_armed = 1'b1;
     march_both(fault_given);
+
+    // The override moves the fault to the next unit and to macro 0, which has no unit, and one
+    // out of range leaves it where the plusargs put it
+    overrides[0] = fault_macro == PARAMETER_INDEX ? UNIT_INDEX[2] :
+                   fault_macro == UNIT_INDEX[2] ? UNIT_INDEX[3] : PARAMETER_INDEX;
+    foreach (overrides[step]) begin
+      bnr_sram_model_pkg::fault_macro_override = overrides[step];
+      march_both(fault_given);
+    end
+    bnr_sram_model_pkg::fault_macro_override = -1;
 
     // Counters
     for (int macro = 0; macro < 16; macro++) begin
