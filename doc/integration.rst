@@ -67,6 +67,12 @@ derivative below). A top swaps it for bnr_retain_eco with the same pins, pin
 order, outline, supply grid, settings map, latency and port budgets, and
 takes its own views.
 
+Release 1.7 adds bnr_mbist, bnr_lp's function with a memory self-test of the
+16 macros and three more pins, laid out afresh in the same outline (see
+Memory self-test below). Its pins keep their sides and ranges, but their
+positions are its own (Serrana-BNR revision T pin order), and so are its
+views and its L.
+
 For a top that used release 1.0 or 1.1, nothing changes at the ports: pins,
 pin order, port budgets, latency and throughput are the same. The timing
 views are new, since three cells were added and six nets routed again, so
@@ -355,10 +361,12 @@ Memory test
 
 The SRAMs' test ports are tied off inside the block: each macro's BIST clock,
 enables, address, data and mask are held at 0, and no port of the block
-reaches them. Scan covers the flops but not the memory arrays, so memory test
-is left to the chip. The arrays can be reached only through the stream ports
-or by scan patterns that drive the macros' inputs from their flops and capture
-their read data in the flops beside them.
+reaches them. Scan covers the flops but not the memory arrays. In the
+products up to release 1.6 memory test is therefore left to the chip, and the
+arrays can be reached only through the stream ports or by scan patterns that
+drive the macros' inputs from their flops and capture their read data in the
+flops beside them. bnr_mbist tests its macros itself through their
+functional ports (see Memory self-test below).
 
 Supply and power grid
 ---------------------
@@ -592,3 +600,46 @@ spare flops' chain positions are listed by make lp-spare-report and in the
 specification. The spare flops are ordinary members of the scan chains, so a
 tester sees the same chain lengths as for any other flop.
 
+
+Memory self-test
+----------------
+
+bnr_mbist runs March C- over the 16 macros at the functional clock, in mode
+func, started from the port mbist_start (specification, section Revision T;
+cycle timing in the interface, section Memory self-test). The three ports
+are on core_clk in the east gap of row 6, with the stream ports' budgets:
+mbist_start has an input delay of at most 2.9 ns and mbist_done and
+mbist_fail an output delay of at most 3.3 ns.
+
+A tester runs the test as follows. With scan_mode and scan_en at 0, release
+both resets and raise mbist_start from 0; a rise in the first cycle after
+the core reset's release counts, but a level held through the reset starts
+nothing. With the block idle, mbist_done rises 5,129 cycles later (37.4
+us at 7.30 ns) and mbist_fail then gives the result, 0 for a pass. Lower
+mbist_start, and mbist_done falls two cycles later. To find the failing
+macro, keep core_rst_n high, set scan_mode and scan_en to 1 and shift the
+core chains: the table of the specification (section Revision T layout)
+gives the number of shifts after which each macro's flag shows at its
+chain's scan_out. A core reset clears the flags.
+
+In the field a top can run the test between frames. It must send no stripe
+from the cycle after the rise of mbist_start until mbist_done rises, since
+the block ignores the stream then, and it may send the next stripe's in_sos
+in the cycle in which mbist_done rises. A rise while a stripe is in flight
+is served once the block is idle, 11W + 129 cycles after the last in_eos, so
+a top that streams without idle cycles never gives the test a turn. After a
+test the macros' contents are undefined and the next stripe is processed as
+after power-up; the settings are kept.
+
+Its timing views are its own. L is 2.451 ns over the core_clk registers
+(2.433 ns at the 105 stream port registers), 0.21 ns above bnr_lp's, so a
+top built for bnr_lp re-closes its stream budgets with bnr_mbist's views: a
+stream input's setup arc is at most 0.325 ns against 7.30 - 0.227 - 2.9 - L
+= 1.722 ns, and a stream output's clock-to-output arc at most 1.701 ns
+against L + 7.30 - 0.227 - 3.3 = 6.224 ns. make handoff holds L within 0.05
+ns of 2.451 ns and the arcs to these bounds.
+
+At the typical corner bnr_mbist takes 7.55 mW while idle. During the test
+the schedule clock runs and all 16 macros are accessed in every cycle, so it
+takes 166.93 mW over the test's 37.4 us (80.66 mW in the macros), with a
+static drop of 0.23% on VDD and 0.25% on VSS, within the 3% limit.

@@ -450,14 +450,22 @@ The test command is ``make ci``. The other targets:
      - the load fractions of the gated register groups on revision R's and the low-power RTL, bnr_retain_eco's power on the streaming and idle windows (whose idle figure must fail the 15 mW limit), and the power of both layouts by class, unit and register group
    * - ``make lp-spare-report``, ``make lp-clock-tree-report``, ``make equivalence-lp-retain``
      - the spare groups with their chain positions, both clock trees, and the equivalence attempt of the low-power RTL against revision R's
+   * - ``make mbist``
+     - revision T from the low-power RTL and its self-test patch to its GDS in ``build/mbist``, with the electrical ECO stage on the routed database
+   * - ``make mbist-own-checks``
+     - revision T's floorplan check on the final DEF, equivalence of its three netlists with its RTL, scan flush, reset check on RTL and routed netlist with the test outputs, the unload of the fail flags after a test with a planted fault, and its idle power (limit 15 mW) and the power and static drop of the test's window
+   * - ``make mbist-bench``, ``make mbist-bench-broken``, ``make mbist-model-check``, ``make mbist-model-check-broken``
+     - revision T's bench with the SRAM model on its RTL, the wrong designs that it must fail, and the SRAM model against the kit's model with its broken copies
+   * - ``make mbist-crossings``, ``make mbist-flag-report``, ``make equivalence-mbist-lp``, ``make mbist-unload-broken``, ``make mbist-reset-check-broken``
+     - the nets across rows 2 and 3 in bnr_lp and revision T, the fail flags' chain positions, the equivalence attempt with bnr_lp's RTL, and the unload and reset checks failing on bad inputs
    * - ``make handoff``
-     - GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of the seven products in ``build/handoff/``, each read back; ``make handoff-readback-broken`` shows the read-back failing on a negative slack and on a loaded net without wires, and ``make handoff-stream-broken`` bnr_lp's insertion and stream checks failing on bad inputs; ``make handoff-released`` for releases 1.0 and 1.1
+     - GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of the eight products in ``build/handoff/``, each read back; ``make handoff-readback-broken`` shows the read-back failing on a negative slack and on a loaded net without wires, and ``make handoff-stream-broken`` bnr_lp's insertion and stream checks failing on bad inputs; ``make handoff-released`` for releases 1.0 and 1.1
    * - ``make picture``
      - pictures of the routed layouts
-   * - ``make pin-order``, ``make pin-order-square``
-     - the pin order tables from the base's and the square's final DEFs
+   * - ``make pin-order``, ``make pin-order-square``, ``make pin-order-mbist``
+     - the pin order tables from the base's, the square's and revision T's final DEFs
    * - ``make signoff``
-     - from a clean checkout: the released databases, revision B of each, the square, revision R and its 137 MHz round, the low-power derivative, their own checks and the whole sign-off of the seven configurations (``SIGNOFF_FLAGS=--record`` or ``--release``); ``make signoff-released`` signs off the released configurations
+     - from a clean checkout: the released databases, revision B of each, the square, revision R and its 137 MHz round, the low-power derivative, revision T, their own checks and the whole sign-off of the eight configurations (``SIGNOFF_FLAGS=--record`` or ``--release``); ``make signoff-released`` signs off the released configurations
 
 Released revisions 1.0 and 1.1
 ------------------------------
