@@ -308,3 +308,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a
      - 0
      - as run 28; bnr_lp 1,373,314
+   * - `33 revision T from RTL to GDS <33_mbist_layout.rst>`_
+     - 3b9e1e1
+     - bnr_mbist from RTL to GDS with an electrical ECO stage, own checks
+     - (+0.123 on the flow's extraction, +0.209 by sign-off)
+     - 0
+     - +0.142 slow, +0.037 fast
+     - 2,192 tracks at global route
+     - 0
+     - 1,414,568

@@ -136,6 +136,28 @@ bnr_lp,setup_slack_ns,0.209503
 bnr_lp,synth_cells,53068
 bnr_lp,timed_endpoints,63248
 bnr_lp,wire_length_um,4.76135e+06
+bnr_mbist,bench_cycles,41309
+bnr_mbist,bench_latency_slack_cycles,302
+bnr_mbist,bench_mbist_cycles,5129
+bnr_mbist,bench_mbist_end_ns,297920
+bnr_mbist,bench_mbist_start_ns,260479
+bnr_mbist,bench_quads_per_cycle,1
+bnr_mbist,bench_traffic_end_ns,256902
+bnr_mbist,bench_traffic_start_ns,66568.7
+bnr_mbist,cell_area_um2,1.41457e+06
+bnr_mbist,core_area_um2,3.46873e+06
+bnr_mbist,die_area_um2,3.55228e+06
+bnr_mbist,excepted_endpoints,12400
+bnr_mbist,exceptions,13
+bnr_mbist,frame_rate_fps,109.589
+bnr_mbist,hold_slack_ns,0.034507
+bnr_mbist,max_delays_ns,126.6
+bnr_mbist,period_ns,7.3
+bnr_mbist,power_mw,108.379
+bnr_mbist,setup_slack_ns,0.209461
+bnr_mbist,synth_cells,56119
+bnr_mbist,timed_endpoints,64384
+bnr_mbist,wire_length_um,4.82726e+06
 bnr_retain,bench_cycles,35349
 bnr_retain,bench_latency_slack_cycles,302
 bnr_retain,bench_quads_per_cycle,1
