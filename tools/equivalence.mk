@@ -192,7 +192,7 @@ equivalence-lp-retain: $(LP_SYNTH)/bnr.v $(RETAIN_DIR)/sources.done
 .PHONY: equivalence-mbist equivalence-mbist-synth equivalence-mbist-placed equivalence-mbist-final equivalence-mbist-lp
 equivalence-mbist: equivalence-mbist-synth equivalence-mbist-placed equivalence-mbist-final
 
-equivalence-mbist-synth equivalence-mbist-placed equivalence-mbist-final equivalence-mbist-lp: SYNTH_DIR = $(MBIST_SYNTH)
+equivalence-mbist-synth equivalence-mbist-placed equivalence-mbist-final: SYNTH_DIR = $(MBIST_SYNTH)
 
 equivalence-mbist-synth: $(MBIST_SYNTH)/bnr.v $(MBIST_DIR)/sources.done
 	$(call equivalence_job,mbist_synth,$(MBIST_SYNTH)/bnr.v,,,$(MBIST_RTL_FILES))
@@ -205,10 +205,12 @@ equivalence-mbist-final: $(MBIST_FINAL)/bnr.function.v $(MBIST_DIR)/sources.done
 
 # Revision T with mbist_start tied low against bnr_lp's RTL, through revision T's synthesized
 # netlist without its three test ports, which equivalence-mbist-synth proves equal to its RTL.
-# Both designs start from their resets, since the test registers are unpaired. The job may end
-# in a difference or without an answer; its exit status and verdict are recorded, and it
-# passes only when it ran to a verdict.
-equivalence-mbist-lp: $(MBIST_SYNTH)/bnr.v $(LP_DIR)/sources.done flow/mbist/tie_test_ports.py
+# Both designs start from their resets, and the start register, which has none, may take any
+# value after them; bnr_lp's synthesis stages serve as hints, since revision T's name a port
+# that bnr_lp lacks. The job may end in a difference or without an answer; its exit status and
+# verdict are recorded, and it passes only when it ran to a verdict.
+equivalence-mbist-lp: SYNTH_DIR = $(LP_SYNTH)
+equivalence-mbist-lp: $(MBIST_SYNTH)/bnr.v $(LP_SYNTH)/bnr.v $(LP_DIR)/sources.done flow/mbist/tie_test_ports.py
 	$(PYTHON) flow/mbist/tie_test_ports.py $(MBIST_SYNTH)/bnr.v --out $(MBIST_SYNTH)/bnr.tied.v
-	-$(call equivalence_job,mbist_lp,$(MBIST_SYNTH)/bnr.tied.v,,reset: {core_rst_n: 0$(comma) ring_rst_n: 0}\nreset_cycles: 4,$(LP_RTL_FILES))
+	-$(call equivalence_job,mbist_lp,$(MBIST_SYNTH)/bnr.tied.v,,reset: {core_rst_n: 0$(comma) ring_rst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset,$(LP_RTL_FILES))
 	grep -q 'Verdict' $(EQUIVALENCE_DIR)/mbist_lp/run.log
