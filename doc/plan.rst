@@ -2015,8 +2015,11 @@ Equivalence with bnr_lp
 With mbist_start tied to 0 the control never leaves its reset state, the
 sequencers never start and the selects stay on the functional path, so
 revision T's RTL is bnr_lp's with logic that never acts. The equivalence
-checker is asked to prove this (``make equivalence-mbist-lp``); its outcome
-is given in runs/.
+checker was asked to prove this three times (``make equivalence-mbist-lp``)
+and gave no answer: it found no difference and no relation between the
+registers within its budget (run 34). The locked runs' checks in revision
+T's bench therefore stand as the evidence of bnr_lp's function with the test
+idle.
 
 Revision T layout
 ~~~~~~~~~~~~~~~~~

@@ -332,6 +332,64 @@ product and its own power targets.
      - routed netlist equal to the low-power RTL; the low-power RTL against revision R's attempted
      - synthesized, placed and routed netlists proved; against revision R's RTL a difference at the macros' clock pins (4,771 points), as expected
 
+bnr_mbist's figures are from its recorded run 34 at commit 3b9e1e1, against
+bnr_lp's targets and its own; its hand-off read-back is from run 33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - bnr_mbist, 7.30 ns
+   * - core clock
+     - 137 MHz at slow with OCV, setup uncertainty 0.227 ns
+     - setup slack +0.209 ns slow, +2.752 typical, +3.309 fast
+   * - hold
+     - 50 ps uncertainty, slow and fast
+     - +0.133 ns slow, +0.075 typical, +0.035 fast
+   * - scan shift
+     - 40 ns on both clocks
+     - output setup +6.050 ns, hold +0.035 ns
+   * - test ports
+     - mbist_* on core_clk, input 2.9 ns, output 3.3 ns
+     - mbist_fail output setup +1.500 ns slow
+   * - frame rate, latency
+     - 109 fps; within 12W + 24 cycles
+     - 109.59 fps; 10W + 82, slack 302 cycles
+   * - power while streaming
+     - at most 110 mW, typical corner, func
+     - 108.38 mW (clock network 20.02, flops 59.21, logic 16.42, macros 12.73)
+   * - power while idle
+     - at most 15 mW, reset to the first input quad
+     - 7.55 mW, by sign-off's power check on ``signoff/power_mbist_idle.toml``
+   * - memory self-test
+     - reported: cycles, power and static drop on the test's window
+     - 5,129 cycles, 5,120 accesses at each macro; 166.93 mW (macros 80.66); 0.23% VDD, 0.25% VSS
+   * - outline, floorplan
+     - the base's die, with three more pins in the east gap of row 6
+     - 2373.12 x 1496.88 um; starting utilisation 54.5% (band 53.5 to 55.5%); its own pin order
+   * - insertion delay L (mean over the core_clk registers, slow view)
+     - reported
+     - 2.451 ns (2.433 ns at the 105 stream port registers)
+   * - full scan
+     - every flop in eight chains within their domains, fail flags included
+     - 1,787 or 1,788 flops on each core_clk chain, 1,655 on ring_clk; flush clean
+   * - size
+     - at most 64,000 cells (the locked ceiling)
+     - 56,119 synthesized, 53,580 by sign-off's count; 14,095 flops, 81 clock gates, 576 spare cells
+   * - static IR drop
+     - 3% a rail
+     - 0.20% VDD, 0.20% VSS
+   * - DRC, LVS, routing
+     - clean
+     - 0 markers with the extra rules, passed, 0
+   * - coverage, mutants
+     - 90% lines and branches; mutant bars
+     - 100% lines, 98.0% branches; 30 of 30 and 19 of 20 caught
+   * - equivalence
+     - routed netlist equal to revision T's RTL; with mbist_start tied low against bnr_lp's RTL attempted
+     - synthesized, placed and routed netlists proved; against bnr_lp's RTL three attempts without an answer
+
 Open items
 ----------
 
@@ -399,6 +457,21 @@ Open items
   since hold was repaired to 0 without the base's margin.
 - bnr_lp's out_quad while out_valid is 0 differs from revision R's, which the
   interface now leaves undefined for every product.
+- bnr_mbist's equivalence with bnr_lp's RTL, with mbist_start tied low, was
+  tried three times and the checker gave no answer (run 34), so the locked
+  runs' checks in its bench are the evidence that the function with the test
+  idle is bnr_lp's. Control mutant 104 (bnr_lp's 98) survives its bench.
+- bnr_mbist's L is 0.21 ns above bnr_lp's and the cause was not traced; its
+  pins keep their sides and ranges but not bnr_lp's positions, so a top
+  takes its own views and pin order (run 33).
+- bnr_mbist's test adds four nets across rows 2 and 3, not the three of the
+  plan: the spine sequencer's write bit reaches row write-data registers that
+  the placer put north of the rows (run 33).
+- The flow's power recovery can leave a detoured net over its slew or
+  capacitance limit that only the extracted wires show; bnr_mbist's
+  electrical ECO stage mends it, bnr_lp's flow has none (run 33).
+- bnr_mbist streams 108.38 mW, 1.6 mW under its limit, and its fast hold is
+  +0.035 ns, repaired to 0 without the base's margin.
 
 Make targets
 ------------

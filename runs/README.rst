@@ -317,3 +317,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - 2,192 tracks at global route
      - 0
      - 1,414,568
+   * - `34 bnr_mbist signed off <34_mbist_signoff.rst>`_
+     - 3b9e1e1
+     - SIGNOFF PASS at 7.30 ns, recorded; 108.38 mW streaming, 7.55 mW idle, test 166.93 mW
+     - (+0.209)
+     - 0
+     - +0.133 slow, +0.035 fast
+     - n/a (routed)
+     - 0
+     - 1,414,568
