@@ -8,7 +8,7 @@ bilateral at level 1, coring by a per-plane noise profile at level 0) and
 rebuilds the image, with a fixed latency and no backpressure. Sixteen 256x48
 single-port SRAMs hold the rows.
 
-The block ships as seven products with the same ports, pins and power grid:
+The block ships as eight products with the same outline and power grid; all but `bnr_mbist` have the same ports and pins:
 
 | product | core clock | function | layout | status |
 |---|---|---|---|---|
@@ -19,6 +19,7 @@ The block ships as seven products with the same ports, pins and power grid:
 | `bnr_retain` | 132 MHz | revision R, per-plane detail retention | `bnr_b` with a functional ECO | signed off (run 24) |
 | `bnr_retain_eco` | 137 MHz | revision R | `bnr_retain`'s layout itself, as its timing round found nothing to repair | signed off (run 27) |
 | `bnr_lp` | 137 MHz | revision R | laid out afresh for power in `bnr_retain_eco`'s slot, with clock gates by register group, the schedule clock stopped while idle and spare cells | signed off (run 31) |
+| `bnr_mbist` | 137 MHz | revision T, `bnr_lp`'s function with a March C- self-test of the 16 macros and three test pins | laid out afresh in the same outline on `bnr_lp`'s scripts | signed off (run 34) |
 
 Releases 1.0 and 1.1 shipped the base, the 137 MHz revision and the 150 MHz
 grade with a defect that revision B corrects: a settings update can land one
@@ -38,7 +39,8 @@ scan on the south edge. Every product has this floorplan but the square.
 Setup is at the slow corner with 5% derates and extracted parasitics, hold at
 the slow and fast corners, figures from sign-off's recorded runs: revision B
 run 16 (commit ae21ff6), the square run 19 (62af77f), `bnr_retain` run 24
-(9c4cfa7), `bnr_retain_eco` run 27 (6163390) and `bnr_lp` run 31 (8112acb).
+(9c4cfa7), `bnr_retain_eco` run 27 (6163390), `bnr_lp` run 31 (8112acb) and
+`bnr_mbist` run 34 (3b9e1e1).
 The specification sets the core clock at 132, 137 or 150 MHz with 3% setup
 uncertainty (0.227 ns at every period, 0.219 ns for the square), hold with
 50 ps at both corners, scan shift at 40 ns on both clocks, and no negative
@@ -53,12 +55,13 @@ slack in the hand-off views that a top times with.
 | `bnr_retain` | +0.346 ns at 7.575 ns | +0.132, +0.060 ns | +5.775, +0.060 ns | +0.345; +0.132, +0.060 ns |
 | `bnr_retain_eco` | +0.071 ns at 7.30 ns | +0.132, +0.060 ns | +5.775, +0.060 ns | +0.070; +0.132, +0.060 ns |
 | `bnr_lp` | +0.210 ns at 7.30 ns | +0.121, +0.036 ns | +5.484, +0.036 ns | +0.210; +0.122, +0.036 ns |
+| `bnr_mbist` | +0.209 ns at 7.30 ns | +0.133, +0.035 ns | +6.050, +0.035 ns | +0.208; +0.133, +0.035 ns |
 
 The specification asks for 105 fps at 132 MHz, 109 at 137 MHz and 120 at
 150 MHz, latency within 12W + 24 cycles (revision B takes 10W + 81 cycles
 gap-free and revision R 10W + 82, so the slack is 303 and 302 cycles at
 W = 128), about 32,000 placed cells (a figure the plan corrected), a static drop of at most 3% a rail, and for `bnr_lp`
-at most 110 mW while streaming and 15 mW while idle. The power figures of
+and `bnr_mbist` at most 110 mW while streaming and 15 mW while idle. The power figures of
 the other six products are averages over the workload's whole run, about
 a quarter of which is the ring load before the stream; while streaming
 `bnr_retain_eco` takes 127.61 mW (run 29).
@@ -72,15 +75,20 @@ a quarter of which is the ring load before the stream; while streaming
 | `bnr_retain` | 105.61 fps, 302 cycles | 68,820 | 0.20% | 109.49 mW | not measured |
 | `bnr_retain_eco` | 109.59 fps, 302 cycles | 68,820 | 0.21% | 113.26 mW | 127.61, 88.50 mW (run 29) |
 | `bnr_lp` | 109.59 fps, 302 cycles | 66,405 | 0.24% | 78.17 mW | 107.79, 7.74 mW |
+| `bnr_mbist` | 109.59 fps, 302 cycles | 69,592 | 0.20% | not measured | 108.38, 7.55 mW |
+
+`bnr_mbist`'s self-test takes 5,129 cycles (37.4 us), makes 5,120 accesses at
+each macro, flags each planted fault class in its macro alone, and draws
+166.93 mW with a static drop of 0.25% over its window (runs 33 and 34).
 
 Every product also has DRC 0, LVS pass and no router violation, coverage of
-100% of lines and 99.8% of branches (97.8% for `bnr_lp`), its routed netlist proved equal to its
+100% of lines and 99.8% of branches (97.8% for `bnr_lp`, 98.0% for `bnr_mbist`), its routed netlist proved equal to its
 reference, and the ECO limits where it is an ECO (revision R's line has
 touched 1,980 of 2,005 instances). Outline, macros, layers, pins, clock tree,
 full scan and the frozen floorplan hold as the specification sets them; the
 figures by product are in `doc/releases.rst`. The hand-off read-back gives
 setup, then hold at slow and fast, from the views that `make handoff` wrote
-at release 1.6 (run 32).
+at release 1.6 (run 32), and `bnr_mbist`'s from its build in run 33.
 
 ## Open items
 
@@ -106,7 +114,11 @@ at release 1.6 (run 32).
   function; one control mutant survives that bench (run 31).
 - `bnr_lp` streams 2.2 mW under its limit of 110 mW, with two levers not
   taken (run 30), and its fast hold is +0.036 ns, repaired to 0 without the
-  base's margin.
+  base's margin; `bnr_mbist` streams 1.6 mW under it with +0.035 ns.
+- `bnr_mbist`'s equivalence with `bnr_lp`'s RTL (test port tied low) got no
+  answer from the checker in three attempts, so the locked runs in its bench
+  stand as the evidence; its L is 0.21 ns above `bnr_lp`'s, and its pins
+  take new positions within their ranges (runs 33 and 34).
 
 The full list with its reasons is in `doc/releases.rst`, section Open items.
 
@@ -132,8 +144,9 @@ is
 
 It runs the model checks, the testbench with coverage and mutants through the
 sign-off command, revision B's and revision R's benches and model checks,
-synthesis and placement of the base, the square and the low-power
-derivative with their floorplan checks, equivalence proofs, the scan flush,
+synthesis and placement of the base, the square, the low-power
+derivative and revision T with their floorplan checks, revision T's bench
+and SRAM model check, equivalence proofs, the scan flush,
 the reset check and the early sign-off. `make signoff` rebuilds every product from a clean checkout, runs
 the own checks of each and the sign-off command on each configuration
 (`SIGNOFF_FLAGS=--record` or `--release`), and `make handoff` writes and
@@ -147,7 +160,7 @@ reads back the hand-off views. Other targets are listed in `doc/releases.rst`.
   happens where requests meet.
 - `doc/integration.rst`: notes for placing the block, and which views serve
   which clock.
-- `doc/pin_order.rst`, `doc/pin_order_square.rst`: the pin order.
+- `doc/pin_order.rst`, `doc/pin_order_square.rst`, `doc/pin_order_mbist.rst`: the pin order.
 - `doc/releases.rst`: releases, figures by product, open items, make targets.
 - `doc/design_review.rst`: the plan reviews and what covers each finding.
 - `tb/README.rst`: the testbench's runs.
