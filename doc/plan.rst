@@ -1921,8 +1921,9 @@ harmless for the same reason.
 Structure
 ~~~~~~~~~
 
-The control (``bnr_mbist_control``) sits near the centre of the spine. It
-holds the start register, the request, the running flag and the two output
+The control (``bnr_mbist_control``) sits in the spine; the placer puts it
+toward the west edge, beside the input register that it blocks. It holds
+the start register, the request, the running flag and the two output
 registers, and sends one registered launch net to the three channel
 sequencers (``bnr_mbist_sequencer``): one in the north channel for the six
 even level-0 macros, one in the spine for the six odd ones and one in the
