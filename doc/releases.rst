@@ -1,15 +1,27 @@
 Releases and released revisions
 ===============================
 
-The block has had seven releases. Release 1.6 ships revision B of the three
-speed grades, the square derivative, revision R, revision R at 137 MHz and
-the low-power derivative bnr_lp; release 1.5 the first six of these,
+The block has had eight releases. Release 1.7 ships revision B of the three
+speed grades, the square derivative, revision R, revision R at 137 MHz, the
+low-power derivative bnr_lp and revision T bnr_mbist; release 1.6 the first
+seven of these, release 1.5 the first six,
 release 1.4 the first five, release 1.3 the first four and release 1.2
 revision B alone. Releases 1.0 and 1.1 stay as the records of the base, the
 ECO revision and the 150 MHz grade that they shipped.
 
 Releases
 --------
+
+Release 1.7 is commit b95b906. It ships what release 1.6 shipped and adds
+bnr_mbist, bnr_lp's function with a March C- memory self-test of the 16
+macros and three test pins, laid out afresh in the same outline. From a
+clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every
+earlier product with its DEF hash, built bnr_mbist, passed the own checks of
+all eight, and ran ``signoff run`` with ``--release`` on each of their
+configurations. All eight ended in **SIGNOFF PASS** (run 35), in 143
+minutes on 15 cores, and every final DEF of the build equals its earlier one
+byte for byte. ``make handoff`` wrote and read back the views of the eight
+databases, with each L and its stream arcs held to their bounds.
 
 Release 1.6 is commit 9027f83. It ships what release 1.5 shipped and adds
 bnr_lp, revision R's function at 137 MHz laid out afresh for power in

@@ -326,3 +326,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a (routed)
      - 0
      - 1,414,568
+   * - `35 release 1.7 <35_release.rst>`_
+     - b95b906
+     - eight products, SIGNOFF PASS with --release
+     - as run 32; bnr_mbist (+0.209)
+     - 0
+     - as run 32; bnr_mbist +0.035 fast
+     - n/a
+     - 0
+     - as run 32; bnr_mbist 1,414,568

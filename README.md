@@ -88,7 +88,7 @@ touched 1,980 of 2,005 instances). Outline, macros, layers, pins, clock tree,
 full scan and the frozen floorplan hold as the specification sets them; the
 figures by product are in `doc/releases.rst`. The hand-off read-back gives
 setup, then hold at slow and fast, from the views that `make handoff` wrote
-at release 1.6 (run 32), and `bnr_mbist`'s from its build in run 33.
+at release 1.7 (run 35).
 
 ## Open items
 
@@ -124,10 +124,10 @@ The full list with its reasons is in `doc/releases.rst`, section Open items.
 
 ## Releases
 
-Release 1.6 is commit 9027f83 and ships all seven products. From a clean
+Release 1.7 is commit b95b906 and ships all eight products. From a clean
 checkout `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS on each
-of their configurations in 126 minutes, with every earlier final DEF rebuilt
-to its hash, and `make handoff` read back the views of all seven (run 32).
+of their configurations in 143 minutes, with every earlier final DEF rebuilt
+to its hash, and `make handoff` read back the views of all eight (run 35).
 The release history is in `doc/releases.rst`.
 
 ## Building and testing
