@@ -406,7 +406,7 @@ Open items
 ----------
 
 - Releases 1.0 and 1.1 carry the copy defect of review item H1 and stay as
-  released. Revision B corrects it in releases 1.2 to 1.6.
+  released. Revision B corrects it in releases 1.2 to 1.7.
 - The specification places the bilateral's copy only at the start of the
   stripe's first window, but the sweep found the boundary two cycles before
   the bench's derived range, inside its margin of six cycles (run 14).
