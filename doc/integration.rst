@@ -267,8 +267,9 @@ The read DMA must follow the stripe rules of the specification. They are, in
 short:
 
 * A stripe is W quads wide and H rows high, W a multiple of 4 from 128 to 256
-  and H a multiple of 4 from 16 to 4096, in raster order. All stripes of a
-  run have the same W (Serrana-BNR specification, section Function).
+  and H a multiple of 4 from 16 to 4096, in raster order. W can change only
+  at a stripe that starts while the block is idle (Serrana-BNR specification,
+  section Function).
 * Each stripe starts at a frame column that is a multiple of 4 quads. Two
   overlapping stripes then agree in their overlap except in the first 10 and
   the last 9 columns of each. At W = 244 five stripes of a 1024-quad frame

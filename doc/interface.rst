@@ -192,7 +192,8 @@ samples after in_eos that does not start the next stripe. Each frozen edge
 gives one cycle with out_valid at 0, so the output stripe shows the input's
 gaps, delayed. A gap-free stripe followed at once by the next leaves
 gap-free, within 12W + 24 cycles. out_valid is 0 between stripes and in
-reset. Revision R's coring has one more stage, so there each quad leaves
+reset. out_sol, out_eol, out_sos and out_eos are 0 whenever out_valid is 0.
+Revision R's coring has one more stage, so there each quad leaves
 10W + 82 cycles after its input quad, by the same rule.
 
 out_quad carries a quad only while out_valid is 1, and its value while
@@ -544,7 +545,8 @@ Ports in reset
      - ignored while ring_busy is 1; ring_busy falls once the release has
        passed the synchroniser, and the first shift or update after that counts
    * - ring_out (ring)
-     - bit 0 of the shadow chain, cleared two ring cycles after the assertion
+     - bit 0 of the shadow chain, cleared at the third rising edge of ring_clk
+       after the assertion
      - bit 0 of the shadow chain
    * - ring_busy (ring)
      - 1
@@ -583,7 +585,9 @@ Where requests meet
        so every read sees the old row
    * - update request while a stripe is in flight
      - each unit switches at its own boundary of the next stripe; the current
-       stripe finishes with the old settings in every unit
+       stripe finishes with the old settings in every unit; a request still
+       waiting when the block becomes idle is served then: every unit copies
+       and ring_busy falls
    * - update request while idle
      - every unit copies at once
    * - ring_update and ring_shift at the same edge
@@ -592,8 +596,9 @@ Where requests meet
      - ignored
    * - ring_rst_n while an update is pending
      - the request drops at once; units that already copied keep the new
-       settings, the others keep the old ones; the shadow clears two ring
-       cycles after the assertion, after any copy in progress has finished
+       settings, the others keep the old ones; the shadow clears at the third
+       rising edge of ring_clk after the assertion, after any copy in progress
+       has finished
    * - core_rst_n while an update is pending
      - the core's copies are lost and the active settings reset to zero; the
        request stays, is seen in the first cycle after the release and is
@@ -643,5 +648,7 @@ Where requests meet
    * - core_rst_n while a test runs (revision T)
      - the test stops; mbist_done and mbist_fail are 0 and the macros'
        contents undefined; a start held through the reset starts nothing
+   * - core_rst_n while a test waits for the block to be idle (revision T)
+     - the request is dropped
    * - ring_rst_n while a test runs (revision T)
      - the test runs on and its result stands

@@ -29,8 +29,8 @@ Function
 
 The function is defined per stripe. A stripe is W quads wide and H quad rows
 high. W is a multiple of 4 from 128 to 256 and H a multiple of 4 from 16 to 4096.
-All stripes of one run have the same W. Each quad carries four 12-bit samples,
-one per plane.
+W can change only at a stripe that starts while the block is idle. Each quad
+carries four 12-bit samples, one per plane.
 
 .. list-table:: Quad bit order
    :header-rows: 1
@@ -121,10 +121,10 @@ and range shift s (4 bits)::
     RECIP(i) = floor( (2^22 + D) / (2 D) ),  D = 4096 + 16 i + 7
 
 RECIP holds 256 values from 256 to 511. It is the reciprocal of the middle of
-each interval of norm, so B1 is within about 0.2% of num / sum_w. The product
-num * r * 2^lz stays below 2^33 in magnitude, because num is at most
-sum_w * 4095. The range index uses a shift rather than a division by a local
-sigma, so the level-1 path reads no noise profile.
+each interval of norm, so B1 is within 0.28% of num / sum_w, before the final
+rounding. The product num * r * 2^lz stays below 2^33 in magnitude, because
+num is at most sum_w * 4095. The range index uses a shift rather than a
+division by a local sigma, so the level-1 path reads no noise profile.
 
 The level-1 result is R1(n, j) = clamp(E2(n, j) + B1(n, j), 0, 4095), 12 bits,
 stored.
@@ -580,12 +580,13 @@ synchroniser, so the host knows when shifts count again; the first shift after
 ring_busy falls is taken. The core sees the request fall within two core
 cycles, even while the schedule is frozen, and withdraws its acknowledge, so
 the acknowledge is 0 again long before ring_busy can fall. The
-shadow chain is cleared synchronously two ring cycles after the assertion, so a
-core copy that has already begun finishes with the old shadow. The core sees
-the request drop two core cycles later and cancels the copies it has not made.
-The active settings keep their values. A stripe whose units had partly switched
-keeps that mix: units that copied use the new settings from their boundary on,
-the others keep the old ones until a later update.
+shadow chain is cleared synchronously at the third rising edge of ring_clk
+after the assertion, so a core copy that has already begun finishes with the
+old shadow. The core sees the request drop two core cycles later and cancels
+the copies it has not made. The active settings keep their values. A stripe
+whose units had partly switched keeps that mix: units that copied use the new
+settings from their boundary on, the others keep the old ones until a later
+update.
 
 
 Settings ring
@@ -616,11 +617,13 @@ at 0. The request crosses to the core through a two-flop synchroniser. Each
 unit copies at its own boundary of the first stripe that starts after the core
 sees the request, so every stripe uses one set of settings in each unit, and
 stripes stay back to back. If no stripe is in flight when the core sees the
-request, every unit copies at once. The core acknowledges after the last copy,
-and ring_busy falls once the acknowledge has crossed back and been withdrawn,
-a four-phase handshake. The core's side of it (the request synchroniser, the
-copy state and the acknowledge) and the clock gates of the active settings
-run on the free core clock, not on the schedule clock. A dropped request is
+request, every unit copies at once. A request still waiting when the block
+becomes idle is served then: every unit copies and ring_busy falls. The core
+acknowledges after the last copy, and ring_busy falls once the acknowledge has
+crossed back and been withdrawn, a four-phase handshake. The core's side of it
+(the request synchroniser, the copy state and the acknowledge) and the clock
+gates of the active settings run on the free core clock, not on the schedule
+clock. A dropped request is
 then seen two cycles later even while the schedule is frozen.
 
 A unit copies only at an edge that advances the schedule, or while the block
@@ -644,7 +647,8 @@ tester. In mode func both are 0. scan_out is gated with scan_mode, so it is
 constant in func. While scan_mode is 1 the internal resets follow their ports
 directly, bypassing the synchronisers. The chains are inserted and stitched
 after the floorplan by the flow, and the scan ports stand in the RTL with their
-outputs tied low.
+outputs tied low. After mode shift the shadow chain holds what the scan left in
+it, until a load or a ring reset in mode func.
 
 
 Floorplan and clocking
@@ -1514,7 +1518,7 @@ adder beside a 12-bit compare and select, also about 20.
 
 A quad reaches the output registers one cycle later than in revision B, so
 revision R's latency is 10W + 82 cycles gap-free, against the bound of
-12W + 24. The bench's latency slack at W = 128 falls from 303 to 302 cycles.
+12W + 24. The bench's latency slack at W = 244 falls from 303 to 302 cycles.
 The output registers stay the free-clock port registers, so out_valid and
 the markers keep their meaning, and throughput is unchanged.
 
@@ -1905,7 +1909,8 @@ the port in the same cycle as the edge, or before it, is therefore taken
 first and the test follows the stripe's drain. From the cycle in which the
 test begins until it ends the stream input is refused, so an in_sos then is
 ignored with the beats that follow it, and out_valid stays 0. A rising edge
-while a test runs is ignored.
+while a test runs is ignored. While a test runs the block counts as idle for
+the settings, so an update is copied at once.
 
 A drop of mbist_start in mid-test stops nothing: the test runs to its end,
 mbist_done is then 1 for one cycle and mbist_fail holds the result. A core

@@ -60,13 +60,13 @@ slack in the hand-off views that a top times with.
 The specification asks for 105 fps at 132 MHz, 109 at 137 MHz and 120 at
 150 MHz, latency within 12W + 24 cycles (revision B takes 10W + 81 cycles
 gap-free and revision R 10W + 82, so the slack is 303 and 302 cycles at
-W = 128), about 32,000 placed cells (a figure the plan corrected), a static drop of at most 3% a rail, and for `bnr_lp`
+W = 244), about 32,000 placed cells (a figure the plan corrected), a static drop of at most 3% a rail, and for `bnr_lp`
 and `bnr_mbist` at most 110 mW while streaming and 15 mW while idle. The power figures of
 the other six products are averages over the workload's whole run, about
 a quarter of which is the ring load before the stream; while streaming
 `bnr_retain_eco` takes 127.61 mW (run 29).
 
-| product | frame rate, latency slack | cells | IR drop | power, whole run | power, streaming and idle |
+| product | frame rate, latency slack at W = 244 | cells | IR drop | power, whole run | power, streaming and idle |
 |---|---|---|---|---|---|
 | `bnr_b` | 105.61 fps, 303 cycles | 66,843 | 0.20% | 106.96 mW | not measured |
 | `bnr_eco_b` | 109.59 fps, 303 cycles | 67,774 | 0.21% | 110.75 mW | not measured |
