@@ -214,3 +214,53 @@ equivalence-mbist-lp: $(MBIST_SYNTH)/bnr.v $(LP_SYNTH)/bnr.v $(LP_DIR)/sources.d
 	$(PYTHON) flow/mbist/tie_test_ports.py $(MBIST_SYNTH)/bnr.v --out $(MBIST_SYNTH)/bnr.tied.v
 	-$(call equivalence_job,mbist_lp,$(MBIST_SYNTH)/bnr.tied.v,,reset: {core_rst_n: 0$(comma) ring_rst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset,$(LP_RTL_FILES))
 	grep -q 'Verdict' $(EQUIVALENCE_DIR)/mbist_lp/run.log
+
+# The busy hold. Each golden netlist with the fix made by script against its variant's fixed
+# RTL, with that variant's synthesis stages as hints; the two new registers are matched by
+# their names.
+busy_golden_revb = $(REVB_GOLDEN)
+busy_golden_square = $(SQUARE_SYNTH)/bnr.v
+busy_golden_retain = $(RETAIN_GOLDEN)
+busy_golden_lp = $(LP_SYNTH)/bnr.v
+busy_golden_mbist = $(MBIST_SYNTH)/bnr.v
+busy_golden_rtl_revb = revb
+busy_golden_rtl_square = revb
+busy_golden_rtl_retain = retain
+busy_golden_rtl_lp = lp
+busy_golden_rtl_mbist = mbist
+busy_golden_hints_revb = $(SYNTH_DIR)
+busy_golden_hints_square = $(SQUARE_SYNTH)
+busy_golden_hints_retain = $(SYNTH_DIR)
+busy_golden_hints_lp = $(LP_SYNTH)
+busy_golden_hints_mbist = $(MBIST_SYNTH)
+BUSY_GOLDENS = revb square retain lp mbist
+
+define busy_golden_equivalence
+.PHONY: equivalence-busy-golden-$(1) equivalence-busy-golden-$(1)-broken
+equivalence-busy-golden-$(1) equivalence-busy-golden-$(1)-broken: SYNTH_DIR = $(busy_golden_hints_$(1))
+equivalence-busy-golden-$(1): $(BUSY_DIR)/golden/$(1).v $(BUSY_DIR)/$(busy_golden_rtl_$(1))/sources.done
+	$$(call equivalence_job,busy_golden_$(1),$(BUSY_DIR)/golden/$(1).v,,,$$(BUSY_RTL_FILES_$(busy_golden_rtl_$(1))))
+
+# The golden netlist without the fix must differ from the fixed RTL: exit 1, not 2
+equivalence-busy-golden-$(1)-broken: $(busy_golden_$(1)) $(BUSY_DIR)/$(busy_golden_rtl_$(1))/sources.done
+	-$$(call equivalence_job,busy_golden_$(1)_broken,$(busy_golden_$(1)),,,$$(BUSY_RTL_FILES_$(busy_golden_rtl_$(1))))
+	grep -q ': exit 1 after' $(EQUIVALENCE_DIR)/busy_golden_$(1)_broken/result.txt
+	@echo "the golden netlist without the busy hold differs from the fixed RTL, as it must"
+endef
+
+$(foreach golden,$(BUSY_GOLDENS),$(eval $(call busy_golden_equivalence,$(golden))))
+
+# Each product's routed netlist with the busy hold against its golden netlist and against its
+# fixed RTL, both in function
+define busy_product_equivalence
+.PHONY: equivalence-busy-$(1)-golden equivalence-busy-$(1)-rtl
+equivalence-busy-$(1)-rtl: SYNTH_DIR = $(busy_golden_hints_$(busy_golden_of_$(1)))
+equivalence-busy-$(1)-golden: $(BUSY_DIR)/$(1)/bnr.function.v $(BUSY_DIR)/golden/$(busy_golden_of_$(1)).function.v \
+                              $(BUSY_DIR)/$(busy_sources_of_$(1))/sources.done
+	$$(call netlist_job,busy_$(1)_golden,$(BUSY_DIR)/golden/$(busy_golden_of_$(1)).function.v,$(BUSY_DIR)/$(1)/bnr.function.v,$$(BUSY_RTL_FILES_$(busy_sources_of_$(1))))
+
+equivalence-busy-$(1)-rtl: $(BUSY_DIR)/$(1)/bnr.function.v $(BUSY_DIR)/$(busy_sources_of_$(1))/sources.done
+	$$(call equivalence_job,busy_$(1)_rtl,$(BUSY_DIR)/$(1)/bnr.function.v,--remove-port scan_out,constants: {scan_en: 0},$$(BUSY_RTL_FILES_$(busy_sources_of_$(1))))
+endef
+
+$(foreach product,$(BUSY_PRODUCTS),$(eval $(call busy_product_equivalence,$(product))))
