@@ -24,6 +24,7 @@ include flow/lp/lp.mk
 include flow/mbist/mbist.mk
 include flow/mbist/bench.mk
 include flow/square/square.mk
+include eco/busy/busy.mk
 include tools/equivalence.mk
 include flow/pin_order.mk
 include flow/handoff.mk
@@ -54,10 +55,10 @@ ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-flo
 
 # Whole sign-off from a clean checkout: the released databases (the base to its GDS, the
 # 137 MHz revision and the 150 MHz grade on its routed database), then revision B of each,
-# the square derivative from revision B's RTL, revision R on revision B's base database and
-# revision R at 137 MHz on revision R's, the low-power derivative from revision R's RTL,
-# revision T from the low-power RTL, the project's own checks on the eight and the sign-off
-# command on each. SIGNOFF_FLAGS
+# the square derivative from revision B's RTL, revision R on revision B's base database,
+# the low-power derivative from revision R's RTL and revision T from the low-power RTL,
+# each start held to release 1.7's final DEF, the busy hold on the seven layouts, the
+# project's own checks on them and the sign-off command on the eight products. SIGNOFF_FLAGS
 # takes --record or --release. signoff-released signs off the released revisions as
 # releases 1.0 and 1.1 shipped them.
 SIGNOFF_CORES ?= 12
@@ -68,8 +69,7 @@ own-checks: gds clock-report check-floorplan equivalence-final
 	$(MAKE) reset-check
 	$(MAKE) reset-check RESET_CHECK_RTL=$(FINAL_DIR)/bnr.v CHECKS_DIR=$(BUILD)/checks/final
 
-signoff: revb revb-own-checks square square-own-checks retain retain-own-checks retain-cases retain-eco retain-eco-own-checks \
-         lp lp-own-checks mbist mbist-own-checks
+signoff: released-hashes busy-start-hashes busy busy-own-checks busy-bnr_mbist-unload busy-power-windows retain-cases
 	status=0; \
 	signoff run signoff/bnr_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bnr_eco_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -1,5 +1,5 @@
 # Serrana-BNR base revision, flat, one level.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow_released.toml"]
 design = "design.json"
 
 # A placed or routed database can be judged in place of the final one by -D layout=...

@@ -1,5 +1,5 @@
 # Serrana-BNR 150 MHz grade: the routed base after the grade's ECO rounds, core clock 6.66 ns.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow_released.toml"]
 design = "eco/grade150/design.json"
 
 [vars]

@@ -1,5 +1,5 @@
-# Sign-off settings that the base and the ECO revision share: the macro, inserted scan,
-# allowed structure and the crossings.
+# Sign-off settings that every product shares: the macro, inserted scan, allowed structure
+# and the crossings but the shadow's, which bnr_shadow.toml and bnr_shadow_released.toml give.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -24,10 +24,6 @@ scheme = "synchroniser"
 from = ["u_ring.request", "u_settings.acknowledge"]
 reason = "update request and copy acknowledge of the four-phase handshake, each through a two-flop synchroniser"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.shadow"]
-reason = "shadow settings, held still by ring_busy from the update until the acknowledge returns; the active settings load them only through clock gates enabled by copies that follow the synchronised request"
 
 [[crossing]]
 scheme = "reset"

@@ -1,5 +1,5 @@
 # Serrana-BNR ECO revision: the routed base after the ECO rounds, core clock 7.30 ns.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow_released.toml"]
 design = "eco/design.json"
 
 [vars]

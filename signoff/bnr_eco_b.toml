@@ -1,18 +1,18 @@
 # Serrana-BNR revision B of the 137 MHz revision: its released final database with the settings
 # copies made only at edges that advance, core clock 7.30 ns.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow.toml"]
 design = "eco/revb/design_eco.json"
 
 [vars]
-layout = "build/revb/eco/bnr.def"
-synth = "build/revb/golden/bnr.v"
+layout = "build/busy/bnr_eco_b/bnr.def"
+synth = "build/busy/golden/revb.v"
 
 # The golden netlist is the base's synthesized netlist with the fix made by script, so
 # the equivalence check compares it with a layout that differs only by its buffers and sizes
 [files]
 synth = "$synth"
 def = "$layout"
-gds = "build/revb/eco/bnr.gds"
+gds = "build/busy/bnr_eco_b/bnr.gds"
 
 # The setup uncertainty stays at the base's 0.227 ns at every period
 [[mode]]
@@ -30,7 +30,8 @@ vars = { CORE_PERIOD = "7.30" }
 [frozen]
 start = "build/eco/final/bnr.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "revision B adds cells to the released final database and moves, resizes or removes none; its pins, outline and clock tree are frozen"
+reason = "revision B and the busy hold add cells to the released final database and move, resize or remove none; its pins, outline and clock tree are frozen. Excepted: the busy hold's two flops (u_ring.withdrawn), which join an existing ring-clock leaf as sinks"
+except = ["u_ring.withdrawn*"]
 
 # 137 MHz serves the 108 fps sensor mode: 109 fps for a frame of about 1.25 million quads
 [[goal]]

@@ -1,18 +1,18 @@
 # Serrana-BNR revision R: per-plane detail retention on revision B's final base database,
 # core clock 7.575 ns.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow.toml"]
 design = "eco/retain/design.json"
 
 [vars]
-layout = "build/retain/base/bnr.def"
-synth = "build/retain/golden/bnr.v"
+layout = "build/busy/bnr_retain/bnr.def"
+synth = "build/busy/golden/retain.v"
 
 # The golden netlist is revision B's golden netlist with the new cells spliced in by script,
 # so the equivalence check compares it with a layout that differs only by its buffers and sizes
 [files]
 synth = "$synth"
 def = "$layout"
-gds = "build/retain/base/bnr.gds"
+gds = "build/busy/bnr_retain/bnr.gds"
 
 # The setup uncertainty stays at the base's 0.227 ns
 [[mode]]
@@ -31,7 +31,7 @@ vars = { CORE_PERIOD = "7.575" }
 [frozen]
 start = "build/revb/base/bnr.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "revision R adds cells to revision B's final base database; its pins, outline, placement and clock tree are frozen. Excepted: the new flops, which join the base's clock nets as sinks (active and shadow retain fields, retain line, retain stage, output markers); the new leaf cells, each a copy of an existing leaf's buffer or inverter on that leaf's input net, driving new flops alone; and the eight cells of revision B's output cones that the retain stage replaces (five marker gates and one more gate of the marker path, two buffers before them)"
+reason = "revision R adds cells to revision B's final base database; its pins, outline, placement and clock tree are frozen. Excepted: the new flops, which join the base's clock nets as sinks (active and shadow retain fields, retain line, retain stage, output markers); the new leaf cells, each a copy of an existing leaf's buffer or inverter on that leaf's input net, driving new flops alone; and the eight cells of revision B's output cones that the retain stage replaces (five marker gates and one more gate of the marker path, two buffers before them). Also excepted: the busy hold's two flops (u_ring.withdrawn), which join an existing ring-clock leaf as sinks"
 except = [
   "u_coring.plane[*].late_*", "u_coring.plane[*].retain_line*", "u_coring.marker_line[8]*",
   "u_ring.shadow[1632]*", "u_ring.shadow[1633]*", "u_ring.shadow[1634]*",
@@ -46,6 +46,6 @@ except = [
   "u_settings.coring[1065]*", "u_settings.coring[1066]*", "u_settings.coring[1067]*",
   "u_settings.coring[1068]*", "u_settings.coring[1069]*", "u_settings.coring[1070]*",
   "u_settings.coring[1071]*",
-  "u_retain.clock_leaf_*",
+  "u_retain.clock_leaf_*", "u_ring.withdrawn*",
   "_050796_", "_050797_", "_050798_", "_053520_", "_053521_", "_076225_", "rebuffer10267", "rebuffer19191",
 ]

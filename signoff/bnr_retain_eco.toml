@@ -1,14 +1,14 @@
 # Serrana-BNR revision R at 137 MHz: timing ECO rounds on revision R's final database, core
 # clock 7.30 ns.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow.toml"]
 design = "eco/retain_eco/design.json"
 
 # Round 1 found nothing to repair on any reading at 7.30 ns, so this is revision R's final
 # layout, signed off a second time
 [vars]
-layout = "build/retain/base/bnr.def"
-gds = "build/retain/base/bnr.gds"
-synth = "build/retain/golden/bnr.v"
+layout = "build/busy/bnr_retain/bnr.def"
+gds = "build/busy/bnr_retain/bnr.gds"
+synth = "build/busy/golden/retain.v"
 
 # Revision R's golden netlist: the rounds change sizes and buffers only
 [files]
@@ -34,7 +34,7 @@ vars = { CORE_PERIOD = "7.30" }
 [frozen]
 start = "build/revb/base/bnr.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "revision R at 137 MHz is revision R's final layout, since its timing round changed no cell; against revision B's final base database its pins, outline, placement and clock tree are frozen. Excepted as for bnr_retain: the new flops, which join the base's clock nets as sinks; the new leaf cells, each a copy of an existing leaf's buffer or inverter on that leaf's input net, driving new flops alone; and the eight cells of revision B's output cones that the retain stage replaces"
+reason = "revision R at 137 MHz is revision R's final layout, since its timing round changed no cell; against revision B's final base database its pins, outline, placement and clock tree are frozen. Excepted as for bnr_retain: the new flops, which join the base's clock nets as sinks; the new leaf cells, each a copy of an existing leaf's buffer or inverter on that leaf's input net, driving new flops alone; and the eight cells of revision B's output cones that the retain stage replaces. Also excepted: the busy hold's two flops (u_ring.withdrawn), which join an existing ring-clock leaf as sinks"
 except = [
   "u_coring.plane[*].late_*", "u_coring.plane[*].retain_line*", "u_coring.marker_line[8]*",
   "u_ring.shadow[1632]*", "u_ring.shadow[1633]*", "u_ring.shadow[1634]*",
@@ -49,7 +49,7 @@ except = [
   "u_settings.coring[1065]*", "u_settings.coring[1066]*", "u_settings.coring[1067]*",
   "u_settings.coring[1068]*", "u_settings.coring[1069]*", "u_settings.coring[1070]*",
   "u_settings.coring[1071]*",
-  "u_retain.clock_leaf_*",
+  "u_retain.clock_leaf_*", "u_ring.withdrawn*",
   "_050796_", "_050797_", "_050798_", "_053520_", "_053521_", "_076225_", "rebuffer10267", "rebuffer19191",
 ]
 

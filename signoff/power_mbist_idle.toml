@@ -1,13 +1,13 @@
 # Power of revision T while idle: from reset to the first input quad of the workload run, held to
 # 15 mW by make mbist-power-windows as bnr_lp's. Judged with --only power.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow.toml"]
 name = "bnr_mbist-idle"
 design = "flow/mbist/design.json"
 
 [files]
-synth = "build/mbist/synth/bnr.v"
-def = "build/mbist/final/bnr.def"
-gds = "build/mbist/final/bnr.gds"
+synth = "build/busy/golden/mbist.v"
+def = "build/busy/bnr_mbist/bnr.def"
+gds = "build/busy/bnr_mbist/bnr.gds"
 
 # The macro's own model, as in bnr_mbist's configuration, which the bench's counters need
 [[macro]]

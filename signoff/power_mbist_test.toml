@@ -1,13 +1,13 @@
 # Power and static drop of revision T while its memory self-test runs: the window of the test
 # phase in the workload run, after the traffic. Reported, not bounded. Judged with --only power,ir.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow.toml"]
 name = "bnr_mbist-test"
 design = "flow/mbist/design.json"
 
 [files]
-synth = "build/mbist/synth/bnr.v"
-def = "build/mbist/final/bnr.def"
-gds = "build/mbist/final/bnr.gds"
+synth = "build/busy/golden/mbist.v"
+def = "build/busy/bnr_mbist/bnr.def"
+gds = "build/busy/bnr_mbist/bnr.gds"
 
 # The macro's own model, as in bnr_mbist's configuration, which the bench's counters need
 [[macro]]

@@ -1,15 +1,15 @@
 # Power of one product over the workload's whole run, the window of the released figures.
 # Judged with --only power; make power-windows passes the product by -D.
-include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml"]
+include = ["signoff/bnr.limits.toml", "signoff/bnr_common.toml", "signoff/bnr_shadow.toml"]
 name = "$product-whole"
 design = "$design"
 
 [vars]
 product = "bnr_retain_eco"
 design = "eco/retain_eco/design.json"
-layout = "build/retain/base/bnr.def"
-gds = "build/retain/base/bnr.gds"
-synth = "build/retain/golden/bnr.v"
+layout = "build/busy/bnr_retain/bnr.def"
+gds = "build/busy/bnr_retain/bnr.gds"
+synth = "build/busy/golden/retain.v"
 
 [files]
 synth = "$synth"

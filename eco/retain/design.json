@@ -1,35 +1,35 @@
 {
   "top": "bnr",
   "files": [
-    "build/retain/rtl/bnr_pkg.sv",
-    "build/retain/rtl/bnr.sv",
-    "build/retain/rtl/bnr_bilateral.sv",
-    "build/retain/rtl/bnr_clock_gate.sv",
-    "build/retain/rtl/bnr_coarse.sv",
-    "build/retain/rtl/bnr_coarse_bank.sv",
-    "build/retain/rtl/bnr_coring.sv",
-    "build/retain/rtl/bnr_detail1.sv",
-    "build/retain/rtl/bnr_expand1.sv",
-    "build/retain/rtl/bnr_g1_writer.sv",
-    "build/retain/rtl/bnr_input.sv",
-    "build/retain/rtl/bnr_level0.sv",
-    "build/retain/rtl/bnr_level0_macro.sv",
-    "build/retain/rtl/bnr_line_sched.sv",
-    "build/retain/rtl/bnr_noise_lookup.sv",
-    "build/retain/rtl/bnr_r1_writer.sv",
-    "build/retain/rtl/bnr_reciprocal.sv",
-    "build/retain/rtl/bnr_reduce0.sv",
-    "build/retain/rtl/bnr_reduce1.sv",
-    "build/retain/rtl/bnr_reset_sync.sv",
-    "build/retain/rtl/bnr_ring.sv",
-    "build/retain/rtl/bnr_schedule_clock.sv",
-    "build/retain/rtl/bnr_settings.sv",
-    "build/retain/rtl/bnr_slot_pool.sv",
-    "build/retain/rtl/bnr_sram.sv",
-    "build/retain/rtl/bnr_stage_timer.sv",
-    "build/retain/rtl/bnr_sync.sv",
-    "build/retain/rtl/bnr_window.sv",
-    "build/retain/rtl/bnr_write_buffer.sv"
+    "build/busy/retain/rtl/bnr_pkg.sv",
+    "build/busy/retain/rtl/bnr.sv",
+    "build/busy/retain/rtl/bnr_bilateral.sv",
+    "build/busy/retain/rtl/bnr_clock_gate.sv",
+    "build/busy/retain/rtl/bnr_coarse.sv",
+    "build/busy/retain/rtl/bnr_coarse_bank.sv",
+    "build/busy/retain/rtl/bnr_coring.sv",
+    "build/busy/retain/rtl/bnr_detail1.sv",
+    "build/busy/retain/rtl/bnr_expand1.sv",
+    "build/busy/retain/rtl/bnr_g1_writer.sv",
+    "build/busy/retain/rtl/bnr_input.sv",
+    "build/busy/retain/rtl/bnr_level0.sv",
+    "build/busy/retain/rtl/bnr_level0_macro.sv",
+    "build/busy/retain/rtl/bnr_line_sched.sv",
+    "build/busy/retain/rtl/bnr_noise_lookup.sv",
+    "build/busy/retain/rtl/bnr_r1_writer.sv",
+    "build/busy/retain/rtl/bnr_reciprocal.sv",
+    "build/busy/retain/rtl/bnr_reduce0.sv",
+    "build/busy/retain/rtl/bnr_reduce1.sv",
+    "build/busy/retain/rtl/bnr_reset_sync.sv",
+    "build/busy/retain/rtl/bnr_ring.sv",
+    "build/busy/retain/rtl/bnr_schedule_clock.sv",
+    "build/busy/retain/rtl/bnr_settings.sv",
+    "build/busy/retain/rtl/bnr_slot_pool.sv",
+    "build/busy/retain/rtl/bnr_sram.sv",
+    "build/busy/retain/rtl/bnr_stage_timer.sv",
+    "build/busy/retain/rtl/bnr_sync.sv",
+    "build/busy/retain/rtl/bnr_window.sv",
+    "build/busy/retain/rtl/bnr_write_buffer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,7 +59,7 @@
   "bench": {
     "top": "bnr_tb",
     "files": [
-      "build/retain/tb/bnr_tb.sv"
+      "build/busy/retain/tb/bnr_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,35 +1,35 @@
 {
   "top": "bnr",
   "files": [
-    "build/revb/rtl/bnr_pkg.sv",
-    "build/revb/rtl/bnr.sv",
-    "build/revb/rtl/bnr_bilateral.sv",
-    "build/revb/rtl/bnr_clock_gate.sv",
-    "build/revb/rtl/bnr_coarse.sv",
-    "build/revb/rtl/bnr_coarse_bank.sv",
-    "build/revb/rtl/bnr_coring.sv",
-    "build/revb/rtl/bnr_detail1.sv",
-    "build/revb/rtl/bnr_expand1.sv",
-    "build/revb/rtl/bnr_g1_writer.sv",
-    "build/revb/rtl/bnr_input.sv",
-    "build/revb/rtl/bnr_level0.sv",
-    "build/revb/rtl/bnr_level0_macro.sv",
-    "build/revb/rtl/bnr_line_sched.sv",
-    "build/revb/rtl/bnr_noise_lookup.sv",
-    "build/revb/rtl/bnr_r1_writer.sv",
-    "build/revb/rtl/bnr_reciprocal.sv",
-    "build/revb/rtl/bnr_reduce0.sv",
-    "build/revb/rtl/bnr_reduce1.sv",
-    "build/revb/rtl/bnr_reset_sync.sv",
-    "build/revb/rtl/bnr_ring.sv",
-    "build/revb/rtl/bnr_schedule_clock.sv",
-    "build/revb/rtl/bnr_settings.sv",
-    "build/revb/rtl/bnr_slot_pool.sv",
-    "build/revb/rtl/bnr_sram.sv",
-    "build/revb/rtl/bnr_stage_timer.sv",
-    "build/revb/rtl/bnr_sync.sv",
-    "build/revb/rtl/bnr_window.sv",
-    "build/revb/rtl/bnr_write_buffer.sv"
+    "build/busy/revb/rtl/bnr_pkg.sv",
+    "build/busy/revb/rtl/bnr.sv",
+    "build/busy/revb/rtl/bnr_bilateral.sv",
+    "build/busy/revb/rtl/bnr_clock_gate.sv",
+    "build/busy/revb/rtl/bnr_coarse.sv",
+    "build/busy/revb/rtl/bnr_coarse_bank.sv",
+    "build/busy/revb/rtl/bnr_coring.sv",
+    "build/busy/revb/rtl/bnr_detail1.sv",
+    "build/busy/revb/rtl/bnr_expand1.sv",
+    "build/busy/revb/rtl/bnr_g1_writer.sv",
+    "build/busy/revb/rtl/bnr_input.sv",
+    "build/busy/revb/rtl/bnr_level0.sv",
+    "build/busy/revb/rtl/bnr_level0_macro.sv",
+    "build/busy/revb/rtl/bnr_line_sched.sv",
+    "build/busy/revb/rtl/bnr_noise_lookup.sv",
+    "build/busy/revb/rtl/bnr_r1_writer.sv",
+    "build/busy/revb/rtl/bnr_reciprocal.sv",
+    "build/busy/revb/rtl/bnr_reduce0.sv",
+    "build/busy/revb/rtl/bnr_reduce1.sv",
+    "build/busy/revb/rtl/bnr_reset_sync.sv",
+    "build/busy/revb/rtl/bnr_ring.sv",
+    "build/busy/revb/rtl/bnr_schedule_clock.sv",
+    "build/busy/revb/rtl/bnr_settings.sv",
+    "build/busy/revb/rtl/bnr_slot_pool.sv",
+    "build/busy/revb/rtl/bnr_sram.sv",
+    "build/busy/revb/rtl/bnr_stage_timer.sv",
+    "build/busy/revb/rtl/bnr_sync.sv",
+    "build/busy/revb/rtl/bnr_window.sv",
+    "build/busy/revb/rtl/bnr_write_buffer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,7 +59,7 @@
   "bench": {
     "top": "bnr_tb",
     "files": [
-      "build/revb/tb/bnr_tb.sv"
+      "build/busy/revb/tb/bnr_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,35 +1,35 @@
 {
   "top": "bnr",
   "files": [
-    "build/lp/rtl/bnr_pkg.sv",
-    "build/lp/rtl/bnr.sv",
-    "build/lp/rtl/bnr_bilateral.sv",
-    "build/lp/rtl/bnr_clock_gate.sv",
-    "build/lp/rtl/bnr_coarse.sv",
-    "build/lp/rtl/bnr_coarse_bank.sv",
-    "build/lp/rtl/bnr_coring.sv",
-    "build/lp/rtl/bnr_detail1.sv",
-    "build/lp/rtl/bnr_expand1.sv",
-    "build/lp/rtl/bnr_g1_writer.sv",
-    "build/lp/rtl/bnr_input.sv",
-    "build/lp/rtl/bnr_level0.sv",
-    "build/lp/rtl/bnr_level0_macro.sv",
-    "build/lp/rtl/bnr_line_sched.sv",
-    "build/lp/rtl/bnr_noise_lookup.sv",
-    "build/lp/rtl/bnr_r1_writer.sv",
-    "build/lp/rtl/bnr_reciprocal.sv",
-    "build/lp/rtl/bnr_reduce0.sv",
-    "build/lp/rtl/bnr_reduce1.sv",
-    "build/lp/rtl/bnr_reset_sync.sv",
-    "build/lp/rtl/bnr_ring.sv",
-    "build/lp/rtl/bnr_schedule_clock.sv",
-    "build/lp/rtl/bnr_settings.sv",
-    "build/lp/rtl/bnr_slot_pool.sv",
-    "build/lp/rtl/bnr_sram.sv",
-    "build/lp/rtl/bnr_stage_timer.sv",
-    "build/lp/rtl/bnr_sync.sv",
-    "build/lp/rtl/bnr_window.sv",
-    "build/lp/rtl/bnr_write_buffer.sv"
+    "build/busy/lp/rtl/bnr_pkg.sv",
+    "build/busy/lp/rtl/bnr.sv",
+    "build/busy/lp/rtl/bnr_bilateral.sv",
+    "build/busy/lp/rtl/bnr_clock_gate.sv",
+    "build/busy/lp/rtl/bnr_coarse.sv",
+    "build/busy/lp/rtl/bnr_coarse_bank.sv",
+    "build/busy/lp/rtl/bnr_coring.sv",
+    "build/busy/lp/rtl/bnr_detail1.sv",
+    "build/busy/lp/rtl/bnr_expand1.sv",
+    "build/busy/lp/rtl/bnr_g1_writer.sv",
+    "build/busy/lp/rtl/bnr_input.sv",
+    "build/busy/lp/rtl/bnr_level0.sv",
+    "build/busy/lp/rtl/bnr_level0_macro.sv",
+    "build/busy/lp/rtl/bnr_line_sched.sv",
+    "build/busy/lp/rtl/bnr_noise_lookup.sv",
+    "build/busy/lp/rtl/bnr_r1_writer.sv",
+    "build/busy/lp/rtl/bnr_reciprocal.sv",
+    "build/busy/lp/rtl/bnr_reduce0.sv",
+    "build/busy/lp/rtl/bnr_reduce1.sv",
+    "build/busy/lp/rtl/bnr_reset_sync.sv",
+    "build/busy/lp/rtl/bnr_ring.sv",
+    "build/busy/lp/rtl/bnr_schedule_clock.sv",
+    "build/busy/lp/rtl/bnr_settings.sv",
+    "build/busy/lp/rtl/bnr_slot_pool.sv",
+    "build/busy/lp/rtl/bnr_sram.sv",
+    "build/busy/lp/rtl/bnr_stage_timer.sv",
+    "build/busy/lp/rtl/bnr_sync.sv",
+    "build/busy/lp/rtl/bnr_window.sv",
+    "build/busy/lp/rtl/bnr_write_buffer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,7 +59,7 @@
   "bench": {
     "top": "bnr_tb",
     "files": [
-      "build/retain/tb/bnr_tb.sv"
+      "build/busy/retain/tb/bnr_tb.sv"
     ],
     "inc": [],
     "data": [

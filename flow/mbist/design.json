@@ -1,38 +1,38 @@
 {
   "top": "bnr",
   "files": [
-    "build/mbist/rtl/bnr_pkg.sv",
-    "build/mbist/rtl/bnr.sv",
-    "build/mbist/rtl/bnr_bilateral.sv",
-    "build/mbist/rtl/bnr_clock_gate.sv",
-    "build/mbist/rtl/bnr_coarse.sv",
-    "build/mbist/rtl/bnr_coarse_bank.sv",
-    "build/mbist/rtl/bnr_coring.sv",
-    "build/mbist/rtl/bnr_detail1.sv",
-    "build/mbist/rtl/bnr_expand1.sv",
-    "build/mbist/rtl/bnr_g1_writer.sv",
-    "build/mbist/rtl/bnr_input.sv",
-    "build/mbist/rtl/bnr_level0.sv",
-    "build/mbist/rtl/bnr_level0_macro.sv",
-    "build/mbist/rtl/bnr_line_sched.sv",
-    "build/mbist/rtl/bnr_noise_lookup.sv",
-    "build/mbist/rtl/bnr_r1_writer.sv",
-    "build/mbist/rtl/bnr_reciprocal.sv",
-    "build/mbist/rtl/bnr_reduce0.sv",
-    "build/mbist/rtl/bnr_reduce1.sv",
-    "build/mbist/rtl/bnr_reset_sync.sv",
-    "build/mbist/rtl/bnr_ring.sv",
-    "build/mbist/rtl/bnr_schedule_clock.sv",
-    "build/mbist/rtl/bnr_settings.sv",
-    "build/mbist/rtl/bnr_slot_pool.sv",
-    "build/mbist/rtl/bnr_sram.sv",
-    "build/mbist/rtl/bnr_stage_timer.sv",
-    "build/mbist/rtl/bnr_sync.sv",
-    "build/mbist/rtl/bnr_window.sv",
-    "build/mbist/rtl/bnr_write_buffer.sv",
-    "build/mbist/rtl/bnr_mbist_compare.sv",
-    "build/mbist/rtl/bnr_mbist_control.sv",
-    "build/mbist/rtl/bnr_mbist_sequencer.sv"
+    "build/busy/mbist/rtl/bnr_pkg.sv",
+    "build/busy/mbist/rtl/bnr.sv",
+    "build/busy/mbist/rtl/bnr_bilateral.sv",
+    "build/busy/mbist/rtl/bnr_clock_gate.sv",
+    "build/busy/mbist/rtl/bnr_coarse.sv",
+    "build/busy/mbist/rtl/bnr_coarse_bank.sv",
+    "build/busy/mbist/rtl/bnr_coring.sv",
+    "build/busy/mbist/rtl/bnr_detail1.sv",
+    "build/busy/mbist/rtl/bnr_expand1.sv",
+    "build/busy/mbist/rtl/bnr_g1_writer.sv",
+    "build/busy/mbist/rtl/bnr_input.sv",
+    "build/busy/mbist/rtl/bnr_level0.sv",
+    "build/busy/mbist/rtl/bnr_level0_macro.sv",
+    "build/busy/mbist/rtl/bnr_line_sched.sv",
+    "build/busy/mbist/rtl/bnr_noise_lookup.sv",
+    "build/busy/mbist/rtl/bnr_r1_writer.sv",
+    "build/busy/mbist/rtl/bnr_reciprocal.sv",
+    "build/busy/mbist/rtl/bnr_reduce0.sv",
+    "build/busy/mbist/rtl/bnr_reduce1.sv",
+    "build/busy/mbist/rtl/bnr_reset_sync.sv",
+    "build/busy/mbist/rtl/bnr_ring.sv",
+    "build/busy/mbist/rtl/bnr_schedule_clock.sv",
+    "build/busy/mbist/rtl/bnr_settings.sv",
+    "build/busy/mbist/rtl/bnr_slot_pool.sv",
+    "build/busy/mbist/rtl/bnr_sram.sv",
+    "build/busy/mbist/rtl/bnr_stage_timer.sv",
+    "build/busy/mbist/rtl/bnr_sync.sv",
+    "build/busy/mbist/rtl/bnr_window.sv",
+    "build/busy/mbist/rtl/bnr_write_buffer.sv",
+    "build/busy/mbist/rtl/bnr_mbist_compare.sv",
+    "build/busy/mbist/rtl/bnr_mbist_control.sv",
+    "build/busy/mbist/rtl/bnr_mbist_sequencer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -62,7 +62,7 @@
   "bench": {
     "top": "bnr_tb",
     "files": [
-      "build/mbist/tb/bnr_tb.sv"
+      "build/busy/mbist/tb/bnr_tb.sv"
     ],
     "inc": [],
     "data": [

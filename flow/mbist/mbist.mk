@@ -203,8 +203,10 @@ mbist-reset-check-broken: $(MBIST_DIR)/sources.done
 # Fail flags of the routed netlist: their chain positions, and a test with a planted fault in
 # one macro followed by an unload of the flags by a scan shift, once per listed fault; the
 # broken run swaps the places of two flags and must fail
-MBIST_UNLOAD_DIR = $(MBIST_DIR)/checks/unload
+MBIST_UNLOAD_DIR ?= $(MBIST_DIR)/checks/unload
 MBIST_UNLOAD_FAULTS ?= stuck_at:4 address:14
+MBIST_UNLOAD_NETLIST ?= $(MBIST_FINAL)/bnr.v
+MBIST_UNLOAD_STITCH_LOG ?= $(MBIST_LOGS)/scan_stitch.log
 MBIST_UNLOAD_SECONDS ?= 900
 .PHONY: mbist-flag-report mbist-unload mbist-unload-broken
 
@@ -215,9 +217,9 @@ mbist-flag-report: $(MBIST_FINAL)/bnr.def flow/mbist/flag_report.py flow/scan_ch
 define mbist_unload
 	mkdir -p $(1)
 	$(call cell_models,$(CELL_LIBERTY),$(1)/cells.v) > $(1)/cells.log 2>&1 || { cat $(1)/cells.log; exit 1; }
-	printf '%s\n' -DFUNCTIONAL $(1)/cells.v tests/scan_flush/sg13g2_slgcp_1.sv $(MBIST_SRAM_MODEL) $(MBIST_FINAL)/bnr.v \
+	printf '%s\n' -DFUNCTIONAL $(1)/cells.v tests/scan_flush/sg13g2_slgcp_1.sv $(MBIST_SRAM_MODEL) $(MBIST_UNLOAD_NETLIST) \
 	  tests/mbist_unload/mbist_unload_tb.sv > $(1)/files.f
-	chains=$$(sed -n 's/^scan chain \([0-9][0-9]*\):.* \([0-9][0-9]*\) flops.*/+chain\1=\2/p' $(MBIST_LOGS)/scan_stitch.log); \
+	chains=$$(sed -n 's/^scan chain \([0-9][0-9]*\):.* \([0-9][0-9]*\) flops.*/+chain\1=\2/p' $(MBIST_UNLOAD_STITCH_LOG)); \
 	test $$(echo $$chains | wc -w) -eq 8 || { echo "mbist unload: no eight chains in the stitch log"; exit 1; }; \
 	for fault in $(2); do \
 	  ( timeout $(MBIST_UNLOAD_SECONDS) $(call simulate,$(1)/files.f,mbist_unload_tb,1) $$chains $(3) \
@@ -231,12 +233,12 @@ define mbist_unload
 	exit $$status
 endef
 
-mbist-unload: $(MBIST_FINAL)/bnr.def flow/mbist/flag_report.py tests/mbist_unload/mbist_unload_tb.sv $(MBIST_SRAM_MODEL)
-	flags=$$($(PYTHON) flow/mbist/flag_report.py $(MBIST_FINAL)/bnr.v --plusargs) || exit 1; \
+mbist-unload: $(MBIST_UNLOAD_NETLIST:.v=.def) flow/mbist/flag_report.py tests/mbist_unload/mbist_unload_tb.sv $(MBIST_SRAM_MODEL)
+	flags=$$($(PYTHON) flow/mbist/flag_report.py $(MBIST_UNLOAD_NETLIST) --plusargs) || exit 1; \
 	$(MAKE) mbist-unload-run MBIST_UNLOAD_FLAGS="$$flags" MBIST_UNLOAD_RUN_DIR=$(MBIST_UNLOAD_DIR)
 
-mbist-unload-broken: $(MBIST_FINAL)/bnr.def flow/mbist/flag_report.py tests/mbist_unload/mbist_unload_tb.sv $(MBIST_SRAM_MODEL)
-	flags=$$($(PYTHON) flow/mbist/flag_report.py $(MBIST_FINAL)/bnr.v --plusargs) || exit 1; \
+mbist-unload-broken: $(MBIST_UNLOAD_NETLIST:.v=.def) flow/mbist/flag_report.py tests/mbist_unload/mbist_unload_tb.sv $(MBIST_SRAM_MODEL)
+	flags=$$($(PYTHON) flow/mbist/flag_report.py $(MBIST_UNLOAD_NETLIST) --plusargs) || exit 1; \
 	swapped=$$(echo "$$flags" | sed -e 's/+flag4=/+flagX=/' -e 's/+flag5=/+flag4=/' -e 's/+flagX=/+flag5=/'); \
 	test "$$swapped" != "$$flags" || { echo "mbist unload: the swap changed nothing"; exit 1; }; \
 	! $(MAKE) mbist-unload-run MBIST_UNLOAD_FLAGS="$$swapped" MBIST_UNLOAD_RUN_DIR=$(MBIST_UNLOAD_DIR)-broken \
