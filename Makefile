@@ -42,12 +42,14 @@ cases:
 signoff-rtl:
 	signoff run signoff/bnr.toml --only lock,design,bench,mutants,coverage
 
-# Revision B's sources and bench: the patched RTL must pass every run, and the released RTL
-# must fail the boundary sweep
-signoff-rtl-revb: revb-sources
+# bnr_b's sources and bench, revision B's with the busy hold: the patched RTL must pass every
+# run, the released RTL must fail the boundary sweep, and each product's RTL without the hold
+# must fail the handshake reset phase
+signoff-rtl-revb: busy-sources
 	signoff run signoff/bnr_b.toml --only lock,design,bench
 
-ci: model-check signoff-rtl signoff-rtl-revb revb-bench-released place check-floorplan equivalence scan-flush reset-check early \
+ci: model-check signoff-rtl busy-sources signoff-rtl-revb revb-bench-released busy-bench busy-bench-unfixed \
+    place check-floorplan equivalence scan-flush reset-check early \
     square-place square-check-floorplan square-check-floorplan-broken equivalence-square-placed square-early \
     retain-model-check retain-bench equivalence-retain-golden \
     lp-place lp-check-floorplan equivalence-lp-placed lp-early \

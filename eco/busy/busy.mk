@@ -88,7 +88,7 @@ busy_frozen_bnr_150_b = $(GRADE_FINAL_DIR)/bnr.def
 busy_frozen_bnr_retain = $(FINAL_DIR)/bnr.def
 # No leaf cell is added; the pattern lets the two new flops join the leaf as sinks
 BUSY_CLOCK_LEAVES = u_ring\.clock_leaf_[0-9]+
-BUSY_NEW_CELLS = u_ring\.(acknowledge_held_or|withdraw_and|withdraw_delay|withdrawn\[[01]\].*)
+BUSY_NEW_CELLS = u_ring\.(acknowledge_held_or|withdraw_and|withdrawn.*)
 
 define busy_product
 $(BUSY_DIR)/$(1)/bnr.def: $(busy_start_$(1))/bnr.def eco/busy/layout.tcl $(GRADE_COMMON) flow/stream_gds.py
