@@ -1,6 +1,6 @@
-# Hand-off views of revision B of the base, the 137 MHz revision and the 150 MHz grade, and
-# of the released revisions, each made from its final database and read back once by the
-# tool that would take it. The database folders may point at another build.
+# Hand-off views of the eight products, each made from its final database with the busy
+# hold, and of the released revisions, each read back once by the tool that would take it.
+# The released revisions' database folders may point at another build.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_BASE_FINAL ?= $(FINAL_DIR)
@@ -38,53 +38,50 @@ handoff-150-b: $(HANDOFF_DIR)/bnr_150_b/readback.txt
 	$(call handoff_check,bnr_150_b)
 	cat $<
 
-$(HANDOFF_DIR)/bnr_b/readback.txt: $(REVB_DIR)/base/bnr.gds $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_b,$(REVB_DIR)/base,7.575,0.227,)
+$(HANDOFF_DIR)/bnr_b/readback.txt: $(BUSY_DIR)/bnr_b/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_b,$(BUSY_DIR)/bnr_b,7.575,0.227,)
 
-$(HANDOFF_DIR)/bnr_eco_b/readback.txt: $(REVB_DIR)/eco/bnr.gds $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_eco_b,$(REVB_DIR)/eco,7.30,0.227,)
+$(HANDOFF_DIR)/bnr_eco_b/readback.txt: $(BUSY_DIR)/bnr_eco_b/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_eco_b,$(BUSY_DIR)/bnr_eco_b,7.30,0.227,)
 
-$(HANDOFF_DIR)/bnr_150_b/readback.txt: $(REVB_DIR)/grade150/bnr.gds $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_150_b,$(REVB_DIR)/grade150,6.66,0.227,)
+$(HANDOFF_DIR)/bnr_150_b/readback.txt: $(BUSY_DIR)/bnr_150_b/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_150_b,$(BUSY_DIR)/bnr_150_b,6.66,0.227,)
 
 # The square derivative at 7.30 ns with 3% setup uncertainty, from its own final database
 handoff-square: $(HANDOFF_DIR)/bnr_square/readback.txt
 	$(call handoff_check,bnr_square)
 	cat $<
 
-$(HANDOFF_DIR)/bnr_square/readback.txt: $(SQUARE_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_square,$(SQUARE_FINAL),7.30,,$(SQUARE_LAYOUT)/final_report.txt)
+$(HANDOFF_DIR)/bnr_square/readback.txt: $(BUSY_DIR)/bnr_square/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_square,$(BUSY_DIR)/bnr_square,7.30,,)
 
 # Revision R at the base's 7.575 ns, from its round's final database
 handoff-retain: $(HANDOFF_DIR)/bnr_retain/readback.txt
 	$(call handoff_check,bnr_retain)
 	cat $<
 
-$(HANDOFF_DIR)/bnr_retain/readback.txt: $(RETAIN_LAYOUT)/bnr.gds $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_retain,$(RETAIN_LAYOUT),7.575,0.227,)
+$(HANDOFF_DIR)/bnr_retain/readback.txt: $(BUSY_DIR)/bnr_retain/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_retain,$(BUSY_DIR)/bnr_retain,7.575,0.227,)
 
-# Revision R at 7.30 ns, from the 137 MHz rounds' final database. Where the rounds changed no
-# cell, that is revision R's, and the layout's views must be revision R's files, the SPEF
+# Revision R at 7.30 ns. Its timing round changed no cell, so bnr_retain_eco is bnr_retain's
+# layout with the busy hold, and the layout's views must be bnr_retain's files, the SPEF
 # apart from the date line that the extraction writes.
 HANDOFF_LAYOUT_VIEWS = bnr.gds bnr.lef bnr.v bnr_pwr.v
 
-handoff-retain-eco: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt \
-                    $(if $(filter $(RETAIN_LAYOUT),$(RETAIN_ECO_LAYOUT)),$(HANDOFF_DIR)/bnr_retain/readback.txt)
+handoff-retain-eco: $(HANDOFF_DIR)/bnr_retain_eco/readback.txt $(HANDOFF_DIR)/bnr_retain/readback.txt
 	$(call handoff_check,bnr_retain_eco)
-	if test "$(RETAIN_ECO_LAYOUT)" = "$(RETAIN_LAYOUT)"; then \
-	  for view in $(HANDOFF_LAYOUT_VIEWS); do \
-	    cmp $(HANDOFF_DIR)/bnr_retain/$$view $(HANDOFF_DIR)/bnr_retain_eco/$$view || exit 1; \
-	  done; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cmp <(grep -v '^\*DATE' $(HANDOFF_DIR)/bnr_retain/bnr_$$corner.spef) \
-	        <(grep -v '^\*DATE' $(HANDOFF_DIR)/bnr_retain_eco/bnr_$$corner.spef) || exit 1; \
-	  done; \
-	  echo "handoff: bnr_retain_eco has revision R's layout views"; \
-	fi
+	for view in $(HANDOFF_LAYOUT_VIEWS); do \
+	  cmp $(HANDOFF_DIR)/bnr_retain/$$view $(HANDOFF_DIR)/bnr_retain_eco/$$view || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  cmp <(grep -v '^\*DATE' $(HANDOFF_DIR)/bnr_retain/bnr_$$corner.spef) \
+	      <(grep -v '^\*DATE' $(HANDOFF_DIR)/bnr_retain_eco/bnr_$$corner.spef) || exit 1; \
+	done
+	@echo "handoff: bnr_retain_eco has bnr_retain's layout views"
 	cat $<
 
-$(HANDOFF_DIR)/bnr_retain_eco/readback.txt: $(RETAIN_ECO_LAYOUT)/bnr.gds $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_retain_eco,$(RETAIN_ECO_LAYOUT),7.30,0.227,)
+$(HANDOFF_DIR)/bnr_retain_eco/readback.txt: $(BUSY_DIR)/bnr_retain/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_retain_eco,$(BUSY_DIR)/bnr_retain,7.30,0.227,)
 
 # The read-back must fail on a negative slack, with revision R's views at 7.30 ns timed by a
 # copy of the constraints whose core clock runs at 7.0 ns, and on a loaded net without
@@ -121,23 +118,23 @@ HANDOFF_STREAM_SCRIPTS = flow/handoff_insertion.tcl flow/handoff_stream_bounds.t
 
 handoff-lp: $(HANDOFF_DIR)/bnr_lp/readback.txt $(HANDOFF_STREAM_SCRIPTS)
 	$(call handoff_check,bnr_lp)
-	$(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_insertion.tcl,readback_insertion,\
+	$(call handoff_session,bnr_lp,$(BUSY_DIR)/bnr_lp,7.30,0.227,flow/handoff_insertion.tcl,readback_insertion,\
 	  HANDOFF_L_REFERENCE=$(HANDOFF_L_REFERENCE) HANDOFF_L_TOLERANCE=$(HANDOFF_L_TOLERANCE))
-	$(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream,\
+	$(call handoff_session,bnr_lp,$(BUSY_DIR)/bnr_lp,7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream,\
 	  HANDOFF_L_REFERENCE=$(HANDOFF_L_REFERENCE))
 	cat $< $(HANDOFF_DIR)/work/bnr_lp/readback_insertion.txt $(HANDOFF_DIR)/work/bnr_lp/readback_stream.txt
 
-$(HANDOFF_DIR)/bnr_lp/readback.txt: $(LP_FINAL)/bnr.gds $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_lp,$(LP_FINAL),7.30,0.227,$(LP_LAYOUT)/final_report.txt)
+$(HANDOFF_DIR)/bnr_lp/readback.txt: $(BUSY_DIR)/bnr_lp/bnr.gds $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_lp,$(BUSY_DIR)/bnr_lp,7.30,0.227,)
 
 # The insertion check must fail against a reference 0.3 ns off, and the bounds check with
 # an L of 4.2 ns, which leaves a stream input's setup arc no time at all
 handoff-stream-broken: handoff-lp
 	mkdir -p $(HANDOFF_DIR)/work/bnr_lp/broken
-	! $(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_insertion.tcl,readback_insertion_broken,\
+	! $(call handoff_session,bnr_lp,$(BUSY_DIR)/bnr_lp,7.30,0.227,flow/handoff_insertion.tcl,readback_insertion_broken,\
 	  HANDOFF_L_REFERENCE=2.5 HANDOFF_L_TOLERANCE=$(HANDOFF_L_TOLERANCE) HANDOFF_WORK=$(HANDOFF_DIR)/work/bnr_lp/broken)
 	grep -q 'handoff: insertion delay L moved' $(HANDOFF_DIR)/work/bnr_lp/readback_insertion_broken.log
-	! $(call handoff_session,bnr_lp,$(LP_FINAL),7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream_broken,\
+	! $(call handoff_session,bnr_lp,$(BUSY_DIR)/bnr_lp,7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream_broken,\
 	  HANDOFF_L_REFERENCE=4.2 HANDOFF_WORK=$(HANDOFF_DIR)/work/bnr_lp/broken)
 	grep -q 'handoff: .* stream arcs over their bounds' $(HANDOFF_DIR)/work/bnr_lp/readback_stream_broken.log
 	@echo "the insertion and stream checks failed on their bad inputs, as they must"
@@ -157,16 +154,16 @@ $(MBIST_FLAT_SDC): $(MBIST_BASE_SDC) $(MBIST_SDC)
 
 handoff-mbist: $(HANDOFF_DIR)/bnr_mbist/readback.txt $(HANDOFF_STREAM_SCRIPTS)
 	$(call handoff_check,bnr_mbist)
-	$(call handoff_session,bnr_mbist,$(MBIST_FINAL),7.30,0.227,flow/handoff_insertion.tcl,readback_insertion,\
+	$(call handoff_session,bnr_mbist,$(BUSY_DIR)/bnr_mbist,7.30,0.227,flow/handoff_insertion.tcl,readback_insertion,\
 	  SDC_FILE=$(MBIST_FLAT_SDC) HANDOFF_L_REFERENCE=$(MBIST_L_REFERENCE) HANDOFF_L_TOLERANCE=$(HANDOFF_L_TOLERANCE))
-	$(call handoff_session,bnr_mbist,$(MBIST_FINAL),7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream,\
+	$(call handoff_session,bnr_mbist,$(BUSY_DIR)/bnr_mbist,7.30,0.227,flow/handoff_stream_bounds.tcl,readback_stream,\
 	  SDC_FILE=$(MBIST_FLAT_SDC) HANDOFF_L_REFERENCE=$(MBIST_L_REFERENCE))
 	cat $< $(HANDOFF_DIR)/work/bnr_mbist/readback_insertion.txt $(HANDOFF_DIR)/work/bnr_mbist/readback_stream.txt
 
 $(HANDOFF_DIR)/bnr_mbist/readback.txt: SDC_FILE = $(MBIST_FLAT_SDC)
 $(HANDOFF_DIR)/bnr_mbist/readback.txt: export SDC_FILE := $(MBIST_FLAT_SDC)
-$(HANDOFF_DIR)/bnr_mbist/readback.txt: $(MBIST_FINAL)/bnr.gds $(MBIST_FLAT_SDC) $(HANDOFF_SCRIPTS)
-	$(call handoff_revision,bnr_mbist,$(MBIST_FINAL),7.30,0.227,$(MBIST_LAYOUT)/final_report.txt)
+$(HANDOFF_DIR)/bnr_mbist/readback.txt: $(BUSY_DIR)/bnr_mbist/bnr.gds $(MBIST_FLAT_SDC) $(HANDOFF_SCRIPTS)
+	$(call handoff_revision,bnr_mbist,$(BUSY_DIR)/bnr_mbist,7.30,0.227,)
 
 handoff-base: $(HANDOFF_DIR)/bnr/readback.txt
 	$(call handoff_check,bnr)

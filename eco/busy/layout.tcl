@@ -1,9 +1,9 @@
 # The busy hold on a product's final routed database: two withdrawn flops beside the
 # acknowledge synchroniser, an OR that holds the acknowledge for the ring's busy and request
 # logic, and an AND for the first flop, as in the golden netlist. Every existing cell stays
-# where it is; the new cells take the free sites nearest the acknowledge flop, the flops join
-# the nearest ring-clock leaf with room, the flop's reset and scan enable, and the ring-clock
-# chain just before it.
+# where it is. The OR and the AND stand beside the acknowledge flop, the flops beside a
+# ring-clock leaf buffer with room, and they take the acknowledge flop's reset and scan
+# enable and its place in the ring-clock chain, just before it.
 
 source eco/grade150/grade_common.tcl
 set ::CORE_PERIOD $::env(BUSY_PERIOD)
@@ -107,7 +107,9 @@ proc new_net {name} {
 # Functional loads of the acknowledge move to the held acknowledge
 set held [new_net u_ring.acknowledge_held]
 set withdraw [new_net u_ring.withdraw]
-set withdrawn [list [new_net {u_ring.withdrawn[0]}] [new_net {u_ring.withdrawn[1]}]]
+# Brackets inside a name are escaped, as the database holds the synthesized names; a bare
+# bracket reads as a bus bit, and the extracted wires then miss the new flops' pins.
+set withdrawn [list [new_net {u_ring.withdrawn\[0\]}] [new_net {u_ring.withdrawn\[1\]}]]
 set moved {}
 foreach iterm [$acknowledge getITerms] {
   if {![$iterm isInputSignal] || [scan_path_load $iterm]} continue
@@ -133,12 +135,10 @@ set withdraw_and [new_cell sg13g2_and2_1 u_ring.withdraw_and]
 [$withdraw_and findITerm B] connect $held
 [$withdraw_and findITerm X] connect $withdraw
 
-set first_input $withdraw
-
 # The withdrawn flops, scan twins of the golden netlist's flops
 set flops {}
-foreach index {0 1} source [list $first_input [lindex $withdrawn 0]] {
-  set flop [new_cell sg13g2_sdfrbpq_1 "u_ring.withdrawn\[$index\]$suffix"]
+foreach index {0 1} source [list $withdraw [lindex $withdrawn 0]] {
+  set flop [new_cell sg13g2_sdfrbpq_1 "u_ring.withdrawn\\\[$index\\\]$suffix"]
   [$flop findITerm D] connect $source
   [$flop findITerm Q] connect [lindex $withdrawn $index]
   [$flop findITerm RESET_B] connect $reset
@@ -186,19 +186,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts "scan chain $chain: $clock, $count flops"
 }
 
-# Each new cell takes the free sites nearest the acknowledge flop, searched here, since the
-# placer alone can move a cell hundreds of um where the south edge is full, and a leaf's
-# longer wire then comes late at every sink.
-set new_cells [list $held_or $withdraw_and {*}$flops]
+# Free sites are searched here, with blockages and fences counted, since the placer alone
+# can move a new cell hundreds of um where the south edge is full.
 row_occupancy
-set dbu [$block getDbUnitsPerMicron]
 set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set ::row_orients {}
 foreach row [$block getRows] {
   dict set ::row_orients [[$row getBBox] yMin] [$row getOrient]
 }
-set anchor $acknowledge_flop
-set reach [expr {400 * $dbu}]
 
 # Hard placement blockages keep the placer out, so they count as taken
 set blocked {}
@@ -247,80 +242,53 @@ proc row_gaps {y x0 x1} {
   return $gaps
 }
 
-proc place_near {inst anchor reach} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set site_width $::site_width
-  set width [[$inst getMaster] getWidth]
+# The free site nearest a point for a cell of the given width, as x, y and distance, or
+# nothing within reach
+proc nearest_site {width anchor_x anchor_y reach} {
   set best ""
   foreach y [dict keys $::row_spans] {
-    if {abs($y - [[$anchor getBBox] yMin]) > $reach} continue
+    if {abs($y - $anchor_y) > $reach} continue
     set origin [lindex [lindex [dict get $::row_spans $y] 0] 0]
-    foreach gap [row_gaps $y [expr {[[$anchor getBBox] xMin] - $reach}] [expr {[[$anchor getBBox] xMin] + $reach}]] {
+    foreach gap [row_gaps $y [expr {$anchor_x - $reach}] [expr {$anchor_x + $reach}]] {
       lassign $gap start stop
-      set start [expr {$origin + (($start - $origin + $site_width - 1) / $site_width) * $site_width}]
-      set last [expr {$origin + (($stop - $width - $origin) / $site_width) * $site_width}]
+      set start [expr {$origin + (($start - $origin + $::site_width - 1) / $::site_width) * $::site_width}]
+      set last [expr {$origin + (($stop - $width - $origin) / $::site_width) * $::site_width}]
       if {$last < $start} continue
-      set x [expr {min(max([[$anchor getBBox] xMin], $start), $last)}]
-      set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
-      set x [expr {max($x, $start)}]
-      set distance [expr {abs($x - [[$anchor getBBox] xMin]) + abs($y - [[$anchor getBBox] yMin])}]
+      set x [expr {min(max($anchor_x, $start), $last)}]
+      set x [expr {max($origin + (($x - $origin) / $::site_width) * $::site_width, $start)}]
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
       if {$best eq "" || $distance < [lindex $best 2]} {
         set best [list $x $y $distance]
       }
     }
   }
-  if {$best eq ""} {
-    error "no free sites for [$inst getName] within [expr {$reach / $dbu}] um of [$anchor getName]"
-  }
-  lassign $best x y distance
+  return $best
+}
+
+proc place_at {inst site} {
+  lassign $site x y
   $inst setOrient [dict get $::row_orients $y]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  dict lappend ::row_cells $y [list $x [expr {$x + $width}] [$inst getName]]
-  puts "eco: [$inst getName] placed [format %.1f [expr {double($distance) / $dbu}]] um from [$anchor getName]"
+  dict lappend ::row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
 }
 
-foreach inst $new_cells {
-  place_near $inst $anchor $reach
-}
-
-# The new flops join the ring-clock leaf nearest them with room for two more sinks, since a
-# leaf was built with at most eight
-proc sink_count {net} {
-  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set clock_leaf ""
-set leaf_distance 0
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_ring_clk [$net getName]] || [sink_count $net] > 6} continue
-  lassign [center [[driver_iterm $net] getInst]] leaf_x leaf_y
-  set distance 0
-  foreach flop $flops {
-    lassign [center $flop] x y
-    set distance [expr {max($distance, abs($x - $leaf_x) + abs($y - $leaf_y))}]
+# The OR and the AND beside the acknowledge flop
+set dbu [$block getDbUnitsPerMicron]
+set anchor_box [$acknowledge_flop getBBox]
+foreach inst [list $held_or $withdraw_and] {
+  set site [nearest_site [[$inst getMaster] getWidth] [$anchor_box xMin] [$anchor_box yMin] [expr {400 * $dbu}]]
+  if {$site eq ""} {
+    error "no free site for [$inst getName] within 400 um of the acknowledge flop"
   }
-  if {$clock_leaf eq "" || $distance < $leaf_distance} {
-    set clock_leaf $net
-    set leaf_distance $distance
-  }
+  place_at $inst $site
+  puts "eco: [$inst getName] placed [format %.1f [expr {double([lindex $site 2]) / $dbu}]] um from the acknowledge flop"
 }
-if {$clock_leaf eq ""} {
-  error "no ring-clock leaf with room for two more sinks"
-}
-foreach flop $flops {
-  [$flop findITerm CLK] connect $clock_leaf
-}
-puts "eco: the new flops join [$clock_leaf getName], [format %.1f [expr {double($leaf_distance) / $dbu}]] um from its buffer"
 
-# The first withdrawn flop takes the request from the request flop's leaf. Where the new
-# flops' leaf comes much later than the request's, a delay cell before the first keeps that
-# path's hold at the start's margin.
+# The flops go beside a ring-clock leaf buffer whose leaf has room for two more sinks, since
+# a leaf was built with at most eight and a sink far from its buffer slows the whole leaf.
+# Of the twelve such leaves nearest the acknowledge flop, the one with free sites nearest
+# its buffer is taken.
 proc clock_arrival {pin} {
   with_output_to_variable text {report_arrival -scene [scene_named func_slow] -digits 4 $pin}
   if {![regexp {\(ring_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -329,19 +297,74 @@ proc clock_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
-set request_flop [[driver_iterm $request] getInst]
-set skew [expr {[clock_arrival [get_pins [[lindex $flops 0] getName]/CLK]] - [clock_arrival [get_pins [$request_flop getName]/CLK]]}]
-puts "eco: the new flops' clock comes [format %.3f $skew] ns after the request flop's"
-if {$skew > 0.2} {
-  set withdraw_delay [new_cell sg13g2_dlygate4sd3_1 u_ring.withdraw_delay]
-  set delayed [new_net u_ring.withdraw_delayed]
-  [$withdraw_delay findITerm A] connect $withdraw
-  [$withdraw_delay findITerm X] connect $delayed
-  [[lindex $flops 0] findITerm D] disconnect
-  [[lindex $flops 0] findITerm D] connect $delayed
-  place_near $withdraw_delay [lindex $flops 0] $reach
-  lappend new_cells $withdraw_delay
+proc sink_count {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
+
+# A leaf must also come within 0.1 ns of the acknowledge flop's and the request flop's
+# clock, as the new flops exchange data with both.
+set request_flop [[driver_iterm $request] getInst]
+set acknowledge_arrival [clock_arrival [get_pins -of_objects [get_cells [$acknowledge_flop getName]] -filter "name == CLK"]]
+set request_arrival [clock_arrival [get_pins -of_objects [get_cells [$request_flop getName]] -filter "name == CLK"]]
+
+proc leaf_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [clock_arrival [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]]
+    }
+  }
+}
+
+set candidates {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_ring_clk [$net getName]] || [sink_count $net] > 6} continue
+  set arrival [leaf_arrival $net]
+  if {abs($arrival - $acknowledge_arrival) > 0.1 || abs($arrival - $request_arrival) > 0.1} continue
+  set box [[[driver_iterm $net] getInst] getBBox]
+  set gap [expr {abs([$box xMin] - [$anchor_box xMin]) + abs([$box yMin] - [$anchor_box yMin])}]
+  lappend candidates [list $net $gap]
+}
+set candidates [lrange [lsort -integer -index 1 $candidates] 0 11]
+if {[llength $candidates] == 0} {
+  error "no ring-clock leaf with room for two more sinks"
+}
+
+set flop_width [[[lindex $flops 0] getMaster] getWidth]
+set clock_leaf ""
+foreach candidate $candidates {
+  set net [lindex $candidate 0]
+  set box [[[driver_iterm $net] getInst] getBBox]
+  set sites {}
+  set farthest 0
+  foreach flop $flops {
+    set site [nearest_site $flop_width [$box xMin] [$box yMin] [expr {150 * $dbu}]]
+    if {$site eq ""} break
+    lassign $site x y distance
+    dict lappend ::row_cells $y [list $x [expr {$x + $flop_width}] trial]
+    lappend sites $site
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  foreach site $sites {
+    lassign $site x y
+    dict set ::row_cells $y [lrange [dict get $::row_cells $y] 0 end-1]
+  }
+  if {[llength $sites] == 2 && ($clock_leaf eq "" || $farthest < $leaf_distance)} {
+    set clock_leaf $net
+    set leaf_distance $farthest
+    set leaf_sites $sites
+  }
+}
+if {$clock_leaf eq ""} {
+  error "no free sites within 150 um of the nearest ring-clock leaves with room"
+}
+foreach flop $flops site $leaf_sites {
+  place_at $flop $site
+  [$flop findITerm CLK] connect $clock_leaf
+}
+set new_cells [list $held_or $withdraw_and {*}$flops]
+puts "eco: the new flops join [$clock_leaf getName], at most [format %.1f [expr {double($leaf_distance) / $dbu}]] um from its buffer"
+
+puts "eco: the new flops' clock comes [format %.3f [expr {[leaf_arrival $clock_leaf] - $request_arrival}]] ns after the request flop's"
 
 # Placement of the new cells, every existing cell locked, and the incremental route
 set max_move 20
