@@ -224,13 +224,22 @@ requirements, the specification and the interface description.
        ring_commit (an update raised during stalls); both fail with the
        handshake on the schedule clock
    * - X2
-     - a core reset after the ring has seen the acknowledge but before
-       ring_busy falls finds no request, and the settings stay at the
-       defaults
-     - low
-     - the specification states that outcome and the window in which either
-       outcome may occur; the host sends the update again after a core reset
-     - not tested, since the window cannot be found from the ports
+     - an update taken while idle, then core_rst_n low for one ring period
+       from just after the next ring edge: the reset clears the acknowledge
+       after the ring has seen it for one cycle, the ring withdraws the
+       request and ring_busy falls, and the core, out of reset, still sees
+       the request, copies again and acknowledges once more, so ring_busy
+       rises with no update and the host's next load is taken one bit short
+     - high
+     - the busy hold: the ring keeps ring_busy at 1 for two ring cycles after
+       it withdraws the request, longer than that second acknowledge lasts,
+       so ring_busy falls once; the update ends with the new settings or the
+       defaults in every unit, and the host sends it again once ring_busy is
+       0 (specification, section Core reset alone), in all eight products
+     - bench run core_reset, handshake reset phase: 40 trials of core resets
+       after an idle update, each followed by a load read back bit for bit and
+       a stripe checked with that map, and a watch on every rise of
+       ring_busy; it fails on each product's RTL without the hold
    * - X3
      - the clocking section did not say which flops run free or that the
        core reset clears the hold count

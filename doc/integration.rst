@@ -316,6 +316,17 @@ no stripe is in flight, and ring_busy falls once all three have copied. Shifts
 and updates are ignored while ring_busy is 1. ring_out shows bit 0 of the
 chain, so the map can be read back by shifting.
 
+A core reset during an update ends with the new settings in every unit or
+with the defaults in every unit, so after any core reset the host waits for
+ring_busy at 0 and sends the update again. ring_busy falls once per update,
+a core reset included, so the wait and the next load need nothing more
+(Serrana-BNR specification, section Core reset alone). Releases up to 1.7
+lack this hold: there a core reset released a few core cycles after the
+request is withdrawn can raise ring_busy again for one ring cycle with no
+update, and a host that shifts in that cycle loses a bit. A top that keeps
+one of those releases should, after a core reset, see ring_busy at 0 for four
+ring cycles in a row before it shifts.
+
 Revision B copies only at edges that advance, so a pause of the read DMA
 anywhere around a boundary leaves the previous stripe on the old settings.
 Releases 1.0 and 1.1 may copy the bilateral's or the coring's settings one
@@ -344,7 +355,7 @@ chains are balanced within their domain.
    * - 7
      - scan_in[7], scan_out[7]
      - ring_clk
-     - 1,639
+     - 1,641, or 1,657 in revisions R and T
 
 In mode shift scan_en and scan_mode are 1 and both clocks run at 40 ns
 (25 MHz) from the tester, so a load of the longest chain takes 1,720 cycles,

@@ -210,7 +210,8 @@ The host shifts the register map into the shadow chain on ring_clk, bit 0 first,
 with ring_shift at 1 for one edge per bit. ring_out shows bit 0 of the chain,
 so shifting N more bits reads the chain back. Raising ring_update for one edge
 requests a copy: ring_busy rises at that edge and falls once every unit has
-copied. Each unit copies at its own boundary of the first stripe that starts
+copied. It then stays 0, a core reset included, until the next taken
+ring_update or ring_rst_n. Each unit copies at its own boundary of the first stripe that starts
 after the core sees the request, or at once if no stripe is in flight then.
 A unit copies only at an edge that advances the schedule, never at a frozen
 edge, so the stripe before the target finishes on the old settings however
@@ -603,6 +604,11 @@ Where requests meet
      - the core's copies are lost and the active settings reset to zero; the
        request stays, is seen in the first cycle after the release and is
        served by the first stripe, even one whose in_sos comes in that cycle
+   * - core_rst_n after the ring has seen the acknowledge
+     - the active settings reset to zero, or every unit copies the update
+       again in the first cycle after the release if the core still sees the
+       withdrawn request then; ring_busy falls once, when the handshake has
+       ended, and the host sends the update again once it is 0
    * - in_sos on the port in the first cycle after the core reset's
        synchronised release
      - the stripe is accepted whole

@@ -561,13 +561,22 @@ cycle. The first stripe after the release uses the new settings, even when
 its in_sos is on the port in that first cycle.
 
 A request is pending from the update until the ring sees the acknowledge,
-and the ring withdraws it then. A core reset after that point, while
-ring_busy is still 1, finds no request: the units that had copied are reset
-to the defaults, and ring_busy falls once the acknowledge has dropped. The
-host must then send the update again. A core reset that comes while the
-acknowledge crosses to the ring may end either way. After a core reset the
-host should therefore send the update again once ring_busy is 0. A repeated
-update copies the same settings once more and does no harm.
+and the ring withdraws it then. A core reset that clears the acknowledge
+before the ring has seen it leaves the request pending, so the core copies
+again in the first cycle after the release. A core reset after the ring has
+seen the acknowledge resets the units that had copied to the defaults. The
+core's request synchroniser still shows a withdrawn request for up to two
+core cycles, so a core that leaves reset within that window copies once
+more, while idle, and raises its acknowledge again until it sees the request
+at 0, at most three core cycles after the withdrawal. The ring holds
+ring_busy at 1 for two ring cycles after it withdraws the request, so that
+acknowledge can only reach the ring while ring_busy is still 1 (three core
+cycles are 22.7 ns at 7.575 ns, against a ring cycle of 40 ns). ring_busy
+therefore falls once, when the handshake has ended, and rises again only with
+the next ring_update or ring_rst_n. A core reset during an update ends with
+the new settings in every unit or with the defaults in every unit, so the
+host should send the update again once ring_busy is 0. A repeated update
+copies the same settings once more and does no harm.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -620,7 +629,10 @@ stripes stay back to back. If no stripe is in flight when the core sees the
 request, every unit copies at once. A request still waiting when the block
 becomes idle is served then: every unit copies and ring_busy falls. The core
 acknowledges after the last copy, and ring_busy falls once the acknowledge has
-crossed back and been withdrawn, a four-phase handshake. The core's side of it
+crossed back and been withdrawn, a four-phase handshake. The ring keeps
+ring_busy at 1 for two ring cycles after it withdraws the request. In normal
+operation the returning acknowledge is still seen in those two cycles, so the
+hold adds no time; it matters only after a core reset (see Core reset alone). The core's side of it
 (the request synchroniser, the copy state and the acknowledge) and the clock
 gates of the active settings run on the free core clock, not on the schedule
 clock. A dropped request is
@@ -810,7 +822,7 @@ clock. Its enable comes from the input register
 and a few schedule flops through about five gates, so it has most of a cycle.
 Its tree is built with at most eight sinks a buffer, the kit's fanout limit,
 so it is about six levels deep. ring_clk reaches the
-1,639 flops of the shadow chain and the handshake. The macros are balanced
+1,641 flops of the shadow chain and the handshake. The macros are balanced
 with the flops that capture their read data.
 
 
@@ -2155,3 +2167,39 @@ mbist-unload`` runs a test with a planted fault and unloads the flags.
      - 1
      - 620
      - 1166
+
+
+The busy hold
+-------------
+
+Every product that ships has the busy hold of Core reset alone: two flops in
+the ring domain, ``u_ring.withdrawn[1:0]``, which shift in the edge at which
+the request is withdrawn, and an OR that holds the acknowledge for ring_busy
+and for the request's clear while either is 1. The RTL change is one patch,
+``eco/busy/rtl.patch``, applied last to a copy of each product's RTL, so
+releases 1.0 and 1.1 and every other revision's files stay as they are.
+
+The products are laid out, so the hold is a functional ECO on each final
+routed database of release 1.7. A script adds the same four cells to each
+golden netlist (files.synth of each product), and the equivalence checker
+proves each result equal to its fixed RTL. The layout script
+(``eco/busy/layout.tcl``) then adds the OR, the AND and the two scan flops to
+the routed database, with every existing cell where it is:
+
+* the OR and the AND take the free sites nearest the acknowledge flop, found
+  by the script with blockages and fences counted, since the south edge is
+  full in some products and the placer alone would move a cell far off;
+* the flops stand beside a ring-clock leaf buffer whose leaf has at most six
+  sinks, so that no leaf exceeds eight, and whose clock comes within 0.1 ns
+  of the acknowledge flop's and the request flop's; of the twelve such leaves
+  nearest the acknowledge flop, the one with free sites nearest its buffer
+  is taken;
+* they take the acknowledge flop's reset and scan enable;
+* they enter the ring-clock chain just before the acknowledge flop, which
+  grows to 1,641 flops in revision B and the square and 1,657 in revisions R
+  and T;
+* only the nets whose pins changed, eight or nine, are routed again.
+
+bnr_retain_eco is bnr_retain's layout timed at 7.30 ns, so seven
+layouts carry the change. The new paths run at the ring clock's 40 ns and
+have more than 20 ns of slack.

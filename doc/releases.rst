@@ -422,8 +422,12 @@ Open items
   flops, 0.9% of the cell area), and the RTL is frozen (specification,
   section Registers kept by the register policy).
 - Two control mutants survive in every revision's draw (releases and
-  released revisions, section Mutants). X2 of the review table, a core reset
-  in the handshake's closing window, is covered by the specification alone.
+  released revisions, section Mutants).
+- A core reset during a settings update ends with the new settings or the
+  defaults in every unit (review item X2). The handshake reset phase checks
+  ring_busy and the next load, but not which of the two outcomes came, and
+  it resets only while the block is idle (run 36). Releases up to 1.7 lack
+  the busy hold.
 - A lone 2048x2048 frame reaches 119.94 fps at 6.66 ns, so the grade's goal of
   120 fps holds for streamed frames (specification, section Throughput).
 - Sign-off read the grade's worst setup end (the core reset's recovery at the
@@ -441,7 +445,8 @@ Open items
   so the gap's routing share carries it (run 18).
 - Revision R's round places at one seed, with a density of 0.95 and a fence
   of 800 um chosen from its trials, and small changes moved its routed slack
-  by up to 0.4 ns (run 23). It touches 1,980 instances of the 2,005 allowed.
+  by up to 0.4 ns (run 23). It touches 1,980 instances of the 2,005 allowed,
+  and 1,984 with the busy hold.
   Sign-off's rtl check leaves 152 of 45,265 points to random runs, the
   retain stage's product among them, which the equivalence checker proved.
   A core reset that clears the active retain is not visible at the ports,

@@ -335,3 +335,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a
      - 0
      - as run 32; bnr_mbist 1,414,568
+   * - `36 the busy hold <36_busy_hold.rst>`_
+     - c37be14
+     - handshake reset phase on fixed and unfixed RTL; four-cell ECO on the seven final databases, own checks, sign-off groups on four
+     - as run 35 (+0.606, +0.331, +0.071, +1.129, +0.275, +0.145, +0.123 by the script)
+     - 0
+     - as run 35
+     - n/a (routed)
+     - 0
+     - as run 35 plus 148.8 each

@@ -12,20 +12,27 @@ The block ships as eight products with the same outline and power grid; all but 
 
 | product | core clock | function | layout | status |
 |---|---|---|---|---|
-| `bnr_b` | 132 MHz | revision B | released base with a functional ECO of three cells | signed off (run 16) |
-| `bnr_eco_b` | 137 MHz | revision B | released 137 MHz revision with the same ECO | signed off (run 16) |
-| `bnr_150_b` | 150 MHz | revision B | released 150 MHz grade with the same ECO | signed off (run 16) |
-| `bnr_square` | 137 MHz | revision B | laid out afresh in a square outline | signed off (run 19) |
-| `bnr_retain` | 132 MHz | revision R, per-plane detail retention | `bnr_b` with a functional ECO | signed off (run 24) |
-| `bnr_retain_eco` | 137 MHz | revision R | `bnr_retain`'s layout itself, as its timing round found nothing to repair | signed off (run 27) |
-| `bnr_lp` | 137 MHz | revision R | laid out afresh for power in `bnr_retain_eco`'s slot, with clock gates by register group, the schedule clock stopped while idle and spare cells | signed off (run 31) |
-| `bnr_mbist` | 137 MHz | revision T, `bnr_lp`'s function with a March C- self-test of the 16 macros and three test pins | laid out afresh in the same outline on `bnr_lp`'s scripts | signed off (run 34) |
+| `bnr_b` | 132 MHz | revision B | released base with a functional ECO of three cells | signed off (run 37) |
+| `bnr_eco_b` | 137 MHz | revision B | released 137 MHz revision with the same ECO | signed off (run 37) |
+| `bnr_150_b` | 150 MHz | revision B | released 150 MHz grade with the same ECO | signed off (run 37) |
+| `bnr_square` | 137 MHz | revision B | laid out afresh in a square outline | signed off (run 37) |
+| `bnr_retain` | 132 MHz | revision R, per-plane detail retention | `bnr_b` with a functional ECO | signed off (run 37) |
+| `bnr_retain_eco` | 137 MHz | revision R | `bnr_retain`'s layout itself, as its timing round found nothing to repair | signed off (run 37) |
+| `bnr_lp` | 137 MHz | revision R | laid out afresh for power in `bnr_retain_eco`'s slot, with clock gates by register group, the schedule clock stopped while idle and spare cells | signed off (run 37) |
+| `bnr_mbist` | 137 MHz | revision T, `bnr_lp`'s function with a March C- self-test of the 16 macros and three test pins | laid out afresh in the same outline on `bnr_lp`'s scripts | signed off (run 37) |
+
+Every product also has the busy hold, which keeps ring_busy at 1 for two
+ring cycles after the update request is withdrawn, so that a core reset in
+the update handshake cannot make ring_busy fall and rise again with no
+update (review item X2). It is a functional ECO of four cells on each
+product's layout from release 1.7 (run 36).
 
 Releases 1.0 and 1.1 shipped the base, the 137 MHz revision and the 150 MHz
 grade with a defect that revision B corrects: a settings update can land one
 edge early when the read DMA pauses right after a stripe change (review item
-H1). A top that keeps them should raise updates only while the block is idle
-(integration notes, section Settings ring).
+H1). A top that keeps them should raise updates only while the block is idle,
+and like every release up to 1.7 they lack the busy hold (integration notes,
+section Settings ring).
 
 ![Routed bnr_lp, run 31](runs/31_lp_routed.png)
 
@@ -84,7 +91,7 @@ each macro, flags each planted fault class in its macro alone, and draws
 Every product also has DRC 0, LVS pass and no router violation, coverage of
 100% of lines and 99.8% of branches (97.8% for `bnr_lp`, 98.0% for `bnr_mbist`), its routed netlist proved equal to its
 reference, and the ECO limits where it is an ECO (revision R's line has
-touched 1,980 of 2,005 instances). Outline, macros, layers, pins, clock tree,
+touched 1,984 of 2,005 instances, the busy hold's four included). Outline, macros, layers, pins, clock tree,
 full scan and the frozen floorplan hold as the specification sets them; the
 figures by product are in `doc/releases.rst`. The hand-off read-back gives
 setup, then hold at slow and fast, from the views that `make handoff` wrote
@@ -92,15 +99,18 @@ at release 1.7 (run 35).
 
 ## Open items
 
-- Releases 1.0 and 1.1 carry the copy defect H1 and stay as released.
-- Two control mutants survive in every draw, and a core reset in the
-  handshake's closing window (review item X2) is covered by the
-  specification alone.
+- Releases 1.0 and 1.1 carry the copy defect H1 and stay as released;
+  they and every release up to 1.7 also lack the busy hold (X2).
+- Two control mutants survive in every draw.
+- A core reset during a settings update ends with the new settings or the
+  defaults in every unit, so the host sends the update again once ring_busy
+  is 0; the bench checks the next load but not which of the two outcomes
+  came (run 36).
 - 192 registers stay only because of the register policy (0.9% of the cell
   area); the RTL is frozen.
 - Revision R's layout was tuned by density and fence at one placer seed, and
-  its line has used 1,980 of the 2,005 instances that it may touch, so 25
-  remain for any later round.
+  its line has used 1,984 of the 2,005 instances that it may touch, the busy
+  hold's four included, so 21 remain for any later round.
 - Sign-off's rtl check leaves 141 to 152 compare points of each product to
   random runs; the equivalence checker proved them.
 - `bnr_retain_eco` is revision R's layout itself, and sign-off refuses a
