@@ -548,6 +548,14 @@ The test command is ``make ci``. The other targets:
      - revision T's bench with the SRAM model on its RTL, the wrong designs that it must fail, and the SRAM model against the kit's model with its broken copies
    * - ``make mbist-crossings``, ``make mbist-flag-report``, ``make equivalence-mbist-lp``, ``make mbist-unload-broken``, ``make mbist-reset-check-broken``
      - the nets across rows 2 and 3 in bnr_lp and revision T, the fail flags' chain positions, the equivalence attempt with bnr_lp's RTL, and the unload and reset checks failing on bad inputs
+   * - ``make busy``
+     - the busy hold on the seven final databases of release 1.7, in ``build/busy/PRODUCT``, with the golden netlists in ``build/busy/golden``
+   * - ``make busy-own-checks``, ``make busy-start-hashes``
+     - for each product the comparison with its start, equivalence of its golden netlist and its routed netlist, scan flush, reset check and floorplan check; the starts' DEF hashes
+   * - ``make busy-bench``, ``make busy-bench-unfixed``
+     - core_reset with the handshake reset phase on the fixed RTL of each variant (must pass) and on the RTL without the hold (must fail in the phase alone)
+   * - ``make busy-power-windows``, ``make busy-bnr_mbist-unload``, ``make equivalence-busy-golden-revb-broken``
+     - bnr_lp's and bnr_mbist's idle, whole-run and test windows on the fixed layouts, the fail-flag unload on bnr_mbist's fixed netlist, and the golden check failing on revision B's golden netlist without the hold
    * - ``make handoff``
      - GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and SDC of the eight products in ``build/handoff/``, each read back; ``make handoff-readback-broken`` shows the read-back failing on a negative slack and on a loaded net without wires, and ``make handoff-stream-broken`` bnr_lp's insertion and stream checks failing on bad inputs; ``make handoff-released`` for releases 1.0 and 1.1
    * - ``make picture``
@@ -555,7 +563,7 @@ The test command is ``make ci``. The other targets:
    * - ``make pin-order``, ``make pin-order-square``, ``make pin-order-mbist``
      - the pin order tables from the base's, the square's and revision T's final DEFs
    * - ``make signoff``
-     - from a clean checkout: the released databases, revision B of each, the square, revision R and its 137 MHz round, the low-power derivative, revision T, their own checks and the whole sign-off of the eight configurations (``SIGNOFF_FLAGS=--record`` or ``--release``); ``make signoff-released`` signs off the released configurations
+     - from a clean checkout: the released databases, revision B of each, the square, revision R, the low-power derivative and revision T, each start's hash, the busy hold on each, its own checks and the whole sign-off of the eight configurations (``SIGNOFF_FLAGS=--record`` or ``--release``); ``make signoff-released`` signs off the released configurations. The starts' own checks and revision R's 137 MHz round are no longer part of it; they run as they did at release 1.7 (commit b95b906)
 
 Released revisions 1.0 and 1.1
 ------------------------------
