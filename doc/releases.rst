@@ -1,16 +1,30 @@
 Releases and released revisions
 ===============================
 
-The block has had eight releases. Release 1.7 ships revision B of the three
+The block has had nine releases. Release 1.8 ships revision B of the three
 speed grades, the square derivative, revision R, revision R at 137 MHz, the
-low-power derivative bnr_lp and revision T bnr_mbist; release 1.6 the first
-seven of these, release 1.5 the first six,
-release 1.4 the first five, release 1.3 the first four and release 1.2
-revision B alone. Releases 1.0 and 1.1 stay as the records of the base, the
-ECO revision and the 150 MHz grade that they shipped.
+low-power derivative bnr_lp and revision T bnr_mbist, each with the busy
+hold; release 1.7 the same eight without it, release 1.6 the first seven,
+release 1.5 the first six, release 1.4 the first five, release 1.3 the first
+four and release 1.2 revision B alone. Releases 1.0 and 1.1 stay as the
+records of the base, the ECO revision and the 150 MHz grade that they
+shipped.
 
 Releases
 --------
+
+Release 1.8 is commit 66ebdc1. It ships the eight products of release 1.7,
+each with the busy hold (review item X2): ring_busy stays 1 for two ring
+cycles after the update request is withdrawn, so that a core reset in the
+handshake cannot make it fall and rise again with no update. It is a
+functional ECO of four cells on each final database of release 1.7 (run 36).
+From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt
+the released databases and every start to its release 1.7 hash, made the
+busy hold on the seven layouts, passed their own checks, and ran ``signoff
+run`` with ``--release`` on the eight configurations. All eight ended in
+**SIGNOFF PASS** (run 37), in 153 minutes on 15 cores. ``make handoff`` wrote
+and read back the views of the eight databases, with each L and its stream
+arcs held to their bounds.
 
 Release 1.7 is commit b95b906. It ships what release 1.6 shipped and adds
 bnr_mbist, bnr_lp's function with a March C- memory self-test of the 16
@@ -97,7 +111,11 @@ the slow and fast corners. Every revision B figure is from sign-off's recorded
 run 16 at commit ae21ff6, every square figure from its recorded run 19 at
 commit 62af77f, every bnr_retain figure from its recorded run 24 at commit
 9c4cfa7 and every bnr_retain_eco figure from its recorded run 27 at commit
-6163390, unless the row says otherwise. The hand-off views are written from
+6163390, unless the row says otherwise. Those layouts are the starts of the
+busy hold, which adds four cells to each and changes no figure below by more
+than the sign-off readings of release 1.8 show (run 37: setup within 1 ps,
+hold within 1 ps, shift setup down by up to 12 ps, four more placed cells);
+the README gives release 1.8's figures. The hand-off views are written from
 the parasitics that sign-off extracts (run 26).
 
 .. list-table::

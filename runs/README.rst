@@ -344,3 +344,12 @@ square derivative's at 7.30 ns. Hold is not judged before the clock tree.
      - n/a (routed)
      - 0
      - as run 35 plus 148.8 each
+   * - `37 release 1.8 <37_release.rst>`_
+     - 66ebdc1
+     - eight products with the busy hold, SIGNOFF PASS with --release
+     - bnr_b +0.612, bnr_eco_b (+0.338), bnr_150_b +0.117 at 6.66, square (+1.193), bnr_retain +0.346, bnr_retain_eco (+0.071), bnr_lp (+0.210), bnr_mbist (+0.209)
+     - 0
+     - +0.043 to +0.102 fast, as run 35
+     - n/a
+     - 0
+     - as run 35 plus 148.8 each

@@ -44,10 +44,8 @@ scan on the south edge. Every product has this floorplan but the square.
 ## Targets and results
 
 Setup is at the slow corner with 5% derates and extracted parasitics, hold at
-the slow and fast corners, figures from sign-off's recorded runs: revision B
-run 16 (commit ae21ff6), the square run 19 (62af77f), `bnr_retain` run 24
-(9c4cfa7), `bnr_retain_eco` run 27 (6163390), `bnr_lp` run 31 (8112acb) and
-`bnr_mbist` run 34 (3b9e1e1).
+the slow and fast corners, figures from release 1.8's sign-off (run 37,
+commit 66ebdc1), each product with the busy hold.
 The specification sets the core clock at 132, 137 or 150 MHz with 3% setup
 uncertainty (0.227 ns at every period, 0.219 ns for the square), hold with
 50 ps at both corners, scan shift at 40 ns on both clocks, and no negative
@@ -55,14 +53,14 @@ slack in the hand-off views that a top times with.
 
 | product | setup | hold, slow and fast | shift, setup and hold | hand-off read-back |
 |---|---|---|---|---|
-| `bnr_b` | +0.613 ns at 7.575 ns | +0.113, +0.043 ns | +5.775, +0.043 ns | +0.612; +0.114, +0.043 ns |
-| `bnr_eco_b` | +0.339 ns at 7.30 ns | +0.225, +0.102 ns | +5.775, +0.102 ns | +0.338; +0.226, +0.102 ns |
+| `bnr_b` | +0.612 ns at 7.575 ns | +0.113, +0.043 ns | +5.775, +0.043 ns | +0.611; +0.114, +0.043 ns |
+| `bnr_eco_b` | +0.338 ns at 7.30 ns | +0.225, +0.102 ns | +5.775, +0.102 ns | +0.337; +0.226, +0.102 ns |
 | `bnr_150_b` | +0.117 ns at 6.66 ns | +0.132, +0.065 ns | +5.775, +0.065 ns | +0.116; +0.132, +0.065 ns |
-| `bnr_square` | +1.193 ns at 7.30 ns | +0.135, +0.066 ns | +5.935, +0.066 ns | +1.191; +0.135, +0.066 ns |
+| `bnr_square` | +1.193 ns at 7.30 ns | +0.136, +0.066 ns | +5.929, +0.066 ns | +1.191; +0.136, +0.066 ns |
 | `bnr_retain` | +0.346 ns at 7.575 ns | +0.132, +0.060 ns | +5.775, +0.060 ns | +0.345; +0.132, +0.060 ns |
 | `bnr_retain_eco` | +0.071 ns at 7.30 ns | +0.132, +0.060 ns | +5.775, +0.060 ns | +0.070; +0.132, +0.060 ns |
-| `bnr_lp` | +0.210 ns at 7.30 ns | +0.121, +0.036 ns | +5.484, +0.036 ns | +0.210; +0.122, +0.036 ns |
-| `bnr_mbist` | +0.209 ns at 7.30 ns | +0.133, +0.035 ns | +6.050, +0.035 ns | +0.208; +0.133, +0.035 ns |
+| `bnr_lp` | +0.210 ns at 7.30 ns | +0.121, +0.036 ns | +5.472, +0.036 ns | +0.210; +0.122, +0.036 ns |
+| `bnr_mbist` | +0.209 ns at 7.30 ns | +0.133, +0.035 ns | +6.053, +0.035 ns | +0.208; +0.133, +0.035 ns |
 
 The specification asks for 105 fps at 132 MHz, 109 at 137 MHz and 120 at
 150 MHz, latency within 12W + 24 cycles (revision B takes 10W + 81 cycles
@@ -75,18 +73,18 @@ a quarter of which is the ring load before the stream; while streaming
 
 | product | frame rate, latency slack at W = 244 | cells | IR drop | power, whole run | power, streaming and idle |
 |---|---|---|---|---|---|
-| `bnr_b` | 105.61 fps, 303 cycles | 66,843 | 0.20% | 106.96 mW | not measured |
-| `bnr_eco_b` | 109.59 fps, 303 cycles | 67,774 | 0.21% | 110.75 mW | not measured |
-| `bnr_150_b` | 120.12 fps, 303 cycles | 66,953 | 0.23% | 120.35 mW | not measured |
-| `bnr_square` | 109.59 fps, 303 cycles | 66,081 | 0.23% | 108.41 mW | not measured |
-| `bnr_retain` | 105.61 fps, 302 cycles | 68,820 | 0.20% | 109.49 mW | not measured |
-| `bnr_retain_eco` | 109.59 fps, 302 cycles | 68,820 | 0.21% | 113.26 mW | 127.61, 88.50 mW (run 29) |
-| `bnr_lp` | 109.59 fps, 302 cycles | 66,405 | 0.24% | 78.17 mW | 107.79, 7.74 mW |
-| `bnr_mbist` | 109.59 fps, 302 cycles | 69,592 | 0.20% | not measured | 108.38, 7.55 mW |
+| `bnr_b` | 105.61 fps, 303 cycles | 66,847 | 0.20% | 106.96 mW | not measured |
+| `bnr_eco_b` | 109.59 fps, 303 cycles | 67,778 | 0.21% | 110.75 mW | not measured |
+| `bnr_150_b` | 120.12 fps, 303 cycles | 66,957 | 0.23% | 120.36 mW | not measured |
+| `bnr_square` | 109.59 fps, 303 cycles | 66,085 | 0.23% | 108.42 mW | not measured |
+| `bnr_retain` | 105.61 fps, 302 cycles | 68,808 | 0.20% | 109.49 mW | not measured |
+| `bnr_retain_eco` | 109.59 fps, 302 cycles | 68,808 | 0.21% | 113.26 mW | 127.61, 88.50 mW (run 29, before the busy hold) |
+| `bnr_lp` | 109.59 fps, 302 cycles | 66,409 | 0.24% | 78.17 mW | 107.79, 7.74 mW |
+| `bnr_mbist` | 109.59 fps, 302 cycles | 69,596 | 0.20% | not measured | 108.38, 7.55 mW |
 
 `bnr_mbist`'s self-test takes 5,129 cycles (37.4 us), makes 5,120 accesses at
 each macro, flags each planted fault class in its macro alone, and draws
-166.93 mW with a static drop of 0.25% over its window (runs 33 and 34).
+166.94 mW with a static drop of 0.25% over its window (runs 33, 34 and 37).
 
 Every product also has DRC 0, LVS pass and no router violation, coverage of
 100% of lines and 99.8% of branches (97.8% for `bnr_lp`, 98.0% for `bnr_mbist`), its routed netlist proved equal to its
@@ -95,7 +93,7 @@ touched 1,984 of 2,005 instances, the busy hold's four included). Outline, macro
 full scan and the frozen floorplan hold as the specification sets them; the
 figures by product are in `doc/releases.rst`. The hand-off read-back gives
 setup, then hold at slow and fast, from the views that `make handoff` wrote
-at release 1.7 (run 35).
+at release 1.8 (run 37).
 
 ## Open items
 
@@ -105,7 +103,10 @@ at release 1.7 (run 35).
 - A core reset during a settings update ends with the new settings or the
   defaults in every unit, so the host sends the update again once ring_busy
   is 0; the bench checks the next load but not which of the two outcomes
-  came (run 36).
+  came (run 36). The hold holds while three core cycles are shorter than a
+  ring cycle, true at every period the products use.
+- The DRC deck's extra rules, which a release leaves out, were not run on
+  the busy hold's layouts (run 37).
 - 192 registers stay only because of the register policy (0.9% of the cell
   area); the RTL is frozen.
 - Revision R's layout was tuned by density and fence at one placer seed, and
@@ -134,11 +135,14 @@ The full list with its reasons is in `doc/releases.rst`, section Open items.
 
 ## Releases
 
-Release 1.7 is commit b95b906 and ships all eight products. From a clean
-checkout `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS on each
-of their configurations in 143 minutes, with every earlier final DEF rebuilt
-to its hash, and `make handoff` read back the views of all eight (run 35).
-The release history is in `doc/releases.rst`.
+Release 1.8 is commit 66ebdc1 and ships all eight products with the busy
+hold. From a clean checkout `make signoff SIGNOFF_FLAGS=--release` ended in
+SIGNOFF PASS on each of their configurations in 153 minutes, every start
+rebuilt to release 1.7's final DEF, and `make handoff` read back the views of
+all eight (run 37). Revision R's 137 MHz round (`eco/retain_eco`) and the
+own checks of the release 1.7 databases are no longer part of `make
+signoff`, since the busy hold starts from those databases; they run as at
+release 1.7, commit b95b906. The release history is in `doc/releases.rst`.
 
 ## Building and testing
 
