@@ -64,8 +64,8 @@ slack in the hand-off views that a top times with.
 
 The specification asks for 105 fps at 132 MHz, 109 at 137 MHz and 120 at
 150 MHz, latency within 12W + 24 cycles (revision B takes 10W + 81 cycles
-gap-free and revision R 10W + 82, so the slack is 303 and 302 cycles at
-W = 244), about 32,000 placed cells (a figure the plan corrected), a static drop of at most 3% a rail, and for `bnr_lp`
+gap-free and revision R 10W + 82, so at W = 244 the slack is 431 and 430
+cycles gap-free and 303 and 302 for the last stripe before a pause), about 32,000 placed cells (a figure the plan corrected), a static drop of at most 3% a rail, and for `bnr_lp`
 and `bnr_mbist` at most 110 mW while streaming and 15 mW while idle. The power figures of
 the other six products are averages over the workload's whole run, about
 a quarter of which is the ring load before the stream; while streaming
